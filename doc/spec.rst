@@ -1,0 +1,445 @@
+Agama-PBUF specification
+========================
+
+Agama-PBUF is the packet buffer of the switch-fabric interface chip. Packets
+arrive from the ingress classifier as 32-byte cells on one 128-bit link, are
+striped cell by cell across the eight banks of an external RLDRAM, and are
+read back and reassembled per queue in four slices, one for each egress port.
+The block is built in IHP SG13G2 and signed off at the slow corner (1.08 V,
+125 C) with a 135 MHz core clock. Ports and registers are listed in the
+Agama-PBUF interface document, which this page does not repeat.
+
+Levels and sizes
+----------------
+
+=================  ==============  =========  =============  ==============
+level              module          instances  planned cells  SRAMs
+=================  ==============  =========  =============  ==============
+top                ``pbuf``        1          14,000 own     2 (bank maps)
+partition          ``pbuf_slice``  4          15,000 each    4 each (cells)
+=================  ==============  =========  =============  ==============
+
+Every SRAM is an ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 18 in all. Each is used
+with port A for writes and port B for reads, both on ``clk``. The parameter
+``QUEUES`` (queues per egress port) is 16. It is the one parameter that
+moves the slice's size, and may lie anywhere from 8 to 32.
+
+Normal operation
+----------------
+
+Ingress
+~~~~~~~
+
+A cell is two accepted beats on the ``in_`` link. ``in_start``,
+``in_end``, ``in_bytes`` and ``in_queue`` are read on a cell's first beat
+(``in_queue`` only on the packet's first). The ingress unit holds up to four
+cells, so ``in_ready`` stays high while the write side keeps up.
+
+A packet is accepted when it has from 1 to 48 cells, every cell but the last
+carries 32 bytes, and the last carries 1 to 32. Its length in bytes is
+``32 * (cells - 1) + bytes of the last cell``. A packet that breaks a rule
+is dropped whole and counted once, by the first error seen:
+
+======================================  =================  =================
+error                                   counter            seen at
+======================================  =================  =================
+a beat with ``in_start`` while a        ``DROP_FRAMING``   that beat, which
+packet is open (the open packet is                         starts the next
+dropped)                                                   packet
+beats without ``in_start`` while no     ``DROP_FRAMING``   the first such
+packet is open (discarded up to the                        beat
+next ``in_start``, counted once a run)
+a 49th cell                             ``DROP_LONG``      its first beat
+a byte count of 0 or above 32, or a     ``DROP_BYTES``     that cell
+cell before the last with fewer than
+32 bytes
+the port holds ``PORT_LIMITk`` or more  ``DROP_LIMIT``     the packet's
+map words                                                  first beat
+======================================  =================  =================
+
+The beats of a dropped packet are still taken, up to its end or to the next
+``in_start``. Its map words return to the free pool at once. Cells already
+written to the RLDRAM are left there unread.
+
+When ``CTRL.enable`` is low, ``in_ready`` is low. When no map word is free
+for a packet's next word, ``in_ready`` is low until one is freed, so a full
+buffer applies back-pressure and drops nothing.
+
+Write wheel and bank map
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cell is written to the RLDRAM at a write slot (see Command slots). Its
+bank is the first bank, counting from the one after the last bank written,
+that is free at that slot (see Bank timers) and is not reserved for the next
+read. Its address within the bank is ``{map word, slot}``: the map word that
+lists the cell's bank (8 bits) and the cell's position in that word (4
+bits). Map words are owned by one packet at a time, so addresses never
+collide and need no free list of their own.
+
+The bank-map store is two 256 x 32 SRAMs side by side, giving 256 words of
+64 bits (bits 31:0 in the low SRAM). A packet's first map word is its
+header. Cells 0 to 9 are listed in the header, cells 10 to 25, 26 to 41 and
+42 to 47 in continuation words:
+
+==========  =======  =========================================================
+word        bits     field
+==========  =======  =========================================================
+header      63:57    queue tag (port in 6:5, queue below; unused high bits 0)
+header      56:46    length in bytes minus one
+header      45:38    next word (continuation), valid when length > 320 bytes
+header      37:30    next packet in its port's order list
+header      29:0     banks of cells 0 to 9, cell 0 in bits 2:0
+continue    63:56    next word
+continue    55:48    zero
+continue    47:0     banks of up to 16 cells, first in bits 2:0
+==========  =======  =========================================================
+
+The next-packet field spans bits 31:30 of the low SRAM and bits 5:0 of the
+high one, and a link is written with the SRAM bit mask on both SRAMs in one
+cycle, without a read.
+
+Free words are kept in a 256-bit map in flops. A word is taken when a packet
+starts and when it passes cell 10, 26 and 42. A word returns to the map in
+the cycle after the read command of its last listed cell is issued, or when
+its packet is dropped. The header is written once the packet's last cell has
+been written, and a continuation word once it is full or the packet ends.
+The map store's write port therefore takes at most one word write and one
+link write for every two cycles of one-cell packets, and it must never be
+asked for a third write per packet.
+
+Each port's map words in use are counted, for ``PORT_LIMITk``.
+
+Order lists
+~~~~~~~~~~~
+
+Each complete packet is appended to the order list of its egress port, so
+that a stalled port delays only its own packets. Head and tail of each list
+are in flops and the last packet is found by comparing them, never from a
+null link. An append writes the new packet's number into the tail's
+next-packet field.
+
+The scheduler reads each port's head header ahead of admission into a
+header register of its own. Two rules keep the two SRAM ports apart, since
+the SRAM has no conflict handling:
+
+* A read of a word that the write port writes in the same cycle waits one
+  cycle.
+* A link write to the word held in a port's header register is copied into
+  that register's next-packet field. So when the head packet is admitted in
+  the cycle that a packet is appended behind it, the appended packet becomes
+  the head; when the list held one packet and an append meets its admission,
+  the list ends with the appended packet alone.
+
+Read scheduler
+~~~~~~~~~~~~~~
+
+A window of eight packet contexts replays the bank maps. Each context holds
+one packet's queue tag, length, current and next map words and position,
+and offers its next cell as a pending request.
+
+A port's head packet enters the window when a context is free, its slice has
+credit for all of its cells, and no packet of the same queue is in the
+window. At most one packet enters in a cycle, the ports taking turns. The
+same-queue rule keeps the cells of one queue in order all the way to the
+slice, which makes reassembly deadlock-free, since every packet that enters
+the window has its cells' buffer reserved.
+
+The scheduler picks the oldest pending request whose bank will be free at
+the read slot, using the bank timers and an 8 x 8 age matrix (a context is
+older than another if it entered the window earlier). The pick is made two
+cycles before its slot and reserves that bank, so that the write and the
+refresh decided in between avoid it. This decision is fixed at one cycle.
+A context fetches its next continuation word as soon as it loads the
+current one, so no cell waits for a word.
+
+Each read command pushes a tag (slice, queue, end of packet, bytes of the
+cell) into a FIFO of 16 entries, which matches each returned cell with its
+slice.
+
+Command slots
+~~~~~~~~~~~~~
+
+Cycles after the core reset alternate between write slots and read slots. A
+write command goes only in a write slot and a read command only in a read
+slot, so each side issues at most one command in any two cycles, and a slot
+that one side leaves idle stays empty. A write's data follows as two beats in
+the next two cycles, and a read's data returns as two beats in consecutive
+cycles, so neither data path ever carries two beats in one cycle.
+
+A refresh goes in the PHY's second command slot of a read slot's cycle,
+with or without a read. It is never tied to a read, so refresh goes on when
+reads stop (for example when every egress port is stalled and no packet can
+enter the window).
+
+Bank timers
+~~~~~~~~~~~
+
+Eight bank timers count the row cycle ``ROW_CYCLE`` (``trc``, 2 to 6, 3
+after reset for a part with a 20 ns row cycle). After a read or write to a
+bank in cycle *c*, the next command to that bank goes no earlier than cycle
+*c + trc*. A refresh is issued half a cycle late, so after a refresh in
+cycle *c* the next command or refresh to the bank goes no earlier than
+*c + trc + 1*. ``trc`` must be at least the part's row cycle divided by the
+clock period, rounded up; every two activations of one bank are then at
+least a row cycle apart in nanoseconds, the refresh's offset included.
+
+Refresh
+~~~~~~~
+
+Refresh runs in rounds of ``REFRESH_INTERVAL`` cycles, the first starting
+when the core reset ends. Each bank is refreshed once a round, in any order.
+A refresh goes to a bank not yet refreshed in the round that is free at the
+refresh's slot and is none of the following:
+
+* the bank of this cycle's read,
+* the bank reserved for the next read,
+* a bank that holds the next cell of a packet in the window,
+* the bank of the first cell of a port's head packet.
+
+When the read slots left in a round equal the banks not yet refreshed, the
+refresh is forced: the last two rules are dropped, and ``FORCED_REFRESH``
+counts it. A forced refresh can cost a read slot. Every bank is then
+refreshed at least once in any two rounds, whatever the traffic.
+
+Read return
+~~~~~~~~~~~
+
+Returned beats are registered at the north edge, then once more above each
+slice, and reach the slice's ``cell_`` inputs with the tag's queue, end flag
+and byte count on both beats. The return runs north to south across the
+pass-through bus.
+
+Reassembly slice
+~~~~~~~~~~~~~~~~
+
+The four SRAMs of a slice share one address and each holds 32 bits of every
+beat, forming a 256 x 128-bit buffer of 128 cells (address ``{cell, beat}``).
+A free list of cells and a 128-entry next-cell list are in flops, with each
+cell's end flag and byte count. Each queue has a head, a tail and a count
+of complete packets. Cells of one queue arrive in order, so each arriving
+cell is linked behind its queue's tail, and the count grows when an end cell
+is written.
+
+The egress arbiter picks, round robin, a queue whose head packet is
+complete, and sends that packet whole on the ``eg_`` port. A cell is two
+beats, and a packet's last cell of 16 bytes or fewer is one beat. A cell is
+freed, and a credit returned to the top, when its last beat is taken. A
+complete packet's first beat leaves at most six cycles after its last cell
+is written into the slice, when no other packet of that port is complete or
+being sent and ``ctl_eg_enable`` is high. At the top's ports this is at most
+nine cycles after the last read-data beat of that cell is on ``rld_rdata``.
+
+Pass-through
+~~~~~~~~~~~~
+
+``pt_in`` reaches ``pt_out`` through exactly two register stages, placed
+about one third and two thirds of the way across the die. The stages have
+no reset, since the bus carries data whose latency is set by the
+neighbours' budgets.
+
+Register port
+~~~~~~~~~~~~~
+
+The register file lives in the core domain. ``cfg_req`` is registered on
+``reg_clk`` and synchronized into the core by two flops. The core carries
+out the access, holds the read data in flops without reset, and raises its
+acknowledge, which is synchronized back by two flops on ``reg_clk`` and
+drives ``cfg_ack``. When the core sees the request low it lowers its
+acknowledge. ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` are held by the
+handshake while the core reads them, and the read data is held while
+``cfg_ack`` is high. The acknowledge synchronizer is cleared only by
+``reg_rst_n``, so ``cfg_ack`` changes only on a ``reg_clk`` edge. An access
+takes about three ``reg_clk`` cycles and two ``clk`` cycles from request to
+acknowledge.
+
+Throughput
+----------
+
+A cell in and a cell out every two cycles fills every command slot and both
+128-bit data paths, so no slot may be lost. The figures
+``write_bits_per_cycle`` and ``read_bits_per_cycle`` are measured at the
+command port as 256 x (N - 1) bits over the cycles between the first and
+the last of N >= 4,096 consecutive commands of one kind in steady state, and
+must both be 128.
+
+Writes always find a bank. At ``trc`` = 3, a write slot *w* excludes at most
+five banks: the read at *w - 1*, the write at *w - 2*, refreshes at *w - 1*
+and *w - 3*, and the bank reserved for the read at *w + 1*. Reads find a
+bank while the window holds a pending request whose bank is free. The
+write wheel never gives two consecutive cells of one packet the same bank,
+since the first is still in its row cycle when the second is written, and
+the refresh avoids every bank that the next pick or the next admitted
+packet can need. A single queue therefore also reads at full rate, as the
+next packet's header is read ahead and it enters the window in the cycle
+after the previous packet's last cell is picked. The figures are claimed at
+``trc`` = 3. At 4 to 6 a single queue's read stream loses slots, since a
+packet's consecutive cells can then fall in banks still busy.
+
+Credit loop and packet cap
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice admits a packet only with credit for all of its cells. With one hot
+egress port and packets of *n* cells, packets *k* and *k + 1* hold 2n of the
+128 cells, and packet *k + 2* must wait until 3n - 128 cells of packet *k*
+have left the slice. Counting from packet *k*'s first read slot, its last
+cell is written into the slice at 2(n - 1) + L, where L is the read-return
+latency from the command to the slice's SRAM. Its cells leave from
+e cycles later at one every two cycles, and each credit takes c cycles to
+reach the top. Packet *k + 2*'s first read slot is at 4n, and its admission
+must come a cycles before. Full rate needs
+
+   2(n - 1) + L + e + 2(3n - 128) + c + a <= 4n, that is
+   4n + L + e + c + a <= 258.
+
+The loop in this design, with the PHY's largest read latency of 16 cycles,
+is:
+
+=====================================================  ======
+term                                                   cycles
+=====================================================  ======
+L: PHY latency 16, second beat 1, north register 1,    20
+repeater 1, slice input register 1
+e: last cell written to first beat out (bound)         6
+c: credit register in the slice and in the top         2
+a: admission, context load, pick two cycles ahead      5
+total                                                  33
+=====================================================  ======
+
+So n <= (258 - 33) / 4 = 56 cells. The cap is set at 48 cells (1,536 bytes),
+which leaves 33 cycles of the loop's 66 as margin, and fits the bank map's
+four words. At 64 cells no loop fits.
+
+Clocks, resets and modes
+------------------------
+
+===========  ===========  ==================  ==========  =================
+clock        port         func                shift       domain
+===========  ===========  ==================  ==========  =================
+``clk``      ``clk``      7.407 ns (135 MHz)  40 ns       all but the port
+``reg_clk``  ``reg_clk``  40 ns (25 MHz)      40 ns       register port
+===========  ===========  ==================  ==========  =================
+
+The clocks are asynchronous. Uncertainty is 220 ps for setup and 50 ps for
+hold in both modes, and 5% OCV is applied at every corner. Each domain has
+its own active-low reset, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The slices receive the top's
+synchronized core reset.
+
+Every flip-flop is a scan flop. ``scan_en`` selects shift, and
+``test_mode`` holds the reset synchronizers transparent and the clock gates
+open through their test enable. Shift runs at 25 MHz on both clock ports.
+Chains never cross a clock domain: each slice has four, and the top has four
+in the core domain and one in the register domain. Clock gates are the
+kit's ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable, and SRAMs,
+clock gates and synchronizers are each used only through a wrapper module.
+
+Resets
+~~~~~~
+
+================  ============================================================
+reset             effect
+================  ============================================================
+``rst_n`` alone   Every core flop, the slices included, returns to its reset
+                  state: the buffer is empty, the window and order lists are
+                  cleared, every map word is free, credits are 128 a slice,
+                  registers take their reset values and counters are zero.
+                  Packets in the buffer are lost. ``in_ready`` and every
+                  ``egK_valid`` are low, and no command or refresh is issued.
+                  A packet being sent at egress ends without its last beat,
+                  and the sink must discard it. After the reset, ingress
+                  discards beats up to the first with ``in_start``, so a
+                  classifier that was not reset realigns at its next packet.
+                  The register domain is not reset: the core's acknowledge
+                  falls, and ``cfg_ack`` follows it on ``reg_clk`` edges.
+``reg_rst_n``     ``cfg_ack`` is low and the registered request is cleared.
+alone             The core sees the request withdrawn and finishes its
+                  handshake. An access in flight may or may not have been
+                  carried out, and the master must start it again. Core
+                  traffic is not disturbed.
+both              Both of the above.
+================  ============================================================
+
+A core reset never lets a request be acknowledged by logic in reset: the
+core's request synchronizer and acknowledge are held low. A request that the
+master still holds when the reset ends is carried out then, once. An
+acknowledge that had already passed the core before the reset can still
+reach ``cfg_ack`` during the reset, and the access it carried was completed
+before the reset (its read data is held in flops without reset).
+
+Minimum lengths, with both clocks running:
+
+* ``rst_n``: 8 ``reg_clk`` cycles (320 ns, 44 ``clk`` cycles). This covers
+  the PHY's largest read latency (16 cycles plus two beats), so no read data
+  returns after the release, every pipeline and the two-stage synchronizer,
+  and the withdrawal of a request that was acknowledged as the reset began
+  (two ``reg_clk`` cycles through the acknowledge synchronizer, two for the
+  master to lower ``cfg_req``, one for the request register and two
+  ``clk`` cycles into the core).
+* ``reg_rst_n``: 4 ``reg_clk`` cycles (160 ns). This covers the reset
+  synchronizer, and lets the core see the request withdrawn and lower its
+  acknowledge before the acknowledge synchronizer is released.
+
+The first cycle after a reset ends may carry an access. It is taken once the
+synchronized reset is released, two cycles of the reset's own clock later.
+
+Partition budgets
+-----------------
+
+The slice's ports are driven and loaded like the top's (``sg13g2_buf_4``, 10
+fF). Its budgets are:
+
+================================  =======  =================================
+ports                             budget   reason
+================================  =======  =================================
+``cell_*``, ``ctl_*`` in          1.5 ns   driven by the top's repeater
+                                           register just above the slice
+``credit_*``, ``stat_*`` out      2.0 ns   captured by the top's registers
+                                           in the band
+``eg_*`` in and out               3.3 ns   the top's 3.0 ns budget plus
+                                           0.3 ns of wire to the south pins
+================================  =======  =================================
+
+Floorplan
+---------
+
+The die is a rectangle about twice as wide as high, first taken as 3,600 x
+1,800 um and fixed from the utilization targets at RTL freeze (slices at
+52%, the top at 54% of the core outside the slices). The slices stand in a
+row along the south edge, with plain channels of at most 30 um between them
+and their ``eg_`` pins on their south edge. Each slice is about 860 x
+1,550 um. Its four SRAMs (703 x 137 um, all pins on one long edge on Metal2)
+are stacked as two pairs, the lower SRAM of each pair mirrored so that both
+face one shared channel of address and data. Cell input and list logic sit
+above, egress logic below. Macros are placed R0 or MX only.
+
+The top's logic fills a band along the north edge, about 250 um high at
+first, sized so that the top's cells and SRAMs stay near 60% of it. The
+``rld_`` pins are at the centre of the north edge and the map SRAMs beside
+them, pins facing south. ``in_``, ``cfg_``, ``pt_in``, clocks, resets and
+test ports are on the west edge, ``pt_out`` on the east. The read return
+runs north to south over the band into each slice's north edge and crosses
+the pass-through, so the band's vertical layers carry the return and its
+horizontal layers the pass-through. The data pipes are the hottest logic at
+the peak workload, and their registers are spread rather than packed
+(hotspot management by activity-based power, after *A CAD Flow for Hotspot
+Management in FPGAs*, chapters 2 and 4).
+
+Power grid
+----------
+
+The slice routes signals on Metal1 to Metal5. Its grid is Metal1 rails,
+Metal5 straps crossing the SRAMs' Metal4 supply pins, and TopMetal1 stripes,
+which are its supply pins. The top routes up to TopMetal2. Its grid is a
+core ring on all four sides (TopMetal1 east and west, TopMetal2 north and
+south), TopMetal2 straps over the die joining the slices' TopMetal1 pins,
+and TopMetal1 straps of about 10 um per rail north to south through the
+three channels and across the band. The ring is fed by six taps per rail on
+TopMetal2, three on the north edge and three on the south, each where a
+channel strap meets the ring.
+
+At 1.25 times the peak workload's power the static drop must stay within 2%
+per rail. Sign-off measures drop at 1.0 times, so the levels share 1.6%:
+1.1% at the top and 0.5% in the slice. Every grid wire and via must carry at
+most 60% of the technology LEF's ``DCCURRENTDENSITY`` at 1.25 times peak, for
+the 125 C, 20-year rating. Clock trunks from the root to each slice's clock
+pin use a rule of at least twice the default width.
