@@ -421,8 +421,9 @@ runs north to south over the band into each slice's north edge and crosses
 the pass-through, so the band's vertical layers carry the return and its
 horizontal layers the pass-through. The data pipes are the hottest logic at
 the peak workload, and their registers are spread rather than packed
-(hotspot management by activity-based power, after *A CAD Flow for Hotspot
-Management in FPGAs*, chapters 2 and 4).
+(activity-based power estimation and thermal-aware spreading, after R. D.
+Somwanshi, *CAD Flow for Hotspot Management in FPGAs*, M.S. thesis, The
+University of Texas at Dallas, 2017, chapters 2 and 4).
 
 Power grid
 ----------
