@@ -1,0 +1,122 @@
+PBUF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(PBUF_ROOT)/tools/tools.mk
+
+PBUF_BUILD ?= $(PBUF_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+NUM_CORES ?= 8
+export NUM_CORES
+
+RTL_SOURCES ?= $(sort $(wildcard $(PBUF_ROOT)/rtl/*.sv))
+QUEUES ?= 16
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+
+# stock flow for one level: $(1) level, $(2) make goals
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PBUF_ROOT)/flow/$(1)/config.mk WORK_HOME=$(PBUF_BUILD)/$(1) \
+  PBUF_ROOT=$(PBUF_ROOT) PBUF_BUILD=$(PBUF_BUILD) NUM_CORES=$(NUM_CORES) \
+  -o $(call RESULTS,$(1))/1_2_yosys.v -o $(call RESULTS,$(1))/1_2_yosys.sdc $(2)
+RESULTS = $(PBUF_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+LOGS = $(PBUF_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
+REPORTS = $(PBUF_BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
+
+# constraints of each level, replaced by the fault checks
+SDC_pbuf_slice ?= $(PBUF_ROOT)/constraints/pbuf_slice.sdc
+SDC_pbuf ?= $(PBUF_ROOT)/constraints/pbuf.sdc
+
+# placement ends after detailed placement, 3_3_place_gp stops at global
+PLACE_STAGE ?= 3_5_place_dp
+
+.PHONY: synth-slice place-slice abstract-slice synth-top place-top \
+  equiv-slice check-floorplan images flow-ci clean-flow
+
+# synthesis: $(1) level, $(2) extra settings
+define synthesize_level
+	mkdir -p $(PBUF_BUILD)/$(1)/synth
+	env SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(PBUF_BUILD)/$(1)/synth \
+	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" \
+	  SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(PBUF_ROOT)/constraints/$(1).sdc \
+	  SYNTH_PARAMETERS="QUEUES=$(QUEUES)" $(2) \
+	  $(SYNTHESIZE) $(PBUF_BUILD)/$(1)/synth/synth.log
+endef
+
+# placement: $(1) level, $(2) stage
+define place_level
+	rm -rf $(PBUF_BUILD)/$(1)/results $(PBUF_BUILD)/$(1)/logs \
+	  $(PBUF_BUILD)/$(1)/reports $(PBUF_BUILD)/$(1)/objects
+	mkdir -p $(call RESULTS,$(1))
+	cp $(PBUF_BUILD)/$(1)/synth/$(1).v $(call RESULTS,$(1))/1_2_yosys.v
+	cp $(SDC_$(1)) $(call RESULTS,$(1))/1_2_yosys.sdc
+	$(call ORFS,$(1),$(2) SDC_FILE=$(SDC_$(1)))
+	python3 $(PBUF_ROOT)/scripts/check_flow_logs.py $(call LOGS,$(1)) 1_synth 2_1_floorplan
+endef
+
+synth-slice:
+	$(call synthesize_level,pbuf_slice,SYNTH_RESETS=rst_n)
+
+place-slice:
+	$(call place_level,pbuf_slice,$(PLACE_STAGE))
+
+# views of the placed slice for the top, one session per corner
+abstract-slice:
+	for corner in slow fast typ; do \
+	  $(call ORFS,pbuf_slice,run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(PLACE_STAGE)) \
+	    > /dev/null || exit 1; \
+	done
+	ls $(call RESULTS,pbuf_slice)/pbuf_slice.lef $(call RESULTS,pbuf_slice)/pbuf_slice_*.lib
+
+synth-top:
+	$(call synthesize_level,pbuf,SYNTH_RESETS="rst_n reg_rst_n" SYNTH_BLACKBOXES=pbuf_slice)
+
+place-top:
+	$(call place_level,pbuf,$(PLACE_STAGE))
+
+# equivalence of the last placed netlist with the RTL
+EQUIV_STAGE ?= $(PLACE_STAGE)
+equiv-slice:
+	$(EQUIV_RUN) $(PBUF_BUILD)/pbuf_slice/equiv pbuf_slice \
+	  $(call RESULTS,pbuf_slice)/$(EQUIV_STAGE).v $(PBUF_BUILD)/pbuf_slice/synth/stages \
+	  "$(SLOW_LIBS)" "$(RTL_SOURCES)" clk scan_out
+
+# floorplan and scan check of each placed level, from its DEF
+SLICE_LEF = $(call RESULTS,pbuf_slice)/pbuf_slice.lef
+CHECK_LEGAL = $(if $(filter 3_5_place_dp,$(PLACE_STAGE)),1,0)
+check-floorplan:
+	env CHECK_DESIGN=$(call RESULTS,pbuf_slice)/$(PLACE_STAGE).def CHECK_LEFS="$(LEFS)" \
+	  CHECK_LEGAL=$(CHECK_LEGAL) $(OPEN_EXE) -exit $(PBUF_ROOT)/scripts/check_floorplan.tcl
+	if [ -f $(call RESULTS,pbuf)/$(PLACE_STAGE).def ]; then \
+	  env CHECK_DESIGN=$(call RESULTS,pbuf)/$(PLACE_STAGE).def CHECK_LEFS="$(LEFS) $(SLICE_LEF)" \
+	    CHECK_LEGAL=$(CHECK_LEGAL) $(OPEN_EXE) -exit $(PBUF_ROOT)/scripts/check_floorplan.tcl; \
+	fi
+
+# pictures of the placed levels
+images:
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS)" IMAGE_WIDTH=1000 \
+	  IMAGE_DEF=$(call RESULTS,pbuf_slice)/$(PLACE_STAGE).def IMAGE_FILE=$(PBUF_BUILD)/pbuf_slice.png \
+	  $(OPEN_EXE) -exit $(PBUF_ROOT)/flow/tcl/image.tcl > $(PBUF_BUILD)/pbuf_slice_image.log 2>&1
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(SLICE_LEF)" IMAGE_WIDTH=2000 \
+	  IMAGE_DEF=$(call RESULTS,pbuf)/$(PLACE_STAGE).def IMAGE_FILE=$(PBUF_BUILD)/pbuf.png \
+	  $(OPEN_EXE) -exit $(PBUF_ROOT)/flow/tcl/image.tcl > $(PBUF_BUILD)/pbuf_image.log 2>&1
+	ls $(PBUF_BUILD)/pbuf_slice.png $(PBUF_BUILD)/pbuf.png
+
+# the checks that CI runs: the slice through global placement, its
+# equivalence with the RTL, the floorplan check, and the faults that the
+# flow and the check must stop at
+CI_FLOW = $(MAKE) --no-print-directory -f $(PBUF_ROOT)/flow/flow.mk \
+  PBUF_BUILD=$(PBUF_BUILD)/ci PLACE_STAGE=3_3_place_gp
+flow-ci:
+	$(CI_FLOW) synth-slice
+	$(CI_FLOW) place-slice
+	$(CI_FLOW) check-floorplan
+	$(CI_FLOW) equiv-slice
+	env OPEN_EXE=$(OPEN_EXE) $(PBUF_ROOT)/scripts/flow_faults.sh $(PBUF_BUILD)/ci/faults
+
+clean-flow:
+	rm -rf $(PBUF_BUILD)/pbuf_slice $(PBUF_BUILD)/pbuf $(PBUF_BUILD)/faults

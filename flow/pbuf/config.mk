@@ -1,0 +1,55 @@
+export DESIGN_NAME = pbuf
+export DESIGN_NICKNAME = pbuf
+export PLATFORM = ihp-sg13g2
+
+FLOW_TCL = $(PBUF_ROOT)/flow/tcl
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLICE_DIR = $(PBUF_BUILD)/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PBUF_BUILD)/pbuf/synth/pbuf.v
+export SDC_FILE = $(PBUF_ROOT)/constraints/pbuf.sdc
+export PBUF_SDC = $(SDC_FILE)
+
+# corners, SRAM views and the placed slice's abstract
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(SLICE_DIR)/pbuf_slice.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(SLICE_DIR)/pbuf_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_DIR)/pbuf_slice_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(SLICE_DIR)/pbuf_slice_typ.lib
+
+# floorplan
+export DIE_AREA = 0 0 3600 2058.84
+export CORE_AREA = 35.04 35.28 3564.96 2023.56
+export TOP_PORT_STRIP = 30.24
+export MAKE_TRACKS = $(FLOW_TCL)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_TCL)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export POST_FLOORPLAN_TCL = $(FLOW_TCL)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_TCL)/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/top_macros.tcl
+export TAPCELL_TCL = $(FLOW_TCL)/rows.tcl
+export PDN_TCL = $(FLOW_TCL)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_TCL)/top_taps.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = clk 16 clk 17 clk 18 clk 19 reg_clk 20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/post_detail_place.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,54 @@
+export DESIGN_NAME = pbuf_slice
+export DESIGN_NICKNAME = pbuf_slice
+export PLATFORM = ihp-sg13g2
+
+FLOW_TCL = $(PBUF_ROOT)/flow/tcl
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(PBUF_BUILD)/pbuf_slice/synth/pbuf_slice.v
+export SDC_FILE = $(PBUF_ROOT)/constraints/pbuf_slice.sdc
+export PBUF_SDC = $(SDC_FILE)
+
+# corners and SRAM views
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# floorplan
+export DIE_AREA = 0 0 860.16 1549.8
+export CORE_AREA = 4.8 3.78 855.36 1546.02
+export MAKE_TRACKS = $(FLOW_TCL)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_TCL)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_TCL)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_TCL)/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/slice_macros.tcl
+export TAPCELL_TCL = $(FLOW_TCL)/rows.tcl
+export PDN_TCL = $(FLOW_TCL)/slice_pdn.tcl
+export POST_PDN_TCL = $(FLOW_TCL)/supply_check.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/post_detail_place.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# abstract for the top: the slice's routing layers are blocked whole
+export ABSTRACT_BLOCKED_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5

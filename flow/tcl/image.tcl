@@ -1,0 +1,14 @@
+# picture of a placed level from its DEF
+foreach lef $::env(IMAGE_LEFS) { read_lef $lef }
+read_def $::env(IMAGE_DEF)
+
+# cells, macros, pins and supply, without signal nets
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)

@@ -1,0 +1,10 @@
+# port budgets after the tree
+# The SDC is read again once the tree is built, so that the port delays
+# count from the mean clock arrival, and only then is timing repaired.
+set ::clock_tree_built 1
+read_sdc $::env(PBUF_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
