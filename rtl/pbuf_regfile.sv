@@ -1,0 +1,173 @@
+module pbuf_regfile (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        reg_access,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+
+  output logic        cfg_enable,
+  output logic        cfg_eg_enable,
+  output logic [2:0]  cfg_row_cycle,
+  output logic [15:0] cfg_refresh_interval,
+  output logic [35:0] cfg_port_limit,
+
+  input  logic        ev_cell_in,
+  input  logic [3:0]  ev_cell_out,
+  input  logic        ev_drop_long,
+  input  logic        ev_drop_framing,
+  input  logic        ev_drop_bytes,
+  input  logic        ev_drop_limit,
+  input  logic        ev_forced_refresh,
+
+  input  logic [8:0]  st_free_words,
+  input  logic [3:0]  st_list_nonempty,
+  input  logic [31:0] st_occupancy
+);
+
+  localparam logic [5:0] CTRL             = 6'h00;
+  localparam logic [5:0] ROW_CYCLE        = 6'h01;
+  localparam logic [5:0] REFRESH_INTERVAL = 6'h02;
+  localparam logic [5:0] PORT_LIMIT0      = 6'h03;
+  localparam logic [5:0] PORT_LIMIT1      = 6'h04;
+  localparam logic [5:0] PORT_LIMIT2      = 6'h05;
+  localparam logic [5:0] PORT_LIMIT3      = 6'h06;
+  localparam logic [5:0] CELLS_IN         = 6'h08;
+  localparam logic [5:0] CELLS_OUT        = 6'h09;
+  localparam logic [5:0] DROP_LONG        = 6'h0A;
+  localparam logic [5:0] DROP_FRAMING     = 6'h0B;
+  localparam logic [5:0] DROP_BYTES       = 6'h0C;
+  localparam logic [5:0] DROP_LIMIT       = 6'h0D;
+  localparam logic [5:0] FORCED_REFRESH   = 6'h0E;
+  localparam logic [5:0] STATUS           = 6'h0F;
+  localparam logic [5:0] OCCUPANCY        = 6'h10;
+
+  logic [5:0]  word;
+  logic        write_now;
+  logic [2:0]  row_cycle_clamped;
+  logic [15:0] refresh_clamped;
+  logic [2:0]  cells_out_step;
+
+  logic [31:0] cells_in;
+  logic [31:0] cells_out;
+  logic [31:0] drop_long;
+  logic [31:0] drop_framing;
+  logic [31:0] drop_bytes;
+  logic [31:0] drop_limit;
+  logic [31:0] forced_refresh;
+
+  // byte lanes are not decoded
+  logic [1:0] unused_byte_offset;
+
+  assign unused_byte_offset = reg_addr[1:0];
+  assign word               = reg_addr[7:2];
+  assign write_now          = reg_access && reg_write;
+
+  // clamps apply to the whole written word
+  always_comb begin
+    if (reg_wdata < 32'd2) begin
+      row_cycle_clamped = 3'd2;
+    end else if (reg_wdata > 32'd6) begin
+      row_cycle_clamped = 3'd6;
+    end else begin
+      row_cycle_clamped = reg_wdata[2:0];
+    end
+  end
+
+  always_comb begin
+    if (reg_wdata < 32'd64) begin
+      refresh_clamped = 16'd64;
+    end else if (reg_wdata > 32'h0000_FFFF) begin
+      refresh_clamped = 16'hFFFF;
+    end else begin
+      refresh_clamped = reg_wdata[15:0];
+    end
+  end
+
+  // configuration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_enable           <= 1'b1;
+      cfg_eg_enable        <= 1'b1;
+      cfg_row_cycle        <= 3'd3;
+      cfg_refresh_interval <= 16'd2048;
+      cfg_port_limit       <= {4{9'd256}};
+    end else if (write_now) begin
+      case (word)
+        CTRL: begin
+          cfg_enable    <= reg_wdata[0];
+          cfg_eg_enable <= reg_wdata[1];
+        end
+        ROW_CYCLE: begin
+          cfg_row_cycle <= row_cycle_clamped;
+        end
+        REFRESH_INTERVAL: begin
+          cfg_refresh_interval <= refresh_clamped;
+        end
+        PORT_LIMIT0: begin
+          cfg_port_limit[8:0] <= reg_wdata[8:0];
+        end
+        PORT_LIMIT1: begin
+          cfg_port_limit[17:9] <= reg_wdata[8:0];
+        end
+        PORT_LIMIT2: begin
+          cfg_port_limit[26:18] <= reg_wdata[8:0];
+        end
+        PORT_LIMIT3: begin
+          cfg_port_limit[35:27] <= reg_wdata[8:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // event counters
+  assign cells_out_step = 3'(ev_cell_out[0]) + 3'(ev_cell_out[1]) + 3'(ev_cell_out[2]) + 3'(ev_cell_out[3]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cells_in       <= '0;
+      cells_out      <= '0;
+      drop_long      <= '0;
+      drop_framing   <= '0;
+      drop_bytes     <= '0;
+      drop_limit     <= '0;
+      forced_refresh <= '0;
+    end else begin
+      cells_in       <= cells_in + 32'(ev_cell_in);
+      cells_out      <= cells_out + 32'(cells_out_step);
+      drop_long      <= drop_long + 32'(ev_drop_long);
+      drop_framing   <= drop_framing + 32'(ev_drop_framing);
+      drop_bytes     <= drop_bytes + 32'(ev_drop_bytes);
+      drop_limit     <= drop_limit + 32'(ev_drop_limit);
+      forced_refresh <= forced_refresh + 32'(ev_forced_refresh);
+    end
+  end
+
+  // read
+  always_comb begin
+    case (word)
+      CTRL:             reg_rdata = {30'd0, cfg_eg_enable, cfg_enable};
+      ROW_CYCLE:        reg_rdata = {29'd0, cfg_row_cycle};
+      REFRESH_INTERVAL: reg_rdata = {16'd0, cfg_refresh_interval};
+      PORT_LIMIT0:      reg_rdata = {23'd0, cfg_port_limit[8:0]};
+      PORT_LIMIT1:      reg_rdata = {23'd0, cfg_port_limit[17:9]};
+      PORT_LIMIT2:      reg_rdata = {23'd0, cfg_port_limit[26:18]};
+      PORT_LIMIT3:      reg_rdata = {23'd0, cfg_port_limit[35:27]};
+      CELLS_IN:         reg_rdata = cells_in;
+      CELLS_OUT:        reg_rdata = cells_out;
+      DROP_LONG:        reg_rdata = drop_long;
+      DROP_FRAMING:     reg_rdata = drop_framing;
+      DROP_BYTES:       reg_rdata = drop_bytes;
+      DROP_LIMIT:       reg_rdata = drop_limit;
+      FORCED_REFRESH:   reg_rdata = forced_refresh;
+      STATUS:           reg_rdata = {12'd0, st_list_nonempty, 7'd0, st_free_words};
+      OCCUPANCY:        reg_rdata = st_occupancy;
+      default:          reg_rdata = 32'd0;
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,407 @@
+module pbuf_slice_egress #(
+  parameter int QUEUES = 32,
+  parameter int QB     = $clog2(QUEUES)
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                ctl_eg_enable,
+
+  input  logic [QUEUES-1:0]   queue_ready,
+  input  logic [QUEUES*7-1:0] queue_head,
+  output logic                pick,
+  output logic [QB-1:0]       pick_queue,
+
+  output logic [6:0]          walk_cell,
+  output logic [QB-1:0]       walk_queue,
+  output logic                finish,
+  input  logic [6:0]          walk_next,
+  input  logic                walk_end,
+  input  logic [5:0]          walk_bytes,
+
+  output logic                rd_en,
+  output logic [7:0]          rd_addr,
+  input  logic [127:0]        rd_data,
+
+  output logic                freed,
+  output logic [6:0]          freed_cell,
+
+  output logic                eg_valid,
+  input  logic                eg_ready,
+  output logic [127:0]        eg_data,
+  output logic                eg_start,
+  output logic                eg_end,
+  output logic [4:0]          eg_bytes,
+  output logic [QB-1:0]       eg_queue
+);
+
+  // Beats issued and not yet taken are held to the output queue plus the
+  // output register. Five covers the loop from an issue to the room a take
+  // gives back, so a packet streams without gaps at full rate.
+  localparam int CAPACITY = 5;
+  localparam int DEPTH    = 4;
+
+  typedef struct packed {
+    logic          start;
+    logic          last;
+    logic [4:0]    bytes;
+    logic [QB-1:0] queue_number;
+    logic          free;
+    logic [6:0]    index;
+  } beat_info_t;
+
+  logic eg_enable;
+
+  logic [QB-1:0]       last_pick;
+  logic [QUEUES-1:0]   eligible;
+  logic [QUEUES-1:0]   above_last;
+  logic [2*QUEUES-1:0] doubled;
+  logic [2*QUEUES-1:0] lowest;
+  logic [QUEUES-1:0]   grant;
+  logic [6:0]          grant_head;
+
+  logic          pending;
+  logic [QB-1:0] pending_queue;
+  logic [6:0]    pending_head;
+
+  logic       walking;
+  logic       second;
+  logic       walk_first;
+  logic       cell_last;
+  logic [5:0] cell_bytes;
+
+  logic [2:0] used;
+  logic       room;
+  logic       need_second;
+  logic       issue_first;
+  logic       issue_second;
+  logic       issue;
+  logic       advance;
+  logic       direct;
+  logic       take_pending;
+  logic [6:0] start_cell;
+  logic       take;
+
+  logic          read_valid;
+  logic [6:0]    read_cell;
+  logic          read_beat;
+  logic          read_start;
+  logic [QB-1:0] read_queue;
+  logic          beat_last;
+  logic [4:0]    beat_bytes;
+
+  logic         fetch_valid;
+  beat_info_t   fetch_info;
+  logic         data_valid;
+  beat_info_t   data_info;
+  logic [127:0] data_beat;
+
+  logic [127:0] entry_data [DEPTH];
+  beat_info_t   entry_info [DEPTH];
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
+  logic [2:0]   fill;
+  logic         queued;
+  logic         refill;
+  logic         out_load;
+  logic         from_queue;
+  logic         bypass;
+  logic         push;
+  beat_info_t   load_info;
+  logic [127:0] load_data;
+  logic         out_free;
+  logic [6:0]   out_cell;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eg_enable <= 1'b0;
+    end else begin
+      eg_enable <= ctl_eg_enable;
+    end
+  end
+
+  // round-robin pick of a queue with a complete packet
+  assign eligible = eg_enable ? queue_ready : '0;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      above_last[q] = (QB'(q) > last_pick);
+    end
+  end
+
+  assign doubled = {eligible, eligible & above_last};
+  assign lowest  = doubled & (~doubled + 1'b1);
+  assign grant   = lowest[QUEUES-1:0] | lowest[2*QUEUES-1:QUEUES];
+  assign pick    = !pending && (eligible != '0);
+
+  always_comb begin
+    pick_queue = '0;
+    grant_head = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (grant[q]) begin
+        pick_queue = pick_queue | QB'(q);
+        grant_head = grant_head | queue_head[7*q +: 7];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_pick <= QB'(QUEUES - 1);
+    end else if (pick) begin
+      last_pick <= pick_queue;
+    end
+  end
+
+  // walker issue and advance
+  assign room         = (used < 3'(CAPACITY));
+  assign need_second  = !(cell_last && (cell_bytes <= 6'd16));
+  assign issue_first  = walking && !second && room;
+  assign issue_second = walking && second && need_second && room;
+  assign issue        = issue_first || issue_second;
+  assign advance      = walking && second && (!need_second || room);
+  assign finish       = advance && cell_last;
+
+  // A packet picked while the walker is busy waits in the pending slot. Its
+  // first cell comes from the link of the cell just finished when it is of
+  // the same queue, since the queue head is only brought up to date then.
+  assign direct       = pick && !walking;
+  assign take_pending = pending && (!walking || finish);
+  assign pending_head = queue_head[7*pending_queue +: 7];
+  assign start_cell   = (walking && (pending_queue == walk_queue)) ? walk_next : pending_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending       <= 1'b0;
+      pending_queue <= '0;
+    end else if (take_pending) begin
+      pending <= 1'b0;
+    end else if (pick && walking) begin
+      pending       <= 1'b1;
+      pending_queue <= pick_queue;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walking    <= 1'b0;
+      second     <= 1'b0;
+      walk_first <= 1'b0;
+      walk_cell  <= '0;
+      walk_queue <= '0;
+    end else begin
+      if (issue) begin
+        walk_first <= 1'b0;
+      end
+      if (direct) begin
+        walking    <= 1'b1;
+        second     <= 1'b0;
+        walk_first <= 1'b1;
+        walk_cell  <= grant_head;
+        walk_queue <= pick_queue;
+      end else if (take_pending) begin
+        walking    <= 1'b1;
+        second     <= 1'b0;
+        walk_first <= 1'b1;
+        walk_cell  <= start_cell;
+        walk_queue <= pending_queue;
+      end else if (finish) begin
+        walking <= 1'b0;
+        second  <= 1'b0;
+      end else if (advance) begin
+        second    <= 1'b0;
+        walk_cell <= walk_next;
+      end else if (issue_first) begin
+        second <= 1'b1;
+      end
+    end
+  end
+
+  // cell info, looked up while the first beat is issued
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_last  <= 1'b0;
+      cell_bytes <= '0;
+    end else if (walking && !second) begin
+      cell_last  <= walk_end;
+      cell_bytes <= walk_bytes;
+    end
+  end
+
+  // read issue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_cell  <= '0;
+      read_beat  <= 1'b0;
+      read_start <= 1'b0;
+      read_queue <= '0;
+    end else if (issue) begin
+      read_cell  <= walk_cell;
+      read_beat  <= second;
+      read_start <= walk_first;
+      read_queue <= walk_queue;
+    end
+  end
+
+  assign rd_en   = read_valid;
+  assign rd_addr = {read_cell, read_beat};
+
+  // beat framing, from the cell info still held for the beat in flight
+  assign beat_last = cell_last && (read_beat || (cell_bytes <= 6'd16));
+
+  always_comb begin
+    if (!beat_last) begin
+      beat_bytes = 5'd16;
+    end else if (read_beat) begin
+      beat_bytes = 5'(cell_bytes - 6'd16);
+    end else begin
+      beat_bytes = cell_bytes[4:0];
+    end
+  end
+
+  // sram access cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      data_valid  <= 1'b0;
+    end else begin
+      fetch_valid <= read_valid;
+      data_valid  <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_info.start        <= read_start;
+    fetch_info.last         <= beat_last;
+    fetch_info.bytes        <= beat_bytes;
+    fetch_info.queue_number <= read_queue;
+    fetch_info.free         <= read_beat || beat_last;
+    fetch_info.index        <= read_cell;
+    data_info               <= fetch_info;
+  end
+
+  // read data straight into a register, since it comes late in the cycle
+  always_ff @(posedge clk) begin
+    data_beat <= rd_data;
+  end
+
+  // output queue
+  assign queued     = (fill != 3'd0);
+  assign refill     = queued || data_valid;
+  assign take       = eg_valid && eg_ready;
+  assign out_load   = !eg_valid || eg_ready;
+  assign from_queue = out_load && queued;
+  assign bypass     = out_load && !queued && data_valid;
+  assign push       = data_valid && !bypass;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] beat;
+    beat_info_t   info;
+
+    pbuf_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (data_valid && (write_pointer == 2'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= data_beat;
+      info <= data_info;
+    end
+
+    assign entry_data[i] = beat;
+    assign entry_info[i] = info;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      fill          <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (from_queue) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      if (push && !from_queue) begin
+        fill <= fill + 3'd1;
+      end else if (from_queue && !push) begin
+        fill <= fill - 3'd1;
+      end
+    end
+  end
+
+  // the select does not depend on eg_ready, which only enables the load
+  assign load_info = queued ? entry_info[read_pointer] : data_info;
+  assign load_data = queued ? entry_data[read_pointer] : data_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else if (issue && !take) begin
+      used <= used + 3'd1;
+    end else if (take && !issue) begin
+      used <= used - 3'd1;
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eg_valid <= 1'b0;
+      eg_start <= 1'b0;
+      eg_end   <= 1'b0;
+      eg_bytes <= '0;
+      eg_queue <= '0;
+    end else if (out_load) begin
+      eg_valid <= refill;
+      if (refill) begin
+        eg_start <= load_info.start;
+        eg_end   <= load_info.last;
+        eg_bytes <= load_info.bytes;
+        eg_queue <= load_info.queue_number;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load && refill) begin
+      eg_data  <= load_data;
+      out_free <= load_info.free;
+      out_cell <= load_info.index;
+    end
+  end
+
+  // cell return, one cycle after its last beat is taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freed      <= 1'b0;
+      freed_cell <= '0;
+    end else begin
+      freed      <= take && out_free;
+      freed_cell <= out_cell;
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      a_used_range: assert (used <= 3'(CAPACITY));
+      a_queue_overflow: assert (!push || (fill < 3'(DEPTH)) || from_queue);
+    end
+  end
+
+endmodule
