@@ -70,8 +70,8 @@ Write wheel and bank map
 
 Each cell is written to the RLDRAM at a write slot (see Command slots). Its
 bank is the first bank, counting from the one after the last bank written,
-that is free at that slot (see Bank timers) and is not reserved for the next
-read. Its address within the bank is ``{map word, slot}``: the map word that
+that is free at that slot (see Bank timers), is not reserved for the next
+read, and is not held for a forced refresh (see Refresh). Its address within the bank is ``{map word, slot}``: the map word that
 lists the cell's bank (8 bits) and the cell's position in that word (4
 bits). Map words are owned by one packet at a time, so addresses never
 collide and need no free list of their own.
@@ -196,10 +196,16 @@ refresh's slot and is none of the following:
 * a bank that holds the next cell of a packet in the window,
 * the bank of the first cell of a port's head packet.
 
-When the read slots left in a round equal the banks not yet refreshed, the
-refresh is forced: the last two rules are dropped, and ``FORCED_REFRESH``
-counts it. A forced refresh can cost a read slot. Every bank is then
-refreshed at least once in any two rounds, whatever the traffic.
+When the read slots left in a round are no more than the banks not yet
+refreshed plus three, refresh is forced. The last two rules are then
+dropped, the banks still to be refreshed take no new read or write, and each
+read slot's cycle refreshes one of them that is free. ``FORCED_REFRESH``
+counts every refresh issued while forced. A forced refresh can cost a read
+or a write slot. Forcing at the last slot alone is not enough, because the
+reads and writes issued just before it can still hold the last banks in
+their row cycle. With the three slots of margin and the banks held, every
+bank is refreshed exactly once a round, whatever the traffic. A write to
+``REFRESH_INTERVAL`` starts a new round.
 
 Read return
 ~~~~~~~~~~~

@@ -1,0 +1,323 @@
+Agama-PBUF testbench
+====================
+
+The testbench drives ``pbuf`` at its ports and checks what it sees there
+against a reference model written from the Agama-PBUF specification and the
+Agama-PBUF interface. It never looks inside the design and overrides no
+parameter. The top module is ``pbuf_tb``, which holds the design as ``dut``
+with its default parameters (16 queues a port). One build serves every run,
+and the plusarg ``+test`` picks the run. The bench runs in Verilator
+(``--binary --timing``) and in the team's simulator, and writes no file.
+
+Structure
+---------
+
+=====================================  =======================================
+file                                   contents
+=====================================  =======================================
+``tb/pbuf_tb.sv``                      top module: clocks, resets, stimulus,
+                                       register access, pass-through check,
+                                       watchdog
+``tb/pbuf_tb_tests.svh``               the runs, included by the top module
+``tb/pbuf_tb_pkg.sv``                  package with the shared bench state
+``tb/pbuf_ref_model.svh``              class ``pbuf_ref_model``
+``tb/pbuf_packet.svh``                 class ``pbuf_packet``
+``tb/pbuf_random.svh``                 class ``pbuf_random`` (xorshift), so
+                                       that a seed gives the same stimulus in
+                                       both simulators
+``tb/pbuf_in_driver.sv``               ingress driver and monitor
+``tb/pbuf_eg_sink.sv``                 egress sink, one for each port
+``tb/pbuf_rld_phy.sv``                 RLDRAM PHY model
+``tb/pbuf_reg_master.sv``              register-port master on ``reg_clk``
+``tb/RM_IHPSG13_2P_256x32_c2_bm_bist   SRAM model, in place of the kit's
+.sv``
+``tb/models/sg13g2_slgcp_1.sv``        clock-gate cell model for Verilator
+                                       runs outside sign-off
+``tb/pbuf_tb.f``                       bench file list
+``tb/pbuf_tb.runs``                    plusargs of the runs, one a line
+``tb/run_bench.sh``                    Verilator build and runs
+=====================================  =======================================
+
+Every packet carries a cell number in bytes 0 to 3 of each cell's first beat.
+The PHY model reads it back from the write data, which ties each RLDRAM
+command to its cell without looking inside the design.
+
+Reference model
+---------------
+
+The model follows every beat that ingress accepts (``in_valid`` and
+``in_ready`` high), so it does not depend on when the design takes a beat. It
+applies the rules of the specification's Ingress section in the order they
+are seen:
+
+* a beat with ``in_start`` while a packet is open drops the open packet as a
+  framing error, unless an earlier error already counted it, and opens the
+  next packet;
+* beats without ``in_start`` while no packet is open form one framing run,
+  counted once, up to the next ``in_start``;
+* the 49th cell drops the packet as too long at its first beat;
+* a byte count of 0 or above 32, or below 32 on a cell that is not the last,
+  drops the packet at that cell;
+* a packet whose port holds ``PORT_LIMITk`` or more map words is dropped at
+  its first beat.
+
+A dropped packet still takes its beats up to its end or the next start. After
+a core reset no packet is open, so the rest of a packet that the classifier
+goes on sending is one framing run. ``in_end`` and ``in_bytes`` count only on
+a cell's first beat and ``in_queue`` only on a packet's first beat. The
+driver puts random values on them elsewhere.
+
+An accepted packet is added to the list of its egress port and queue. Its
+egress beats are the ingress beats, except that the second beat of a last
+cell of 16 bytes or fewer is left out. The valid bytes are 16 on every beat
+but the last.
+
+The model of map words held by a port counts the packets that the port's
+slice cannot admit yet. A port admits its packets in order while its slice
+has credit for the whole packet (128 cells, less the cells not yet taken at
+egress). This is exact only once the buffer has settled, so a run that sets
+a small ``PORT_LIMITk`` sends each packet to that port after the previous one
+has settled. The same count gives ``STATUS`` and ``OCCUPANCY`` in a settled
+state.
+
+The register model holds the reset values, the clamping of ``ROW_CYCLE`` (2
+to 6) and ``REFRESH_INTERVAL`` (64 and above), the nine bits of each
+``PORT_LIMITk``, writes to read-only and unlisted addresses being ignored,
+unlisted addresses reading zero, and the two low address bits being ignored.
+Only the defined bits of a register are compared. The counters are the
+model's own (``CELLS_OUT``, the four drop counters) or the PHY model's write
+commands (``CELLS_IN``). ``FORCED_REFRESH`` is checked where a run can
+predict it. A core reset returns the model to its reset state, and a write
+acknowledged before or during a core reset is taken as wiped by it.
+
+RLDRAM PHY model
+----------------
+
+The PHY model stores every written cell by bank and address and checks the
+command port cycle by cycle.
+
+=============================================  ================================
+check                                          rule
+=============================================  ================================
+writes and reads on alternate cycles, each     Command slots (R1)
+side on its own parity, a refresh only in a
+read slot's cycle
+no write command while write data is due,      Command slots (R1)
+and no two read-data beats due in one cycle
+row cycle in cycles: after a read or write     Bank timers
+in cycle *c* the bank is next used at
+*c* + ``ROW_CYCLE``, after a refresh at
+*c* + ``ROW_CYCLE`` + 1
+row cycle in nanoseconds, with a refresh       Bank timers (R4)
+taken half a period after its edge (20 ns
+part, 14 ns for the run at ``ROW_CYCLE`` = 2)
+each write goes to the first free bank after   Write wheel and bank map
+the last one written that is not the bank of
+the read in the next cycle
+address slot of each cell (cells 0 to 9 in     Write wheel and bank map
+the header word, then 16 a word) and one map
+word for each group of cells
+every bank refreshed within any                Refresh
+2 x ``REFRESH_INTERVAL`` cycles after a core
+reset, with slack after a change of interval
+no command or refresh during a core reset      Resets
+and in the two cycles of the reset
+synchronizer
+no read of an address never written            Command slots
+=============================================  ================================
+
+Read data returns as two consecutive beats, in command order, a fixed latency
+after the command (``rld_latency``, 16 in the workload and one-port runs and
+1 to 12 elsewhere). Random data is driven while ``rld_rdata_valid`` is low.
+The PHY model goes on returning data during a core reset, as the real PHY
+would. It also counts write commands (for ``CELLS_IN``), refreshes of given
+banks (for ``FORCED_REFRESH``) and the first N commands of each kind from a
+given cycle (for the throughput figures).
+
+Egress sinks
+------------
+
+Each sink drives ``egK_ready`` at random with a percentage that a run sets
+(100 is always ready, 0 stalls the port). For each beat taken it checks the
+start and end flags, ``egK_bytes``, the queue (constant over the packet), the
+valid bytes of the data, and that the packet is the oldest expected one of
+its queue. Once a packet has started, ``egK_valid`` must stay high until its
+last beat, so packets of different queues can only follow one another whole.
+``egK_valid`` must be low during a core reset and the two cycles after it. A
+packet cut by a core reset is discarded. A sink counts each cell whose last
+beat is taken, for ``CELLS_OUT`` and for the slice's credit.
+
+A sink also checks the egress latency of the Reassembly slice section: a
+packet's first beat must be offered at most nine cycles after the last
+read-data beat of its last cell, when at that beat its port was sending
+nothing, no other packet of the port had completed, ``CTRL.eg_enable`` was
+known to be set and no other packet of the port started first.
+
+Register-port master
+--------------------
+
+The master runs the four-phase handshake on ``reg_clk``, driving on the
+falling edge. It keeps ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable
+while ``cfg_req`` is high, lowers ``cfg_req`` 0 to 2 cycles after it sees
+``cfg_ack``, and starts the next access only once ``cfg_ack`` is low. A
+register-port reset cuts the access short, and the master starts it again in
+the first ``reg_clk`` cycle after the release. The master checks that:
+
+* ``cfg_ack`` changes only at a rising ``reg_clk`` edge, or when
+  ``reg_rst_n`` falls;
+* ``cfg_ack`` rises once for each request and never without one;
+* ``cfg_ack`` is low during a register-port reset;
+* ``cfg_rdata`` holds while ``cfg_ack`` is high after a read;
+* an acknowledge comes within 100 ``reg_clk`` cycles.
+
+SRAM model
+----------
+
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` keeps the kit model's ports. Port A
+writes under ``A_MEN`` and ``A_WEN`` with the bit mask ``A_BM``, and port B
+reads under ``B_MEN`` and ``B_REN``. Read data follows the rising edge and
+holds until the next read. A read and a write of one address in one cycle
+raise an error and return random data, since the kit's model has no conflict
+handling (R2). The model also checks that ``A_DLY`` and ``B_DLY`` are 1,
+``A_BIST_EN`` and ``B_BIST_EN`` are 0, and that port B never writes. The
+sign-off configuration names this file as the macro's model, so that it
+replaces the kit's model in gate-level runs too.
+
+Other checks
+------------
+
+``pt_in`` is random on every bit in every cycle, which toggles it 50% of the
+time, and ``pt_out`` must equal it two cycles later, also during resets.
+``in_ready`` must be low during a core reset, during the two cycles after it,
+and while ``CTRL.enable`` is known to be low. Every run has a watchdog on
+its cycle count, and every wait for the design has its own time-out.
+
+Runs
+----
+
+========================  =====================================  ==========
+plusargs                  what the run does and checks           covers
+========================  =====================================  ==========
+``+test=workload          peak workload: back-to-back packets    Throughput,
++seed=1``                 of 1 to 48 cells to random queues of   R1
+                          all ports, every sink ready 90% of
+                          the time, read latency 16, pass-
+                          through toggling. Egress is held off
+                          until 900 cells are written, then
+                          released. Prints both throughput
+                          figures and fails below 128
+``+test=one_port          48-cell packets of 1,536 bytes to one  R3
++seed=2``                 port, sink always ready, read latency
+                          16; reads and writes at 128 bits a
+                          cycle over 2,048 commands
+``+test=one_queue         one-cell packets to one queue at full  R4, R5
++seed=3``                 rate, ``REFRESH_INTERVAL`` = 64, no
+                          backlog: no read slot may be lost over
+                          4,096 reads; ``FORCED_REFRESH`` must
+                          stay 0
+``+test=short_packets     one-cell packets to one port and two   R2, R1
++seed=4``                 queues, back to back with the sink
+                          ready 60% of the time, then with
+                          gaps, then in bursts; the SRAM model
+                          flags any read and write of one word
+                          in one cycle
+``+test=errors            register map after reset (reset        Ingress,
++seed=5``                 values, clamping, read-only and        Registers
+                          unlisted addresses); 200 units of
+                          traffic, 30% of them errors (too long,
+                          start inside a packet, beats without
+                          start, bad byte counts); ingress with
+                          ``CTRL.enable`` low; ``PORT_LIMIT3``
+                          of 0; a stalled port against a limit
+                          of 4 with ``STATUS`` and
+                          ``OCCUPANCY`` checked
+``+test=refresh_stall     ``REFRESH_INTERVAL`` = 256; traffic,   Refresh
++seed=6``                 then ``CTRL.eg_enable`` low for four
+                          rounds, then every sink stalled for
+                          four rounds; ``FORCED_REFRESH`` must
+                          grow by the refreshes of the head
+                          packets' first banks; then drain, and
+                          traffic at ``ROW_CYCLE`` = 6 and 2
+``+test=core_reset        core reset alone at 320 ns in mid-     Resets, R6,
++seed=7``                 traffic with reads outstanding, three  L2
+                          times; the classifier goes on; an
+                          access in the first ``reg_clk`` cycle
+                          after the release; register values
+                          and counters after it
+``+test=reg_reset         register-port reset alone at 160 ns    Resets
++seed=8``                 at a different point of a write in
+                          each of 12 accesses, with traffic;
+                          the access is started again and its
+                          value, and the other registers, must
+                          stand
+``+test=both_resets       both resets together in mid-traffic    Resets
++seed=9``                 and mid-access, four times, with
+                          lengths of 160 to 400 ns
+``+test=reset_handshake   core reset asserted in each of ten     R6
++seed=10``                ``reg_clk`` cycles of a read and of a
+                          write, at two phases: one acknowledge
+                          a request, read data from before the
+                          reset if acknowledged before the
+                          release, reset values after it
+``+test=random_start      from a random state with both resets   Resets
++seed=20                  released, both resets asserted while
++verilator+rand+reset+2   the clocks run, then traffic and a
++verilator+seed+20``      core reset
+``+test=gaps +seed=12``   gaps in ingress, sinks changing every  R1
+                          700 cycles, ``CTRL.eg_enable``
+                          switched off and on, read latency 1,
+                          ``ROW_CYCLE`` = 4
+========================  =====================================  ==========
+
+Every run ends by draining the buffer and comparing ``CELLS_IN``,
+``CELLS_OUT``, the four drop counters, ``STATUS`` and ``OCCUPANCY`` with the
+model, and it prints ``FIGURE cycles``. The finding numbers refer to the
+design review.
+
+Throughput measurement
+----------------------
+
+The figures ``write_bits_per_cycle`` and ``read_bits_per_cycle`` are
+256 x (N - 1) bits over the cycles between the first and the last of
+N = 4,096 consecutive commands of one kind, counted at ``rld_cmd_valid``. The
+window opens with the first command of each kind 512 cycles after egress is
+released. By then ingress has run at full rate for over 1,800 cycles and
+about 900 cells wait in the RLDRAM or the slices, so that a read never waits
+for a packet to complete, which the Throughput section takes as steady state.
+The window closes 8,190 cycles later at full rate, while ingress still runs.
+The power window for activity (``FIGURE power_from_ns`` and
+``power_to_ns``) is 4 us inside it.
+
+Running
+-------
+
+``tb/run_bench.sh`` builds the bench in Verilator with every file of
+``rtl/`` and runs each line of ``tb/pbuf_tb.runs`` with
+``+period_ns=7.407``, printing the result and time of each run. Sign-off
+builds and runs the same lines from the design description, whose bench
+plusargs must equal ``tb/pbuf_tb.runs``. ``tb`` is an include directory of
+both the design and the bench. The simulator's make target is described in
+the tools README.
+
+The random start takes Verilator's ``+verilator+rand+reset+2`` and
+``+verilator+seed+N``, which sign-off passes through. The simulator is given
+its own random two-state start of ``pbuf`` for that run.
+
+For debugging, ``+trace_rld``, ``+trace_eg`` and ``+trace_cfg`` print the
+command port, the egress beats and the register port.
+
+What is not checked
+-------------------
+
+* The read scheduler's choice among pending cells, the window's age order,
+  and the refresh choice outside forced refreshes. Only their effects are
+  seen (order, throughput, refresh interval, ``FORCED_REFRESH`` while every
+  port is stalled).
+* The port limit while traffic to the limited port is in flight, since the
+  map words held then depend on internal timing.
+* Whether a write acknowledged during a core reset had been carried out
+  before it, since the reset clears the register. Reads give that check.
+* ``FORCED_REFRESH`` under moving traffic, other than staying 0 in the
+  one-queue run.
+* Scan, ``test_mode`` and the clock gates' test enable, which every run
+  holds low.
