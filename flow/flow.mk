@@ -9,7 +9,7 @@ NUM_CORES ?= 8
 export NUM_CORES
 
 RTL_SOURCES ?= $(sort $(wildcard $(PBUF_ROOT)/rtl/*.sv))
-QUEUES ?= 16
+QUEUES ?= 32
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist

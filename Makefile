@@ -1,0 +1,43 @@
+# Agama-PBUF: simulation, sign-off runs and the layout flow
+
+SHELL := /bin/bash
+LEVELS := pbuf_slice pbuf
+SIGNOFF_OUT := build/signoff
+
+include flow/flow.mk
+-include tools/bench.mk
+-include model/model.mk
+
+.PHONY: ci sim bench bench-mutants early signoff-bench clean
+
+# the testbench in Verilator, every run of tb/pbuf_tb.runs
+sim:
+	tb/run_bench.sh
+
+# sign-off's function checks at both levels: lock, design and bench
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
+	done
+
+# mutants at both levels
+bench-mutants:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only mutants --out $(SIGNOFF_OUT)/$$level.mutants || exit 1; \
+	done
+
+# constraints and taps before routing: the slice on its CI placement, the
+# top on its synthesized netlist with the slice's views from that placement
+CI_RESULTS = build/flow/ci/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base
+early:
+	signoff run signoff/pbuf_slice.toml --early $(CI_RESULTS)/3_3_place_gp.def --out $(SIGNOFF_OUT)/pbuf_slice.early
+	signoff run signoff/pbuf.toml --early build/flow/ci/pbuf/synth/pbuf.v -D slice=$(CI_RESULTS) \
+	  --out $(SIGNOFF_OUT)/pbuf.early
+
+# what CI runs on every landing
+ci: bench flow-ci
+	$(MAKE) --no-print-directory -f flow/flow.mk PBUF_BUILD=$(abspath build/flow/ci) PLACE_STAGE=3_3_place_gp abstract-slice synth-top
+	$(MAKE) --no-print-directory early
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,114 @@
+include = "signoff/pbuf.limits.toml"
+design = "designs/pbuf.json"
+patience = 3
+
+[vars]
+slice = "build/flow/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base"
+
+[files]
+synth = "build/flow/pbuf/synth/pbuf.v"
+def = "build/flow/pbuf/results/ihp-sg13g2/pbuf/base/6_final.def"
+gds = "build/flow/pbuf/results/ihp-sg13g2/pbuf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pbuf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbuf.sdc"]
+
+# shift keeps the functional budgets of the specification on every
+# interface, against the 40 ns shift clock
+[[timing.port]]
+name = ["rld_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["eg*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["pt_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# scan ports: a quarter of their clock's period, 10 ns in shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 1.852]
+output_ns = [0.0, 1.852]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "pbuf_slice"
+lef = "$slice/pbuf_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/pbuf_slice_slow.lib", typical = "$slice/pbuf_slice_typ.lib", fast = "$slice/pbuf_slice_fast.lib" }
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds the reset synchronizers transparent in shift, so the raw resets reach every flop; they are held inactive while shifting"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "registered request into clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack_core"]
+reason = "core acknowledge into reg_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.reg_write", "u_reg_port.reg_addr", "u_reg_port.reg_wdata"]
+reason = "access fields loaded as the request rises and held by the four-phase handshake; the core samples them only on the strobe that follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data"]
+reason = "read data loaded before the acknowledge rises and held while cfg_ack is high"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,66 @@
+include = "signoff/pbuf_slice.limits.toml"
+design = "designs/pbuf_slice.json"
+
+[files]
+synth = "build/flow/pbuf_slice/synth/pbuf_slice.v"
+def = "build/flow/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base/6_final.def"
+gds = "build/flow/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pbuf_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbuf_slice.sdc"]
+
+# the slice's own budgets (specification, section Partition budgets), the
+# same in both modes
+[[timing.port]]
+name = ["cell_*", "ctl_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["credit_*", "stat_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["eg_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+# the top's synchronized reset leaves a register in the band
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 3.0]
+
+# scan ports: a quarter of the period, 10 ns in shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 1.852]
+output_ns = [0.0, 1.852]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
