@@ -5,7 +5,7 @@ The testbench drives ``pbuf`` at its ports and checks what it sees there
 against a reference model written from the Agama-PBUF specification and the
 Agama-PBUF interface. It never looks inside the design and overrides no
 parameter. The top module is ``pbuf_tb``, which holds the design as ``dut``
-with its default parameters (16 queues a port). One build serves every run,
+with its default parameters (32 queues a port). One build serves every run,
 and the plusarg ``+test`` picks the run. The bench runs in Verilator
 (``--binary --timing``) and in the team's simulator, and writes no file.
 
@@ -113,7 +113,9 @@ taken half a period after its edge (20 ns
 part, 14 ns for the run at ``ROW_CYCLE`` = 2)
 each write goes to the first free bank after   Write wheel and bank map
 the last one written that is not the bank of
-the read in the next cycle
+the read in the next cycle, or passes over
+only banks not yet refreshed in the round
+(held for a forced refresh)
 address slot of each cell (cells 0 to 9 in     Write wheel and bank map
 the header word, then 16 a word) and one map
 word for each group of cells
@@ -259,10 +261,11 @@ plusargs                  what the run does and checks           covers
                           a request, read data from before the
                           reset if acknowledged before the
                           release, reset values after it
-``+test=random_start      from a random state with both resets   Resets
-+seed=20                  released, both resets asserted while
-+verilator+rand+reset+2   the clocks run, then traffic and a
-+verilator+seed+20``      core reset
+``+test=random_start      from a random state, both resets       Resets
++seed=20                  asserted from the first cycle while
++verilator+rand+reset+2   the clocks run and released at their
++verilator+seed+20``      lengths, then traffic and a core
+                          reset
 ``+test=gaps +seed=12``   gaps in ingress, sinks changing every  R1
                           700 cycles, ``CTRL.eg_enable``
                           switched off and on, read latency 1,
@@ -321,3 +324,9 @@ What is not checked
   one-queue run.
 * Scan, ``test_mode`` and the clock gates' test enable, which every run
   holds low.
+* The write wheel's exact choice inside a forced-refresh window: the check
+  allows the wheel to pass over banks not yet refreshed in the round at any
+  time, not only while refresh is forced.
+* Behaviour before the first reset. The design's internal assertions hold
+  only once a reset has acted, so the random-start run asserts both resets
+  from its first cycle.
