@@ -148,44 +148,48 @@ and writes there are ignored. Writes to read-only registers are ignored.
 Every register returns to its reset value on a core reset (``rst_n``) and is
 untouched by a register-port reset (``reg_rst_n``) alone.
 
-=======  ===================  ====  ==========  ==============================
-address  name                 type  reset       fields
-=======  ===================  ====  ==========  ==============================
-0x00     ``CTRL``             rw    0x3         bit 0 ``enable``: ingress takes
-                                                beats. Bit 1 ``eg_enable``:
-                                                slices start new packets at
-                                                egress
-0x04     ``ROW_CYCLE``        rw    3           bits 2:0, the row cycle in core
-                                                cycles. A write below 2 stores
-                                                2, above 6 stores 6
-0x08     ``REFRESH_INTERVAL`` rw    2048        bits 15:0, the length of a
-                                                refresh round in core cycles.
-                                                A write below 64 stores 64
-0x0C     ``PORT_LIMIT0``      rw    256         bits 8:0, map words that port
-                                                0 may hold before new packets
-                                                to it are dropped
-0x10     ``PORT_LIMIT1``      rw    256         as ``PORT_LIMIT0``, port 1
-0x14     ``PORT_LIMIT2``      rw    256         as ``PORT_LIMIT0``, port 2
-0x18     ``PORT_LIMIT3``      rw    256         as ``PORT_LIMIT0``, port 3
-0x20     ``CELLS_IN``         ro    0           cells written to the RLDRAM
-0x24     ``CELLS_OUT``        ro    0           cells sent whole at egress,
-                                                all ports
-0x28     ``DROP_LONG``        ro    0           packets dropped as longer than
-                                                48 cells
-0x2C     ``DROP_FRAMING``     ro    0           packets dropped for framing
-0x30     ``DROP_BYTES``       ro    0           packets dropped for a byte
-                                                count error
-0x34     ``DROP_LIMIT``       ro    0           packets dropped by a port limit
-0x38     ``FORCED_REFRESH``   ro    0           refreshes forced at the end of
-                                                a round
-0x3C     ``STATUS``           ro    --          bits 8:0 free map words, bits
-                                                19:16 order list of port 0 to 3
-                                                not empty
-0x40     ``OCCUPANCY``        ro    0           bits 7:0, 15:8, 23:16, 31:24:
-                                                cells held in slices 0 to 3
-=======  ===================  ====  ==========  ==============================
+=======  =====================  ====  ==========  ==============================
+address  name                   type  reset       fields
+=======  =====================  ====  ==========  ==============================
+0x00     ``CTRL``               rw    0x3         bit 0 ``enable``: ingress takes
+                                                  beats. Bit 1 ``eg_enable``:
+                                                  slices start new packets at
+                                                  egress
+0x04     ``ROW_CYCLE``          rw    3           bits 2:0, the row cycle in core
+                                                  cycles. A write below 2 stores
+                                                  2, above 6 stores 6
+0x08     ``REFRESH_INTERVAL``   rw    2048        bits 15:0, the length of a
+                                                  refresh round in core cycles.
+                                                  A write below 64 stores 64
+0x0C     ``PORT_LIMIT0``        rw    256         bits 8:0, map words that port
+                                                  0 may hold before new packets
+                                                  to it are dropped
+0x10     ``PORT_LIMIT1``        rw    256         as ``PORT_LIMIT0``, port 1
+0x14     ``PORT_LIMIT2``        rw    256         as ``PORT_LIMIT0``, port 2
+0x18     ``PORT_LIMIT3``        rw    256         as ``PORT_LIMIT0``, port 3
+0x20     ``CELLS_IN``           ro    0           cells written to the RLDRAM
+0x24     ``CELLS_OUT``          ro    0           cells sent whole at egress,
+                                                  all ports
+0x28     ``DROP_LONG``          ro    0           packets dropped as longer than
+                                                  48 cells
+0x2C     ``DROP_FRAMING``       ro    0           packets dropped for framing
+0x30     ``DROP_BYTES``         ro    0           packets dropped for a byte
+                                                  count error
+0x34     ``DROP_LIMIT``         ro    0           packets dropped by a port limit
+0x38     ``FORCED_REFRESH``     ro    0           refreshes issued while refresh
+                                                  is forced
+0x3C     ``STATUS``             ro    --          bits 8:0 free map words, bits
+                                                  19:16 order list of port 0 to 3
+                                                  not empty
+0x40     ``OCCUPANCY``          ro    0           bits 7:0, 15:8, 23:16, 31:24:
+                                                  cells held in slices 0 to 3
+=======  =====================  ====  ==========  ==============================
 
-Counters are 32 bits and wrap.
+Counters are 32 bits and wrap. The clamping of ``ROW_CYCLE`` and
+``REFRESH_INTERVAL`` looks at the whole written value (a write of 8 to
+``ROW_CYCLE`` stores 6), and unused bits read as zero. The read data of a
+write access is the register's old value. A write to ``REFRESH_INTERVAL``
+starts a new refresh round.
 
 Partition (``pbuf_slice``)
 --------------------------

@@ -130,6 +130,14 @@ the SRAM has no conflict handling:
   the head; when the list held one packet and an append meets its admission,
   the list ends with the appended packet alone.
 
+A read of the bank-map store returns its data in the next cycle. A header
+register counts as holding a word from the cycle its read is issued, so a
+link write to that word in the following cycle is merged into the data as it
+is loaded. A packet's map writes take the write port in order: its
+continuation words, its header, then its link. Each list has a valid flag
+beside its head and tail, and an append to an empty list sets both and
+writes no link.
+
 Read scheduler
 ~~~~~~~~~~~~~~
 
@@ -314,6 +322,116 @@ total                                                  33
 So n <= (258 - 33) / 4 = 56 cells. The cap is set at 48 cells (1,536 bytes),
 which leaves 33 cycles of the loop's 66 as margin, and fits the bank map's
 four words. At 64 cells no loop fits.
+
+Protocol models
+---------------
+
+Two Murphi models check the replay protocol exhaustively at a reduced size,
+the smallest at which requests collide. ``make model`` generates each
+verifier with Rumur, compiles it, runs it with eight threads and fails on an
+error, on a cover that is never hit, or after five minutes. It then runs four
+altered copies, each of which must fail with its own message: the plain
+forwarding rule, no read wait, forcing at the last slot, and four banks.
+
+The message model follows every packet from ingress to egress and every
+credit back to the top. Each message in flight is held as state: a cell in
+the ingress buffer, a map word write, a link write, a map read, a read
+command with its tag, a returned cell and a credit. A message that reaches a
+unit in a state that does not expect it is an error. The bank-map store, the
+order lists, the header registers and admission advance one cycle at a time,
+so that requests can meet in one cycle, and the other units step in any
+order. The inputs can stop in any state. From then on every step moves a
+message forward, so a state that has not drained and has no step left is
+reported as a deadlock.
+
+The scheduler model runs the command slots, the bank timers at ``trc`` = 3
+with the extra cycle after a refresh, the window's pending requests with
+their age order, the pick two cycles ahead, the write slot and the refresh,
+cycle by cycle. Consecutive cells of one packet never share a bank, and the
+banks are otherwise chosen freely. A write takes any bank that is free and
+not reserved, which includes the write wheel's choice. A second start lets
+one queue run alone, with the next packet's first cell known ahead and the
+packet entering in the cycle after the previous packet's last pick.
+
+=================  ===========================  ===========================
+item               message model                scheduler model
+=================  ===========================  ===========================
+traffic            two queues of one port, or   any, or one queue alone
+                   one queue on each of two
+                   ports
+map words          3, each listing one cell     none
+packets            1 or 2 cells                 any length
+window             2 contexts                   2 contexts, 1 head packet
+slice buffer       2 cells                      none
+banks              1                            8
+refresh round      none                         24 cycles (12 read slots)
+states             2.7 million (61 s)           1.5 million (11 s)
+=================  ===========================  ===========================
+
+===========  ================================================================
+check        holds when
+===========  ================================================================
+ownership    each map word and slice cell belongs to one packet, no word is
+             freed while a cell it lists is unread, and no cell is
+             overwritten before its read command
+data         every read command finds the cell written for its packet and
+             position, and every delivered cell is that cell
+order        packets of one queue leave in arrival order, and the cells of a
+             packet in order
+credit       the credits held, in flight, reserved by the window and used in
+             the slice always add up to the slice buffer
+drain        once the inputs stop, every accepted packet leaves, every credit
+             returns and every word but the open packet's is free
+timing       no command or refresh reaches a bank before its timer allows, and
+             at most one command goes in a cycle, each in its own side's slot
+refresh      every bank is refreshed once in every round, with any traffic
+             or none
+write bank   every write slot finds a bank
+one queue    a read slot is lost only while the refresh is forced
+===========  ================================================================
+
+One bank is enough in the message model, because the address within a bank
+keeps cells apart. The scheduler model keeps eight banks, since at four a
+write slot can find every bank excluded. The message model leaves out bank
+timing, beats (a cell travels as one message), drops by port limit, register
+access and reset. Its map write queue holds four writes and holds the write
+slot back when full, so it does not check the write port's bandwidth. The
+scheduler model leaves out map words, data, credit and the rotation of the
+write wheel. It lets a write take a bank that waits for a forced refresh,
+which the design does not, so the design's rule is the stricter one. Rumur's
+liveness check did not finish at this size, so drain is checked as above.
+
+What the models found, and the design's answer:
+
+====  ==============================================  =========================
+case  counterexample                                  answer and test
+====  ==============================================  =========================
+M1    A port's list holds packet P alone. The         The header register holds
+      scheduler issues the read of P's header in      the word from the cycle
+      cycle c, and the append of Q writes the link    its read is issued, and a
+      in c + 1, as the data is loaded. The link       link write as the data
+      misses the register, P is admitted, head is     lands is merged into it.
+      not tail, and the head is taken from an         Run ``short_packets``,
+      unwritten field.                                one-cell packets to one
+                                                      port with random gaps.
+S1    One queue's cells alternate between banks X     Forcing starts three read
+      and Y. Every read slot's cycle carries X or Y,  slots early and holds the
+      and the other is reserved or busy, so forcing   banks still to refresh.
+      at the last slot still cannot take them, and    No bench replay: the
+      both miss two rounds.                           write wheel cannot be
+                                                      steered to alternate.
+S2    A stalled slice's head packet keeps its first   As S1. Run
+      bank X out of every unforced refresh. X is      ``refresh_stall``, with a
+      forced only at the round's last read slot,      check that every bank is
+      and the write just before took X.               refreshed in time.
+S3    With forcing started two slots before the end,  Three slots of margin.
+      the reads picked before it still hold two       Scheduler model variant.
+      banks and the write before the last slot
+      takes the third.
+W4    At four banks the read at w - 1, the write at   Eight banks. Scheduler
+      w - 2 and the refreshes at w - 1 and w - 3      model variant.
+      exclude every bank from write slot w.
+====  ==============================================  =========================
 
 Clocks, resets and modes
 ------------------------

@@ -12,31 +12,30 @@ and the plusarg ``+test`` picks the run. The bench runs in Verilator
 Structure
 ---------
 
-=====================================  =======================================
-file                                   contents
-=====================================  =======================================
-``tb/pbuf_tb.sv``                      top module: clocks, resets, stimulus,
-                                       register access, pass-through check,
-                                       watchdog
-``tb/pbuf_tb_tests.svh``               the runs, included by the top module
-``tb/pbuf_tb_pkg.sv``                  package with the shared bench state
-``tb/pbuf_ref_model.svh``              class ``pbuf_ref_model``
-``tb/pbuf_packet.svh``                 class ``pbuf_packet``
-``tb/pbuf_random.svh``                 class ``pbuf_random`` (xorshift), so
-                                       that a seed gives the same stimulus in
-                                       both simulators
-``tb/pbuf_in_driver.sv``               ingress driver and monitor
-``tb/pbuf_eg_sink.sv``                 egress sink, one for each port
-``tb/pbuf_rld_phy.sv``                 RLDRAM PHY model
-``tb/pbuf_reg_master.sv``              register-port master on ``reg_clk``
-``tb/RM_IHPSG13_2P_256x32_c2_bm_bist   SRAM model, in place of the kit's
-.sv``
-``tb/models/sg13g2_slgcp_1.sv``        clock-gate cell model for Verilator
-                                       runs outside sign-off
-``tb/pbuf_tb.f``                       bench file list
-``tb/pbuf_tb.runs``                    plusargs of the runs, one a line
-``tb/run_bench.sh``                    Verilator build and runs
-=====================================  =======================================
+=========================================  =======================================
+file                                       contents
+=========================================  =======================================
+``tb/pbuf_tb.sv``                          top module: clocks, resets, stimulus,
+                                           register access, pass-through check,
+                                           watchdog
+``tb/pbuf_tb_tests.svh``                   the runs, included by the top module
+``tb/pbuf_tb_pkg.sv``                      package with the shared bench state
+``tb/pbuf_ref_model.svh``                  class ``pbuf_ref_model``
+``tb/pbuf_packet.svh``                     class ``pbuf_packet``
+``tb/pbuf_random.svh``                     class ``pbuf_random`` (xorshift), so
+                                           that a seed gives the same stimulus in
+                                           both simulators
+``tb/pbuf_in_driver.sv``                   ingress driver and monitor
+``tb/pbuf_eg_sink.sv``                     egress sink, one for each port
+``tb/pbuf_rld_phy.sv``                     RLDRAM PHY model
+``tb/pbuf_reg_master.sv``                  register-port master on ``reg_clk``
+``tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``  SRAM model, in place of the kit's
+``tb/models/sg13g2_slgcp_1.sv``            clock-gate cell model for Verilator
+                                           runs outside sign-off
+``tb/pbuf_tb.f``                           bench file list
+``tb/pbuf_tb.runs``                        plusargs of the runs, one a line
+``tb/run_bench.sh``                        Verilator build and runs
+=========================================  =======================================
 
 Every packet carries a cell number in bytes 0 to 3 of each cell's first beat.
 The PHY model reads it back from the write data, which ties each RLDRAM
@@ -197,80 +196,49 @@ its cycle count, and every wait for the design has its own time-out.
 Runs
 ----
 
-========================  =====================================  ==========
-plusargs                  what the run does and checks           covers
-========================  =====================================  ==========
-``+test=workload          peak workload: back-to-back packets    Throughput,
-+seed=1``                 of 1 to 48 cells to random queues of   R1
-                          all ports, every sink ready 90% of
-                          the time, read latency 16, pass-
-                          through toggling. Egress is held off
-                          until 900 cells are written, then
-                          released. Prints both throughput
-                          figures and fails below 128
-``+test=one_port          48-cell packets of 1,536 bytes to one  R3
-+seed=2``                 port, sink always ready, read latency
-                          16; reads and writes at 128 bits a
-                          cycle over 2,048 commands
-``+test=one_queue         one-cell packets to one queue at full  R4, R5
-+seed=3``                 rate, ``REFRESH_INTERVAL`` = 64, no
-                          backlog: no read slot may be lost over
-                          4,096 reads; ``FORCED_REFRESH`` must
-                          stay 0
-``+test=short_packets     one-cell packets to one port and two   R2, R1
-+seed=4``                 queues, back to back with the sink
-                          ready 60% of the time, then with
-                          gaps, then in bursts; the SRAM model
-                          flags any read and write of one word
-                          in one cycle
-``+test=errors            register map after reset (reset        Ingress,
-+seed=5``                 values, clamping, read-only and        Registers
-                          unlisted addresses); 200 units of
-                          traffic, 30% of them errors (too long,
-                          start inside a packet, beats without
-                          start, bad byte counts); ingress with
-                          ``CTRL.enable`` low; ``PORT_LIMIT3``
-                          of 0; a stalled port against a limit
-                          of 4 with ``STATUS`` and
-                          ``OCCUPANCY`` checked
-``+test=refresh_stall     ``REFRESH_INTERVAL`` = 256; traffic,   Refresh
-+seed=6``                 then ``CTRL.eg_enable`` low for four
-                          rounds, then every sink stalled for
-                          four rounds; ``FORCED_REFRESH`` must
-                          grow by the refreshes of the head
-                          packets' first banks; then drain, and
-                          traffic at ``ROW_CYCLE`` = 6 and 2
-``+test=core_reset        core reset alone at 320 ns in mid-     Resets, R6,
-+seed=7``                 traffic with reads outstanding, three  L2
-                          times; the classifier goes on; an
-                          access in the first ``reg_clk`` cycle
-                          after the release; register values
-                          and counters after it
-``+test=reg_reset         register-port reset alone at 160 ns    Resets
-+seed=8``                 at a different point of a write in
-                          each of 12 accesses, with traffic;
-                          the access is started again and its
-                          value, and the other registers, must
-                          stand
-``+test=both_resets       both resets together in mid-traffic    Resets
-+seed=9``                 and mid-access, four times, with
-                          lengths of 160 to 400 ns
-``+test=reset_handshake   core reset asserted in each of ten     R6
-+seed=10``                ``reg_clk`` cycles of a read and of a
-                          write, at two phases: one acknowledge
-                          a request, read data from before the
-                          reset if acknowledged before the
-                          release, reset values after it
-``+test=random_start      from a random state, both resets       Resets
-+seed=20                  asserted from the first cycle while
-+verilator+rand+reset+2   the clocks run and released at their
-+verilator+seed+20``      lengths, then traffic and a core
-                          reset
-``+test=gaps +seed=12``   gaps in ingress, sinks changing every  R1
-                          700 cycles, ``CTRL.eg_enable``
-                          switched off and on, read latency 1,
-                          ``ROW_CYCLE`` = 4
-========================  =====================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - plusargs
+     - what the run does and checks
+     - covers
+   * - ``+test=workload +seed=1``
+     - peak workload: back-to-back packets of 1 to 48 cells to random queues of all ports, every sink ready 90% of the time, read latency 16, pass- through toggling. Egress is held off until 900 cells are written, then released. Prints both throughput figures and fails below 128
+     - Throughput, R1
+   * - ``+test=one_port +seed=2``
+     - 48-cell packets of 1,536 bytes to one port, sink always ready, read latency 16; reads and writes at 128 bits a cycle over 2,048 commands
+     - R3
+   * - ``+test=one_queue +seed=3``
+     - one-cell packets to one queue at full rate, ``REFRESH_INTERVAL`` = 64, no backlog: no read slot may be lost ove 4,096 reads; ``FORCED_REFRESH`` must stay 0
+     - R4, R5
+   * - ``+test=short_packets +seed=4``
+     - one-cell packets to one port and two queues, back to back with the sink ready 60% of the time, then with gaps, then in bursts; the SRAM model flags any read and write of one word in one cycle
+     - R2, R1
+   * - ``+test=errors +seed=5``
+     - register map after reset (reset values, clamping, read-only and unlisted addresses); 200 units of traffic, 30% of them errors (too long start inside a packet, beats without start, bad byte counts); ingress with ``CTRL.enable`` low; ``PORT_LIMIT3`` of 0; a stalled port against a limit of 4 with ``STATUS`` and ``OCCUPANCY`` checked
+     - Ingress, Registers
+   * - ``+test=refresh_stall +seed=6``
+     - ``REFRESH_INTERVAL`` = 256; traffic, then ``CTRL.eg_enable`` low for four rounds, then every sink stalled for four rounds; ``FORCED_REFRESH`` must grow by the refreshes of the head packets' first banks; then drain, and traffic at ``ROW_CYCLE`` = 6 and 2
+     - Refresh
+   * - ``+test=core_reset +seed=7``
+     - core reset alone at 320 ns in mid- traffic with reads outstanding, three times; the classifier goes on; an access in the first ``reg_clk`` cycle after the release; register values and counters after it
+     - Resets, R6, L2
+   * - ``+test=reg_reset +seed=8``
+     - register-port reset alone at 160 ns at a different point of a write in each of 12 accesses, with traffic; the access is started again and its value, and the other registers, must stand
+     - Resets
+   * - ``+test=both_resets +seed=9``
+     - both resets together in mid-traffic and mid-access, four times, with lengths of 160 to 400 ns
+     - Resets
+   * - ``+test=reset_handshake +seed=10``
+     - core reset asserted in each of ten ``reg_clk`` cycles of a read and of a write, at two phases: one acknowledge a request, read data from before the reset if acknowledged before the release, reset values after it
+     - R6
+   * - ``+test=random_start +seed=20 +verilator+rand+reset+2 +verilator+seed+20``
+     - from a random state, both resets asserted from the first cycle while the clocks run and released at their lengths, then traffic and a core reset
+     - Resets
+   * - ``+test=gaps +seed=12``
+     - gaps in ingress, sinks changing every 700 cycles, ``CTRL.eg_enable`` switched off and on, read latency 1, ``ROW_CYCLE`` = 4
+     - R1
 
 Every run ends by draining the buffer and comparing ``CELLS_IN``,
 ``CELLS_OUT``, the four drop counters, ``STATUS`` and ``OCCUPANCY`` with the
