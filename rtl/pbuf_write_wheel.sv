@@ -211,7 +211,13 @@ module pbuf_write_wheel (
       head_addr_now  = cell_word;
       tag_now        = cell_tag;
     end else if (cell_index < 6'd10) begin
-      head_banks_now[3 * cell_slot +: 3] = cell_bank;
+      // decoded per slot, since Yosys writes a variable part-select on the
+      // left as a partly out-of-range select, which Verilator reads as zero
+      for (int i = 0; i < 10; i++) begin
+        if (cell_slot == 4'(i)) begin
+          head_banks_now[3 * i +: 3] = cell_bank;
+        end
+      end
     end
     if (cell_index == 6'd10) begin
       head_next_now = cell_word;
@@ -220,7 +226,11 @@ module pbuf_write_wheel (
       cont_addr_now  = cell_word;
       cont_banks_now = {45'd0, cell_bank};
     end else if (cell_index > 6'd10) begin
-      cont_banks_now[3 * cell_slot +: 3] = cell_bank;
+      for (int i = 0; i < 16; i++) begin
+        if (cell_slot == 4'(i)) begin
+          cont_banks_now[3 * i +: 3] = cell_bank;
+        end
+      end
     end
   end
 
