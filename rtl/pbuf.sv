@@ -87,6 +87,7 @@ module pbuf #(
   logic        cfg_eg_enable;
   logic [2:0]  cfg_row_cycle;
   logic [15:0] cfg_refresh_interval;
+  logic        cfg_interval_set;
   logic [35:0] cfg_port_limit;
   logic        ev_cell_in;
   logic        ev_drop_long;
@@ -136,6 +137,7 @@ module pbuf #(
   logic [7:0]       protect;
   logic             refresh_valid;
   logic [2:0]       refresh_bank;
+  logic [7:0]       refresh_mask;
 
   // map store
   logic             word_valid;
@@ -267,6 +269,7 @@ module pbuf #(
     .cfg_eg_enable        (cfg_eg_enable),
     .cfg_row_cycle        (cfg_row_cycle),
     .cfg_refresh_interval (cfg_refresh_interval),
+    .cfg_interval_set     (cfg_interval_set),
     .cfg_port_limit       (cfg_port_limit),
     .ev_cell_in           (ev_cell_in),
     .ev_cell_out          (credit),
@@ -471,8 +474,7 @@ module pbuf #(
     .write_bank    (write_bank),
     .pick_valid    (pick_valid),
     .pick_mask     (pick_mask),
-    .refresh_valid (refresh_valid),
-    .refresh_bank  (refresh_bank),
+    .refresh_mask  (refresh_mask),
     .free_next     (free_next),
     .free_pick     (free_pick)
   );
@@ -481,6 +483,7 @@ module pbuf #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .interval      (cfg_refresh_interval),
+    .interval_set  (cfg_interval_set),
     .read_next     (read_next),
     .free_next     (free_next),
     .pending_mask  (pending_mask),
@@ -488,6 +491,7 @@ module pbuf #(
     .protect       (protect),
     .refresh_valid (refresh_valid),
     .refresh_bank  (refresh_bank),
+    .refresh_mask  (refresh_mask),
     .ev_forced     (ev_forced_refresh)
   );
 

@@ -8,8 +8,7 @@ module pbuf_bank_timers (
   input  logic [2:0] write_bank,
   input  logic       pick_valid,
   input  logic [7:0] pick_mask,
-  input  logic       refresh_valid,
-  input  logic [2:0] refresh_bank,
+  input  logic [7:0] refresh_mask,
 
   output logic [7:0] free_next,
   output logic [7:0] free_pick
@@ -37,7 +36,7 @@ module pbuf_bank_timers (
       for (int b = 0; b < 8; b++) begin
         if (pick_valid && pick_mask[b]) begin
           timer[b] <= load_pick;
-        end else if (refresh_valid && refresh_bank == 3'(b)) begin
+        end else if (refresh_mask[b]) begin
           timer[b] <= load_refresh;
         end else if (write_valid && write_bank == 3'(b)) begin
           timer[b] <= load_write;
@@ -60,13 +59,14 @@ module pbuf_bank_timers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      if (pick_valid && refresh_valid) begin
-        a_pick_refresh: assert (!pick_mask[refresh_bank]);
+      if (pick_valid) begin
+        a_pick_refresh: assert ((pick_mask & refresh_mask) == '0);
       end
       if (write_valid) begin
         a_pick_write: assert (!(pick_valid && pick_mask[write_bank]));
-        a_refresh_write: assert (!(refresh_valid && refresh_bank == write_bank));
+        a_refresh_write: assert (!refresh_mask[write_bank]);
       end
+      a_refresh_one: assert ((refresh_mask & (refresh_mask - 8'd1)) == '0);
     end
   end
 

@@ -3,6 +3,7 @@ module pbuf_refresh (
   input  logic        rst_n,
 
   input  logic [15:0] interval,
+  input  logic        interval_set,
   input  logic        read_next,
 
   input  logic [7:0]  free_next,
@@ -12,12 +13,13 @@ module pbuf_refresh (
   output logic [7:0]  protect,
   output logic        refresh_valid,
   output logic [2:0]  refresh_bank,
+  output logic [7:0]  refresh_mask,
   output logic        ev_forced
 );
 
   // round state, seen from the slot decided in this cycle
   logic [15:0] cycles_left;
-  logic [15:0] interval_seen;
+  logic        counting;
   logic [7:0]  unrefreshed;
   logic        forced;
 
@@ -35,8 +37,9 @@ module pbuf_refresh (
   logic [7:0]  choice_onehot;
 
   // A change of the interval register starts a new round, so a shorter
-  // interval takes effect at once.
-  assign round_start     = cycles_left == '0 || interval != interval_seen;
+  // interval takes effect at once. Both terms come from flops, which keeps
+  // the round's start off the long way to the bank timers.
+  assign round_start     = !counting || interval_set;
   assign left_now        = round_start ? interval : cycles_left;
   assign unrefreshed_now = round_start ? 8'hFF : unrefreshed;
 
@@ -75,19 +78,20 @@ module pbuf_refresh (
   end
 
   assign refresh_valid     = read_next && choice != '0;
+  assign refresh_mask      = read_next ? choice_onehot : '0;
   assign unrefreshed_after = refresh_valid ? unrefreshed_now & ~choice_onehot : unrefreshed_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycles_left   <= '0;
-      interval_seen <= '0;
+      counting      <= 1'b0;
       unrefreshed   <= '0;
       forced        <= 1'b0;
       protect       <= '0;
       ev_forced     <= 1'b0;
     end else begin
       cycles_left   <= left_now - 16'd1;
-      interval_seen <= interval;
+      counting      <= left_now != 16'd1;
       unrefreshed   <= unrefreshed_after;
       ev_forced     <= refresh_valid && forced;
       if (!read_next) begin
@@ -96,6 +100,14 @@ module pbuf_refresh (
       end else begin
         protect <= forced ? unrefreshed_after : '0;
       end
+    end
+  end
+
+  // the round counter's flag follows the count
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      a_counting: assert (counting == (cycles_left != '0));
     end
   end
 

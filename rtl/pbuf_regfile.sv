@@ -12,6 +12,7 @@ module pbuf_regfile (
   output logic        cfg_eg_enable,
   output logic [2:0]  cfg_row_cycle,
   output logic [15:0] cfg_refresh_interval,
+  output logic        cfg_interval_set,
   output logic [35:0] cfg_port_limit,
 
   input  logic        ev_cell_in,
@@ -121,6 +122,15 @@ module pbuf_regfile (
         default: begin
         end
       endcase
+    end
+  end
+
+  // The refresh starts a new round in the cycle after the interval changes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_interval_set <= 1'b0;
+    end else begin
+      cfg_interval_set <= write_now && word == REFRESH_INTERVAL && refresh_clamped != cfg_refresh_interval;
     end
   end
 

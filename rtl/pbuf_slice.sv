@@ -42,6 +42,7 @@ module pbuf_slice #(
   logic                pick;
   logic [QB-1:0]       pick_queue;
   logic [6:0]          walk_cell;
+  logic [3:0][4:0]     walk_select;
   logic [QB-1:0]       walk_queue;
   logic                finish;
   logic [6:0]          walk_next;
@@ -100,6 +101,7 @@ module pbuf_slice #(
     .pick        (pick),
     .pick_queue  (pick_queue),
     .walk_cell   (walk_cell),
+    .walk_select (walk_select),
     .walk_queue  (walk_queue),
     .finish      (finish),
     .walk_next   (walk_next),
@@ -122,6 +124,7 @@ module pbuf_slice #(
     .pick          (pick),
     .pick_queue    (pick_queue),
     .walk_cell     (walk_cell),
+    .walk_select   (walk_select),
     .walk_queue    (walk_queue),
     .finish        (finish),
     .walk_next     (walk_next),

@@ -13,6 +13,7 @@ module pbuf_slice_egress #(
   output logic [QB-1:0]       pick_queue,
 
   output logic [6:0]          walk_cell,
+  output logic [3:0][4:0]     walk_select,
   output logic [QB-1:0]       walk_queue,
   output logic                finish,
   input  logic [6:0]          walk_next,
@@ -69,6 +70,7 @@ module pbuf_slice_egress #(
   logic       walk_first;
   logic       cell_last;
   logic [5:0] cell_bytes;
+  logic       cell_short;
 
   logic [2:0] used;
   logic       room;
@@ -155,7 +157,7 @@ module pbuf_slice_egress #(
 
   // walker issue and advance
   assign room         = (used < 3'(CAPACITY));
-  assign need_second  = !(cell_last && (cell_bytes <= 6'd16));
+  assign need_second  = !cell_short;
   assign issue_first  = walking && !second && room;
   assign issue_second = walking && second && need_second && room;
   assign issue        = issue_first || issue_second;
@@ -184,47 +186,55 @@ module pbuf_slice_egress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walking    <= 1'b0;
-      second     <= 1'b0;
-      walk_first <= 1'b0;
-      walk_cell  <= '0;
-      walk_queue <= '0;
+      walking     <= 1'b0;
+      second      <= 1'b0;
+      walk_first  <= 1'b0;
+      walk_cell   <= '0;
+      walk_select <= '0;
+      walk_queue  <= '0;
     end else begin
       if (issue) begin
         walk_first <= 1'b0;
       end
       if (direct) begin
-        walking    <= 1'b1;
-        second     <= 1'b0;
-        walk_first <= 1'b1;
-        walk_cell  <= grant_head;
-        walk_queue <= pick_queue;
+        walking     <= 1'b1;
+        second      <= 1'b0;
+        walk_first  <= 1'b1;
+        walk_cell   <= grant_head;
+        walk_select <= {4{grant_head[4:0]}};
+        walk_queue  <= pick_queue;
       end else if (take_pending) begin
-        walking    <= 1'b1;
-        second     <= 1'b0;
-        walk_first <= 1'b1;
-        walk_cell  <= start_cell;
-        walk_queue <= pending_queue;
+        walking     <= 1'b1;
+        second      <= 1'b0;
+        walk_first  <= 1'b1;
+        walk_cell   <= start_cell;
+        walk_select <= {4{start_cell[4:0]}};
+        walk_queue  <= pending_queue;
       end else if (finish) begin
         walking <= 1'b0;
         second  <= 1'b0;
       end else if (advance) begin
-        second    <= 1'b0;
-        walk_cell <= walk_next;
+        second      <= 1'b0;
+        walk_cell   <= walk_next;
+        walk_select <= {4{walk_next[4:0]}};
       end else if (issue_first) begin
         second <= 1'b1;
       end
     end
   end
 
-  // cell info, looked up while the first beat is issued
+
+  // cell info, looked up while the first beat is issued, with the one-beat
+  // last cell decoded ahead for the walker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_last  <= 1'b0;
       cell_bytes <= '0;
+      cell_short <= 1'b0;
     end else if (walking && !second) begin
       cell_last  <= walk_end;
       cell_bytes <= walk_bytes;
+      cell_short <= walk_end && (walk_bytes <= 6'd16);
     end
   end
 
@@ -401,6 +411,8 @@ module pbuf_slice_egress #(
     end else begin
       a_used_range: assert (used <= 3'(CAPACITY));
       a_queue_overflow: assert (!push || (fill < 3'(DEPTH)) || from_queue);
+      a_cell_short: assert (cell_short == (cell_last && (cell_bytes <= 6'd16)));
+      a_walk_select: assert (walk_select == {4{walk_cell[4:0]}});
     end
   end
 

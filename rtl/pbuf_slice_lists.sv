@@ -17,6 +17,7 @@ module pbuf_slice_lists #(
   input  logic [QB-1:0]       pick_queue,
 
   input  logic [6:0]          walk_cell,
+  input  logic [3:0][4:0]     walk_select,
   input  logic [QB-1:0]       walk_queue,
   input  logic                finish,
   output logic [6:0]          walk_next,
@@ -38,6 +39,10 @@ module pbuf_slice_lists #(
   logic [6:0] next_cell  [CELLS];
   logic       cell_end   [CELLS];
   logic [5:0] cell_bytes [CELLS];
+
+  logic [6:0] quarter_next  [4];
+  logic       quarter_end   [4];
+  logic [5:0] quarter_bytes [4];
 
   logic [6:0] tail     [QUEUES];
   logic       nonempty [QUEUES];
@@ -105,9 +110,18 @@ module pbuf_slice_lists #(
     assign cell_bytes[c] = bytes;
   end
 
-  assign walk_next  = next_cell[walk_cell];
-  assign walk_end   = cell_end[walk_cell];
-  assign walk_bytes = cell_bytes[walk_cell];
+  // The walker's cell is looked up by quarters of the cells, each quarter
+  // with a copy of the low bits of its own, since one register would drive
+  // near a thousand mux inputs.
+  for (genvar g = 0; g < 4; g++) begin : g_quarter
+    assign quarter_next[g]  = next_cell[32 * g + 32'(walk_select[g])];
+    assign quarter_end[g]   = cell_end[32 * g + 32'(walk_select[g])];
+    assign quarter_bytes[g] = cell_bytes[32 * g + 32'(walk_select[g])];
+  end
+
+  assign walk_next  = quarter_next[walk_cell[6:5]];
+  assign walk_end   = quarter_end[walk_cell[6:5]];
+  assign walk_bytes = quarter_bytes[walk_cell[6:5]];
 
   // per-queue state
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
