@@ -2,8 +2,8 @@ source /opt/signoff/sdc.tcl
 
 # mode
 # Sign-off names the mode in SIGNOFF_MODE. Without it the file serves the
-# layout flow, which keeps the func clocks and leaves scan_en and
-# test_mode free so that shift paths get hold repair too.
+# layout flow, which keeps the func clocks and leaves scan_en free so that
+# shift paths get hold repair too.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -47,6 +47,11 @@ if {$mode eq "func"} {
   # test_mode is high in shift, so resets bypass their synchronizers and
   # the clock gates stay open
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # The flow holds test_mode low as func does. Its bypass of the reset
+  # synchronizers is timed in shift at 40 ns, and at the func period it
+  # would ask the raw reset to cross the die in one cycle.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # drivers and loads
@@ -112,16 +117,16 @@ set_output_delay {*}$register -max $reg_scan_budget [get_ports {scan_out[20]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out[20]}]
 
 # The enables are timed against clk. In sign-off they are constant, and in
-# the flow their paths into the register port are bounded apart.
+# the flow the paths of scan_en into the register port are bounded apart.
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 if {$mode eq "flow"} {
-  # The enables are quasi-static, so their paths into reg_clk are bounded
-  # by half a register-port period.
-  set_max_delay [expr {0.5 * $reg_period}] -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
-  # The enables settle long before shift starts, so they need no hold check
+  # scan_en is quasi-static, so its paths into reg_clk are bounded by half
+  # a register-port period.
+  set_max_delay [expr {0.5 * $reg_period}] -from [get_ports scan_en] -to [get_clocks reg_clk]
+  # scan_en settles long before shift starts, so it needs no hold check
   # into reg_clk.
-  set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # resets

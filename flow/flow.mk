@@ -57,25 +57,43 @@ define place_level
 	python3 $(PBUF_ROOT)/scripts/check_flow_logs.py $(call LOGS,$(1)) 1_synth 2_1_floorplan
 endef
 
-synth-slice:
-	$(call synthesize_level,pbuf_slice,SYNTH_RESETS=rst_n)
+# Each netlist is made again by the placement targets when the RTL or the
+# level's SDC is newer, and the synthesis targets make it in any case.
+SLICE_NETLIST = $(PBUF_BUILD)/pbuf_slice/synth/pbuf_slice.v
+TOP_NETLIST = $(PBUF_BUILD)/pbuf/synth/pbuf.v
+SYNTH_SLICE = $(call synthesize_level,pbuf_slice,SYNTH_RESETS=rst_n)
+SYNTH_TOP = $(call synthesize_level,pbuf,SYNTH_RESETS="rst_n reg_rst_n" SYNTH_BLACKBOXES=pbuf_slice)
 
-place-slice:
+synth-slice:
+	$(SYNTH_SLICE)
+
+$(SLICE_NETLIST): $(RTL_SOURCES) $(SDC_pbuf_slice)
+	$(SYNTH_SLICE)
+
+# The top is placed on the slice's views, so the slice's placement writes
+# them too.
+place-slice: $(SLICE_NETLIST)
 	$(call place_level,pbuf_slice,$(PLACE_STAGE))
+	$(SLICE_VIEWS)
 
 # views of the placed slice for the top, one session per corner
-abstract-slice:
-	for corner in slow fast typ; do \
+SLICE_VIEWS = for corner in slow fast typ; do \
 	  $(call ORFS,pbuf_slice,run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(PLACE_STAGE)) \
 	    > /dev/null || exit 1; \
-	done
+	done; \
 	ls $(call RESULTS,pbuf_slice)/pbuf_slice.lef $(call RESULTS,pbuf_slice)/pbuf_slice_*.lib
 
-synth-top:
-	$(call synthesize_level,pbuf,SYNTH_RESETS="rst_n reg_rst_n" SYNTH_BLACKBOXES=pbuf_slice)
+abstract-slice:
+	$(SLICE_VIEWS)
 
-place-top:
+synth-top:
+	$(SYNTH_TOP)
+
+$(TOP_NETLIST): $(RTL_SOURCES) $(SDC_pbuf)
+	$(SYNTH_TOP)
+
+place-top: $(TOP_NETLIST)
 	$(call place_level,pbuf,$(PLACE_STAGE))
 
 # equivalence of the last placed netlist with the RTL

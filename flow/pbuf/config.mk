@@ -42,6 +42,7 @@ export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk 16 clk 17 clk 18 clk 19 reg_clk 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
+export TREE_PINS = scan_en u_slice0/rst_n
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/post_detail_place.tcl
 
 # clock tree

@@ -38,6 +38,7 @@ export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
+export TREE_PINS = rst_n scan_en
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/post_detail_place.tcl
 
 # clock tree

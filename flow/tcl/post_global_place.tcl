@@ -1,2 +1,15 @@
+# Partial blockages steer global placement only. The legalizer takes them
+# as full, so they are dropped before it.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+if {[info exists ::env(TREE_PINS)]} {
+  source $::env(PBUF_ROOT)/flow/tcl/net_trees.tcl
+  global_connect
+  estimate_parasitics -placement
+}
 set stage 3_3_place_gp
 source $::env(PBUF_ROOT)/flow/tcl/place_report.tcl

@@ -53,45 +53,83 @@ for {set index 0} {$index < 3} {incr index} {
 }
 
 # map SRAMs
-# At the north edge of the band, pins facing south, one west of the first
-# pass-through stage and one east of the second, which leaves the middle
-# third to the RLDRAM pins and pipes.
-set third [expr {($core_x1 - $core_x0) / 3}]
-set gap 80.0
+# Side by side at the middle of the core's north edge, under the RLDRAM
+# pins, R0 so that their pins face south into the band. The low half is
+# west, so that the bits of the next-packet field (31:30 low, 37:32 high)
+# meet at the gap, which is the two keep-outs.
+set gap 20.0
 set site_w 0.48
 set row_h 3.78
-set y [expr {$core_y0 + floor(($core_y1 - $ram_h - $core_y0) / $row_h) * $row_h}]
-set places [list \
-  [expr {$core_x0 + $third - $gap - $ram_w}] \
-  [expr {$core_x0 + 2 * $third + $gap}]]
-foreach inst $rams x $places {
+set middle [expr {($core_x0 + $core_x1) / 2}]
+set ram_y [expr {$core_y0 + floor(($core_y1 - $ram_h - $core_y0) / $row_h) * $row_h}]
+set halves [dict create]
+foreach inst $rams {
+  if {[regexp {u_ram_(lo|hi)} [$inst getName] -> half]} {
+    dict set halves $half $inst
+  }
+}
+if {[dict size $halves] != 2} {
+  utl::error FLW 906 "top_macros.tcl: the map SRAMs are not u_ram_lo and u_ram_hi"
+}
+foreach half {lo hi} x [list [expr {$middle - $gap / 2 - $ram_w}] [expr {$middle + $gap / 2}]] {
+  set inst [dict get $halves $half]
   set x [format %.2f [expr {$core_x0 + round(($x - $core_x0) / $site_w) * $site_w}]]
-  place_macro -macro_name [$inst getName] -location [list $x [format %.2f $y]] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x [format %.2f $ram_y]] -orientation R0
   $inst setPlacementStatus FIRM
-  puts "top_macros.tcl: [$inst getName] at $x $y"
+  puts "top_macros.tcl: [$inst getName] at $x $ram_y"
 }
 
-# pass-through stages
-# Each stage is kept in a strip of the band at a third and two thirds of
-# the width, so that no wire of the bus spans more than a third.
-set band_y0 [expr {round(($slice_y + $slice_h + 10.0) * $dbu)}]
+# strip under the slices
+# Global placement starts every cell at the middle of the die, over the
+# slices, and pushes some out to the south, where they would sit under the
+# slices 1.6 mm from the rest of their logic. The strip only holds the
+# buffers of the egress ports (about 3% of it), so it admits cells up to a
+# density of 10%.
+set strip_y1 [expr {round($slice_y * $dbu)}]
+set strip_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $strip_y1]
+$strip_blockage setMaxDensity 10.0
+
+# regions of the band
+# The bottom 50 um of the band above each slice hold that slice's return
+# repeater, and the pass-through stages stand in strips 160 um wide at a
+# third and two thirds of the core's width, between the repeaters and the
+# SRAMs' keep-out, so that no wire of the bus spans more than a third.
+set halo 10.0
+set band_y0 [expr {$slice_y + $slice_h + $halo}]
+set repeat_y1 [expr {$band_y0 + 50.0}]
+set pass_y1 [expr {$ram_y - $halo}]
+set third [expr {($core_x1 - $core_x0) / 3}]
 set strip 160.0
+set units {}
+set index 0
+foreach inst $slices {
+  set x0 [expr {[[$inst getBBox] xMin] / double($dbu) + $halo}]
+  set x1 [expr {[[$inst getBBox] xMax] / double($dbu) - $halo}]
+  lappend units u_repeat$index [list $x0 $band_y0 $x1 $repeat_y1]
+  incr index
+}
 foreach stage {u_stage1 u_stage2} centre [list [expr {$core_x0 + $third}] [expr {$core_x0 + 2 * $third}]] {
-  set region [odb::dbRegion_create $block pass_$stage]
+  lappend units u_pass.$stage [list [expr {$centre - $strip / 2}] $repeat_y1 [expr {$centre + $strip / 2}] $pass_y1]
+}
+
+foreach {unit box} $units {
+  set name [string map {. _} $unit]
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region \
-    [expr {round(($centre - $strip / 2) * $dbu)}] $band_y0 \
-    [expr {round(($centre + $strip / 2) * $dbu)}] [$core yMax]
-  set group [odb::dbGroup_create $region pass_$stage]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
   set members 0
+  set pattern "^[string map {. {[./]}} $unit]\[./\]"
   foreach inst [$block getInsts] {
-    if {[regexp "^u_pass\[./\]${stage}\[./\]" [$inst getName]]} {
+    if {[$inst isCore] && [regexp $pattern [$inst getName]]} {
       $group addInst $inst
       incr members
     }
   }
   if {!$members} {
-    utl::error FLW 904 "top_macros.tcl: no flops of u_pass.$stage"
+    utl::error FLW 904 "top_macros.tcl: no cells of $unit"
   }
-  puts "top_macros.tcl: $members flops of $stage kept at x [format %.1f $centre]"
+  puts "top_macros.tcl: $members cells of $unit in region $name"
 }
