@@ -1,0 +1,17 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+1,2026-12-23,pbuf_slice,3_3_place_gp,-2.084,-52.97,-0.579,0.0993,-,378464,19209,flow of 91c80e0 at 32 queues
+1,2026-12-23,pbuf_slice,3_5_place_dp,-0.374,-0.484,-0.587,0.0993,-,365921,17351,walker path and reset chain
+1,2026-12-23,pbuf,3_3_place_gp,-24.592,-1905.26,-0.645,0.0997,-,690958,39964,flow of 91c80e0 at 32 queues
+1,2026-12-23,pbuf,3_5_place_dp,-9.407,-341.83,-0.645,0.0997,-,676778,37526,refresh logic in the strip under the slices
+2,2026-12-23,pbuf_slice,3_3_place_gp,-2.084,-30.70,-0.579,0.0993,-,385696,19174,trees of rst_n and scan_en
+2,2026-12-23,pbuf_slice,3_5_place_dp,-0.349,-0.384,-0.580,0.0993,-,373476,17303,trees of rst_n and scan_en
+2,2026-12-23,pbuf,3_3_place_gp,-0.492,-27.44,-0.617,0.0946,-,687661,38344,strip blockage and SRAMs at the north centre
+2,2026-12-23,pbuf,3_5_place_dp,-0.299,-8.25,-0.624,0.0946,-,664283,35062,regions for repeaters and pass stages and test_mode at 0
+3,2026-12-23,pbuf_slice,3_3_place_gp,-2.373,-22.66,-0.432,0.0998,-,388768,19409,walker lookup by quarters
+3,2026-12-23,pbuf_slice,3_5_place_dp,0.155,0.0,-0.515,0.0998,-,376584,17565,walker lookup by quarters
+3,2026-12-23,pbuf,3_3_place_gp,-0.019,-0.019,-0.627,0.0993,-,688646,38580,refresh round from flops
+3,2026-12-23,pbuf,3_5_place_dp,0.462,0.0,-0.640,0.0993,-,664718,35223,refresh round from flops and one-hot refresh into the bank timers
+3,2026-12-23,pbuf_slice,4_1_cts,0.768,0.0,-,-,-,-,-,scratch build after the tree and its repair
+3,2026-12-23,pbuf_slice,5_1_grt,0.599,0.0,-,5529,-,393334,-,scratch build with global route overflow in tracks
+3,2026-12-23,pbuf,4_1_cts,0.567,0.0,-,-,-,-,-,scratch build after the tree and its repair
+3,2026-12-23,pbuf,5_1_grt,0.175,0.0,-,308,-,710249,-,scratch build with global route overflow in tracks
