@@ -5,6 +5,7 @@ LEVELS := pbuf_slice pbuf
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include scripts/checks.mk
 -include tools/bench.mk
 -include model/model.mk
 

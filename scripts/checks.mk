@@ -1,0 +1,111 @@
+# The project's own checks, beside those of the sign-off command. Each stops
+# with a message when it cannot run, and test-checks plants a fault for each.
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(CHECKS_ROOT)/tools/simulate.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+OPEN_EXE ?= openroad
+STA_EXE ?= sta
+export FLOW_HOME PDK_ROOT OPEN_EXE STA_EXE SIMULATE
+
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+FLOW_RESULTS = $(CHECKS_ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
+SIGNOFF_RUNS ?= $(CHECKS_ROOT)/build/signoff
+CHECK_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+CHECK_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+CHECK_SLICE_LEF ?= $(call FLOW_RESULTS,pbuf_slice)/pbuf_slice.lef
+CHECKS = $(CHECKS_ROOT)/scripts
+TESTS = $(CHECKS_ROOT)/tests
+
+.PHONY: check-scan check-scan-top check-outputs check-flat check-flat-placed check-ir \
+  check-floorplan-figures test-checks test-scan test-outputs test-flat test-ir test-floorplan-figures
+
+# scan shift: the slice's CI placement, and the placed top with its slices
+SCAN_SLICE_NETLIST ?= $(CHECKS_ROOT)/build/flow/ci/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base/3_3_place_gp.v
+SCAN_TOP_NETLIST ?= $(call FLOW_RESULTS,pbuf)/3_5_place_dp.v
+SCAN_TOP_SLICE_NETLIST ?= $(call FLOW_RESULTS,pbuf_slice)/3_5_place_dp.v
+check-scan:
+	$(CHECKS)/scan_check.sh $(CHECKS_BUILD)/scan/pbuf_slice pbuf_slice "scan_en rst_n" $(SCAN_SLICE_NETLIST)
+	@if [ -f $(SCAN_TOP_NETLIST) ]; then \
+	  $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk check-scan-top; \
+	else \
+	  echo "scan: the top is not placed yet, no $(SCAN_TOP_NETLIST)"; \
+	fi
+
+check-scan-top:
+	$(CHECKS)/scan_check.sh $(CHECKS_BUILD)/scan/pbuf pbuf "scan_en test_mode rst_n reg_rst_n" \
+	  $(SCAN_TOP_NETLIST) $(SCAN_TOP_SLICE_NETLIST)
+
+# control outputs known after reset, on the RTL
+OUTPUTS_RTL ?= $(CHECKS_ROOT)/rtl
+check-outputs:
+	$(SIMULATE) $(CHECKS_BUILD)/outputs/pbuf_known.log pbuf_known_tb 600 \
+	  $(OUTPUTS_RTL)/*.sv $(TESTS)/pbuf_known_tb.sv
+
+# flat timing of the routed levels, from the sign-off runs
+FLAT_TOP_NETLIST ?= $(SIGNOFF_RUNS)/pbuf/layout/final.v
+FLAT_SLICE_NETLIST ?= $(SIGNOFF_RUNS)/pbuf_slice/layout/final.v
+check-flat:
+	$(CHECKS)/flat_timing.sh $(CHECKS_BUILD)/flat/final $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) \
+	  $(SIGNOFF_RUNS)/pbuf/parasitics $(SIGNOFF_RUNS)/pbuf_slice/parasitics
+
+# the same on the placed levels, with parasitics estimated from placement and
+# ideal clocks; a trial, not a judgement
+PLACED = $(CHECKS_BUILD)/flat/placed
+check-flat-placed:
+	mkdir -p $(PLACED)/pbuf $(PLACED)/pbuf_slice
+	env SPEF_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CHECK_LEFS)" \
+	  SPEF_LIBS="$(CHECK_SLOW_LIBS)" \
+	  SPEF_DEF=$(call FLOW_RESULTS,pbuf_slice)/3_5_place_dp.def SPEF_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  SPEF_FILE=$(PLACED)/pbuf_slice/slow_1p08V_125C.spef \
+	  $(OPEN_EXE) -no_init -exit $(TESTS)/estimate_spef.tcl > $(PLACED)/pbuf_slice.log 2>&1 || \
+	  { tail -n 2 $(PLACED)/pbuf_slice.log; exit 1; }
+	env SPEF_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CHECK_LEFS) $(CHECK_SLICE_LEF)" \
+	  SPEF_LIBS="$(CHECK_SLOW_LIBS)" \
+	  SPEF_DEF=$(call FLOW_RESULTS,pbuf)/3_5_place_dp.def SPEF_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  SPEF_FILE=$(PLACED)/pbuf/slow_1p08V_125C.spef \
+	  $(OPEN_EXE) -no_init -exit $(TESTS)/estimate_spef.tcl > $(PLACED)/pbuf.log 2>&1 || \
+	  { tail -n 2 $(PLACED)/pbuf.log; exit 1; }
+	for level in pbuf pbuf_slice; do \
+	  cp $(PLACED)/$$level/slow_1p08V_125C.spef $(PLACED)/$$level/fast_1p32V_m40C.spef; \
+	done
+	env FLAT_ESTIMATED=1 $(CHECKS)/flat_timing.sh $(PLACED) $(call FLOW_RESULTS,pbuf)/3_5_place_dp.v \
+	  $(call FLOW_RESULTS,pbuf_slice)/3_5_place_dp.v $(PLACED)/pbuf $(PLACED)/pbuf_slice
+
+# drop and current density at 1.25 times peak, from the sign-off ir files
+check-ir:
+	$(CHECKS)/ir_em.sh $(SIGNOFF_RUNS)/pbuf_slice/ir $(SIGNOFF_RUNS)/pbuf_slice/layout/final.def \
+	  $(CHECKS_ROOT)/signoff/pbuf_slice.limits.toml $(CHECK_LEFS)
+	$(CHECKS)/ir_em.sh $(SIGNOFF_RUNS)/pbuf/ir $(SIGNOFF_RUNS)/pbuf/layout/final.def \
+	  $(CHECKS_ROOT)/signoff/pbuf.limits.toml $(CHECK_LEFS) $(CHECK_SLICE_LEF)
+
+# floorplan figures of each level, from its final DEF once routed
+LEVEL_DEF = $(firstword $(wildcard $(call FLOW_RESULTS,$(1))/6_final.def) $(call FLOW_RESULTS,$(1))/3_5_place_dp.def)
+check-floorplan-figures:
+	status=0; \
+	$(CHECKS)/measure_floorplan.sh $(call LEVEL_DEF,pbuf_slice) || status=1; \
+	$(CHECKS)/measure_floorplan.sh $(call LEVEL_DEF,pbuf) $(CHECK_SLICE_LEF) || status=1; \
+	exit $$status
+
+# each check seen to stop on a bad input
+test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures
+
+test-scan:
+	$(TESTS)/scan_faults.sh $(CHECKS_BUILD)/tests/scan $(SCAN_SLICE_NETLIST)
+
+test-outputs:
+	$(TESTS)/known_fault.sh $(CHECKS_BUILD)/tests/outputs $(OUTPUTS_RTL)
+
+test-flat:
+	$(TESTS)/flat_faults.sh $(CHECKS_BUILD)/tests/flat $(SCAN_TOP_NETLIST) $(SCAN_TOP_SLICE_NETLIST)
+
+test-ir:
+	$(TESTS)/ir_faults.sh $(CHECKS_BUILD)/tests/ir
+
+test-floorplan-figures:
+	$(TESTS)/measure_faults.sh $(CHECKS_BUILD)/tests/floorplan $(call FLOW_RESULTS,pbuf_slice)/3_5_place_dp.def \
+	  $(call FLOW_RESULTS,pbuf)/3_5_place_dp.def $(CHECK_SLICE_LEF)
