@@ -9,7 +9,7 @@ include scripts/checks.mk
 -include tools/bench.mk
 -include model/model.mk
 
-.PHONY: ci sim bench bench-mutants early signoff-bench clean
+.PHONY: ci sim bench bench-mutants function early clean
 
 # the testbench in Verilator, every run of tb/pbuf_tb.runs
 sim:
@@ -19,6 +19,13 @@ sim:
 bench:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
+	done
+
+# the function group at both levels: bench, coverage and mutants
+function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
 	done
 
 # mutants at both levels
@@ -36,7 +43,7 @@ early:
 	  --out $(SIGNOFF_OUT)/pbuf.early
 
 # what CI runs on every landing
-ci: bench flow-ci
+ci: function flow-ci
 	$(MAKE) --no-print-directory -f flow/flow.mk PBUF_BUILD=$(abspath build/flow/ci) PLACE_STAGE=3_3_place_gp abstract-slice synth-top
 	$(MAKE) --no-print-directory early
 
