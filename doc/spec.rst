@@ -58,12 +58,16 @@ map words                                                  first beat
 ======================================  =================  =================
 
 The beats of a dropped packet are still taken, up to its end or to the next
-``in_start``. Its map words return to the free pool at once. Cells already
-written to the RLDRAM are left there unread.
+``in_start``. Its map words return to the free pool one a cycle, and its
+port's count of words falls at once. Cells already written to the RLDRAM are
+left there unread. A first beat that breaks both the port limit and the byte
+rule counts as ``DROP_LIMIT``, and the beats after a core reset up to the
+first ``in_start`` count as one ``DROP_FRAMING``.
 
-When ``CTRL.enable`` is low, ``in_ready`` is low. When no map word is free
-for a packet's next word, ``in_ready`` is low until one is freed, so a full
-buffer applies back-pressure and drops nothing.
+``in_ready`` comes from a register. It is low when ``CTRL.enable`` is low,
+when the four-cell buffer could overflow counting the beats already on their
+way, and when fewer than two map words are free unless the next beat cannot
+need one. A full buffer therefore applies back-pressure and drops nothing.
 
 Write wheel and bank map
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,7 +160,12 @@ The scheduler picks the oldest pending request whose bank will be free at
 the read slot, using the bank timers and an 8 x 8 age matrix (a context is
 older than another if it entered the window earlier). The pick is made two
 cycles before its slot and reserves that bank, so that the write and the
-refresh decided in between avoid it. This decision is fixed at one cycle.
+refresh decided in between avoid it. This decision is fixed at one cycle:
+for a read slot *S* it is computed in cycle *S - 3* from registered inputs,
+and its reservation holds from *S - 2*, when the write for *S - 1* is
+decided. A packet enters the window in the cycle after the previous
+packet's last cell is picked, which keeps one queue of one-cell packets at
+full rate.
 A context fetches its next continuation word as soon as it loads the
 current one, so no cell waits for a word.
 
@@ -167,7 +176,9 @@ slice.
 Command slots
 ~~~~~~~~~~~~~
 
-Cycles after the core reset alternate between write slots and read slots. A
+Cycles after the core reset alternate between write slots and read slots,
+starting with a write slot in the first cycle after the synchronized reset
+is released. A
 write command goes only in a write slot and a read command only in a read
 slot, so each side issues at most one command in any two cycles, and a slot
 that one side leaves idle stays empty. A write's data follows as two beats in
@@ -319,7 +330,9 @@ a: admission, context load, pick two cycles ahead      5
 total                                                  33
 =====================================================  ======
 
-So n <= (258 - 33) / 4 = 56 cells. The cap is set at 48 cells (1,536 bytes),
+As built, the read-return terms are those of the table, the slice's egress
+latency e measures 5 cycles, and a is 4 or 5 cycles by the slot phase. So
+n <= (258 - 33) / 4 = 56 cells. The cap is set at 48 cells (1,536 bytes),
 which leaves 33 cycles of the loop's 66 as margin, and fits the bank map's
 four words. At 64 cells no loop fits.
 
