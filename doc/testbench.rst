@@ -213,16 +213,16 @@ Runs
      - one-cell packets to one queue at full rate, ``REFRESH_INTERVAL`` = 64, no backlog: no read slot may be lost ove 4,096 reads; ``FORCED_REFRESH`` must stay 0
      - R4, R5
    * - ``+test=short_packets +seed=4``
-     - one-cell packets to one port and two queues, back to back with the sink ready 60% of the time, then with gaps, then in bursts; the SRAM model flags any read and write of one word in one cycle
-     - R2, R1
+     - one-cell packets to one port and two queues, back to back with the sink ready 60% of the time, then with gaps, then in bursts; the SRAM model flags any read and write of one word in one cycle. Then, from an idle buffer, four packets for each queue of each port (see Slice list stimulus)
+     - R2, R1, Reassembly slice
    * - ``+test=errors +seed=5``
-     - register map after reset (reset values, clamping, read-only and unlisted addresses); 200 units of traffic, 30% of them errors (too long start inside a packet, beats without start, bad byte counts); ingress with ``CTRL.enable`` low; ``PORT_LIMIT3`` of 0; a stalled port against a limit of 4 with ``STATUS`` and ``OCCUPANCY`` checked
-     - Ingress, Registers
+     - register map after reset (reset values, clamping, read-only and unlisted addresses); 200 units of traffic, 30% of them errors (too long start inside a packet, beats without start, bad byte counts); ingress with ``CTRL.enable`` low; ``PORT_LIMIT3`` of 0; every sink stalled while each slice fills to all 128 cells (packets of 48, 48 and 32 cells), with one more packet waiting for the queue of the last cell and port 3 against a limit of 4, ``STATUS`` and ``OCCUPANCY`` checked; then drain
+     - Ingress, Registers, Reassembly slice
    * - ``+test=refresh_stall +seed=6``
      - ``REFRESH_INTERVAL`` = 256; traffic, then ``CTRL.eg_enable`` low for four rounds, then every sink stalled for four rounds; ``FORCED_REFRESH`` must grow by the refreshes of the head packets' first banks; then drain, and traffic at ``ROW_CYCLE`` = 6 and 2
      - Refresh
    * - ``+test=core_reset +seed=7``
-     - core reset alone at 320 ns in mid- traffic with reads outstanding, three times; the classifier goes on; an access in the first ``reg_clk`` cycle after the release; register values and counters after it
+     - core reset alone at 320 ns in mid- traffic with reads outstanding, three times; the classifier goes on; an access in the first ``reg_clk`` cycle after the release, except the second time, when a write of ``REFRESH_INTERVAL`` requested during the reset must be carried out after it with its whole value; register values and counters after it
      - Resets, R6, L2
    * - ``+test=reg_reset +seed=8``
      - register-port reset alone at 160 ns at a different point of a write in each of 12 accesses, with traffic; the access is started again and its value, and the other registers, must stand
@@ -244,6 +244,29 @@ Every run ends by draining the buffer and comparing ``CELLS_IN``,
 ``CELLS_OUT``, the four drop counters, ``STATUS`` and ``OCCUPANCY`` with the
 model, and it prints ``FIGURE cycles``. The finding numbers refer to the
 design review.
+
+Slice list stimulus
+-------------------
+
+Two parts of the runs aim at corners of the reassembly slice's lists that
+random traffic seldom reaches.
+
+In the errors run every slice is filled to all 128 cells while its sink is
+stalled, so that the highest cells and the top of the slice's free list are
+used. One more packet to the queue of the last cell waits in the order list.
+It is admitted as the first credits return and is linked behind that cell,
+which still waits at egress. For port 3 this packet is the first of those
+held against the limit.
+
+In the short-packets run each queue of each port gets four packets back to
+back from an idle buffer: one cell to another queue of the port, then one
+cell, two cells and one cell to the queue. The first packet keeps the
+egress walker busy, so the second starts one cycle later than it would from
+idle, and the walker finishes it, the only cell of its list, in the cycle in
+which the first cell of the third packet is appended. The second cell of
+the third packet and the fourth packet arrive while the list must still
+hold it. This timing holds at ``ROW_CYCLE`` = 3, read latency 5 and every
+sink ready.
 
 Throughput measurement
 ----------------------
@@ -298,3 +321,40 @@ What is not checked
 * Behaviour before the first reset. The design's internal assertions hold
   only once a reset has acted, so the random-start run asserts both resets
   from its first cycle.
+* That the short-packets sequences still meet the walker as described in
+  Slice list stimulus. The meeting is internal, so a change of the slice's
+  pipeline can move it without any run failing.
+
+Mutants no run can catch
+------------------------
+
+The sign-off mutant check at the top leaves three survivors that change no
+output under the specified clocks and resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no output changes
+   * - ``rtl/pbuf_write_wheel.sv:435``, ``added`` never reset
+     - The flop is loaded in every cycle from the ingress word-count event,
+       which is low throughout a core reset because the registered ingress
+       beat is reset. From the first ``clk`` edge of the reset on it holds
+       its reset value, and a core reset lasts at least 44 edges. Before
+       that edge the word counts reach only the port-limit compare of a
+       registered start beat, and there is none.
+   * - ``rtl/pbuf_rld_pipe.sv:121``, bit 2 of ``tag_wr`` inverted where it
+       is read
+     - The inverted bit also feeds the increment, so the stored pointer
+       toggles bit 2 in every cycle without a read. Reads are issued only
+       in read slots, every other cycle from the reset on, so in every read
+       slot the pointer as read equals the correct one and the tag FIFO is
+       written at the same entries.
+   * - ``rtl/pbuf_scheduler.sv:310``, bit 1 of a context's word index stuck
+       at 0 in its increment
+     - The word index only decides whether a switch to the next map word
+       fetches one more continuation word. Bit 1 enters the increment only
+       at the switch into the fourth word (cells 42 to 47), after which no
+       switch follows, since a packet has at most 48 cells. The index is
+       cleared when the next packet enters the context.
