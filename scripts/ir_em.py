@@ -239,7 +239,7 @@ def read_currents(path):
 
 
 def read_voltages(path):
-    columns = {"Instance", "Voltage", "X location", "Y location"}
+    columns = {"Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"}
     try:
         stream = open(path, newline="")
     except OSError:

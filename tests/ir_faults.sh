@@ -51,7 +51,7 @@ sed -i 's/^TopMetal1,20,50,Metal5,20,50,0.007$/TopMetal1,20,50,Metal5,20,50,0.00
 expect via_density "VDD TopVia1 at (20, 50): .* mA a cut over"
 
 copy drop
-sed -i 's/^u_cell_b,1.19941,/u_cell_b,1.1940,/' "$out/drop/VDD.voltage.csv"
+sed -i 's/^\(u_cell_b,.*\),1.19941$/\1,1.1940/' "$out/drop/VDD.voltage.csv"
 expect drop "VDD drops .* at u_cell_b"
 
 copy unparsed
@@ -67,7 +67,7 @@ echo "Metal5,20,70,Metal5,30,70,0.001" >> "$out/off_grid/VDD.current.csv"
 expect off_grid "segment on Metal5 at (20, 70) lies on no wire of VDD"
 
 copy columns
-sed -i '1s/$/,Layer/; 2,$s/$/,Metal1/' "$out/columns/VSS.voltage.csv"
+sed -i '1s/$/,Slack/; 2,$s/$/,0/' "$out/columns/VSS.voltage.csv"
 expect columns "unconfirmed columns"
 
 copy missing
