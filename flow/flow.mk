@@ -33,8 +33,8 @@ SDC_pbuf ?= $(PBUF_ROOT)/constraints/pbuf.sdc
 # placement ends after detailed placement, 3_3_place_gp stops at global
 PLACE_STAGE ?= 3_5_place_dp
 
-.PHONY: synth-slice place-slice abstract-slice synth-top place-top \
-  equiv-slice check-floorplan images flow-ci clean-flow
+.PHONY: synth-slice place-slice route-slice abstract-slice synth-top place-top \
+  route-top equiv-slice check-floorplan supply-taps images flow-ci clean-flow
 
 # synthesis: $(1) level, $(2) extra settings
 define synthesize_level
@@ -70,22 +70,43 @@ synth-slice:
 $(SLICE_NETLIST): $(RTL_SOURCES) $(SDC_pbuf_slice)
 	$(SYNTH_SLICE)
 
-# The top is placed on the slice's views, so the slice's placement writes
-# them too.
+# The top can be placed on the placed slice's views, so the slice's
+# placement writes them too.
 place-slice: $(SLICE_NETLIST)
 	$(call place_level,pbuf_slice,$(PLACE_STAGE))
-	$(SLICE_VIEWS)
+	$(call slice_views,$(PLACE_STAGE))
 
-# views of the placed slice for the top, one session per corner
-SLICE_VIEWS = for corner in slow fast typ; do \
+# views of the slice for the top from stage $(1), one session per corner
+define slice_views
+	for corner in slow fast typ; do \
 	  $(call ORFS,pbuf_slice,run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(PLACE_STAGE)) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(1)) \
 	    > /dev/null || exit 1; \
-	done; \
+	done
 	ls $(call RESULTS,pbuf_slice)/pbuf_slice.lef $(call RESULTS,pbuf_slice)/pbuf_slice_*.lib
+endef
 
+# The views come from the routed slice, or from the placement stage that
+# a shorter run ends at.
+ABSTRACT_STAGE ?= $(if $(filter 3_5_place_dp,$(PLACE_STAGE)),6_final,$(PLACE_STAGE))
 abstract-slice:
-	$(SLICE_VIEWS)
+	$(call slice_views,$(ABSTRACT_STAGE))
+
+# the whole layout of a level, from its netlist to GDS, with a repair of
+# the routed level on its extracted wires before the final steps; the SDC
+# is read again after the tree, so that step's log is checked too
+define route_level
+	$(call place_level,$(1),route)
+	$(call ORFS,$(1),run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) > /dev/null
+	grep -h "^eco.tcl:" $(call LOGS,$(1))/5_4_eco.log
+	$(call ORFS,$(1),finish)
+	python3 $(PBUF_ROOT)/scripts/check_flow_logs.py $(call LOGS,$(1)) 4_1_cts
+	grep -h -A3 "report_tns\|report_wns\|report_worst_slack" $(call REPORTS,$(1))/6_finish.rpt
+endef
+
+route-slice: $(SLICE_NETLIST)
+	$(call route_level,pbuf_slice)
+	$(call slice_views,6_final)
 
 synth-top:
 	$(SYNTH_TOP)
@@ -95,6 +116,9 @@ $(TOP_NETLIST): $(RTL_SOURCES) $(SDC_pbuf)
 
 place-top: $(TOP_NETLIST)
 	$(call place_level,pbuf,$(PLACE_STAGE))
+
+route-top: $(TOP_NETLIST)
+	$(call route_level,pbuf)
 
 # equivalence of the last placed netlist with the RTL
 EQUIV_STAGE ?= $(PLACE_STAGE)
@@ -114,13 +138,21 @@ check-floorplan:
 	    CHECK_LEGAL=$(CHECK_LEGAL) $(OPEN_EXE) -exit $(PBUF_ROOT)/scripts/check_floorplan.tcl; \
 	fi
 
-# pictures of the placed levels
+# the top's supply taps, as sign-off's power sources
+supply-taps:
+	env TAPS_LEFS="$(LEFS) $(SLICE_LEF)" TAPS_DEF=$(call RESULTS,pbuf)/6_final.def \
+	  $(OPEN_EXE) -exit $(PBUF_ROOT)/flow/tcl/supply_taps.tcl > $(PBUF_BUILD)/pbuf_taps.log 2>&1
+	grep "^sources\." $(PBUF_BUILD)/pbuf_taps.log
+
+# pictures of both levels at IMAGE_STAGE, with their wires once routed
+IMAGE_STAGE ?= $(ABSTRACT_STAGE)
+IMAGE_WIRES = $(if $(filter 6_final,$(IMAGE_STAGE)),1,0)
 images:
-	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS)" IMAGE_WIDTH=1000 \
-	  IMAGE_DEF=$(call RESULTS,pbuf_slice)/$(PLACE_STAGE).def IMAGE_FILE=$(PBUF_BUILD)/pbuf_slice.png \
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS)" IMAGE_WIDTH=540 IMAGE_WIRES=$(IMAGE_WIRES) \
+	  IMAGE_DEF=$(call RESULTS,pbuf_slice)/$(IMAGE_STAGE).def IMAGE_FILE=$(PBUF_BUILD)/pbuf_slice.png \
 	  $(OPEN_EXE) -exit $(PBUF_ROOT)/flow/tcl/image.tcl > $(PBUF_BUILD)/pbuf_slice_image.log 2>&1
-	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(SLICE_LEF)" IMAGE_WIDTH=2000 \
-	  IMAGE_DEF=$(call RESULTS,pbuf)/$(PLACE_STAGE).def IMAGE_FILE=$(PBUF_BUILD)/pbuf.png \
+	env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(SLICE_LEF)" IMAGE_WIDTH=1000 IMAGE_WIRES=$(IMAGE_WIRES) \
+	  IMAGE_DEF=$(call RESULTS,pbuf)/$(IMAGE_STAGE).def IMAGE_FILE=$(PBUF_BUILD)/pbuf.png \
 	  $(OPEN_EXE) -exit $(PBUF_ROOT)/flow/tcl/image.tcl > $(PBUF_BUILD)/pbuf_image.log 2>&1
 	ls $(PBUF_BUILD)/pbuf_slice.png $(PBUF_BUILD)/pbuf.png
 

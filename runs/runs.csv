@@ -15,3 +15,15 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 3,2026-12-23,pbuf_slice,5_1_grt,0.599,0.0,-,5529,-,393334,-,scratch build with global route overflow in tracks
 3,2026-12-23,pbuf,4_1_cts,0.567,0.0,-,-,-,-,-,scratch build after the tree and its repair
 3,2026-12-23,pbuf,5_1_grt,0.175,0.0,-,308,-,710249,-,scratch build with global route overflow in tracks
+4,2026-12-23,pbuf_slice,5_1_grt,0.900,0.0,-,2996,-,-,-,bands 15:70:15 and nominal estimates
+4,2026-12-23,pbuf_slice,6_final,0.894,0.0,0.021,-,0,386760,-,sign-off of the routed slice; record had no row
+4,2026-12-23,pbuf,5_1_grt,-,-,-,886,-,-,-,first top on the routed slice's views
+4,2026-12-23,pbuf,6_final,-0.128,-0.128,0.083,-,-,707060,-,sign-off without drc; slack and structure and crossings failed
+5,2026-12-23,pbuf_slice,3_5_place_dp,0.603,0.0,-0.499,-,-,372021,17210,estimates scaled by corner
+5,2026-12-23,pbuf_slice,4_1_cts,0.740,0.0,-,-,-,-,-,after the tree and its repair
+5,2026-12-23,pbuf_slice,5_1_grt,0.467,0.0,0.101,2463,-,-,-,after repair at global route
+5,2026-12-23,pbuf_slice,6_final,0.654,0.0,0.026,-,0,390566,18792,sign-off PASS
+5,2026-12-23,pbuf,3_5_place_dp,0.065,0.0,-0.625,-,-,666790,35407,estimates scaled by corner and signals up to TopMetal1
+5,2026-12-23,pbuf,4_1_cts,0.591,0.0,-,-,-,-,-,after the tree and its repair
+5,2026-12-23,pbuf,5_1_grt,0.446,0.0,0.104,320,-,-,-,after repair at global route
+5,2026-12-23,pbuf,6_final,0.543,0.0,0.086,-,0,713259,39590,sign-off PASS after one repair buffer on the extracted wires

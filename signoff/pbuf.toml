@@ -14,6 +14,19 @@ gds = "build/flow/pbuf/results/ihp-sg13g2/pbuf/base/6_final.gds"
 name = "func"
 sdc = ["constraints/pbuf.sdc"]
 
+# power of the workload's steady part, which the bench marks with figures,
+# with each rail fed at its six taps on the ring (make supply-taps)
+[power]
+workload = "test=workload,seed=1"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+sources.VDD = [["TopMetal2", 916.08, 16.80], ["TopMetal2", 916.08, 2043.30], ["TopMetal2", 1806.00, 16.80], ["TopMetal2", 1806.00, 2043.30], ["TopMetal2", 2695.92, 16.80], ["TopMetal2", 2695.92, 2043.30]]
+sources.VSS = [["TopMetal2", 904.08, 28.80], ["TopMetal2", 904.08, 2031.30], ["TopMetal2", 1794.00, 28.80], ["TopMetal2", 1794.00, 2031.30], ["TopMetal2", 2683.92, 28.80], ["TopMetal2", 2683.92, 2031.30]]
+
+# the main rules only, as a release of over 10,000 cells has them
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/pbuf.sdc"]
@@ -103,12 +116,18 @@ from = ["u_reg_port.reg_write", "u_reg_port.reg_addr", "u_reg_port.reg_wdata"]
 reason = "access fields loaded as the request rises and held by the four-phase handshake; the core samples them only on the strobe that follows the synchronized request"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_reg_port.read_data"]
-reason = "read data loaded before the acknowledge rises and held while cfg_ack is high"
+reason = "read data loaded before the acknowledge rises and held while cfg_ack is high. The master samples cfg_rdata only once it sees cfg_ack, so the data is flagged valid, not selected by a synchronised enable"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the register port is word-addressed (Interface, Register port)
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so bits 1:0 of the address are ignored"

@@ -10,6 +10,12 @@ gds = "build/flow/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base/6_final.gds"
 name = "func"
 sdc = ["constraints/pbuf_slice.sdc"]
 
+# power of the workload's steady part, which the bench marks with figures
+[power]
+workload = "test=workload,seed=1"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/pbuf_slice.sdc"]

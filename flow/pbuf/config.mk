@@ -12,10 +12,10 @@ export SYNTH_NETLIST_FILES = $(PBUF_BUILD)/pbuf/synth/pbuf.v
 export SDC_FILE = $(PBUF_ROOT)/constraints/pbuf.sdc
 export PBUF_SDC = $(SDC_FILE)
 
-# corners, SRAM views and the placed slice's abstract
+# corners, SRAM views and the slice's abstract and GDS
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(SLICE_DIR)/pbuf_slice.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(SLICE_DIR)/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(SLICE_DIR)/pbuf_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_DIR)/pbuf_slice_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(SLICE_DIR)/pbuf_slice_typ.lib
@@ -26,8 +26,12 @@ export CORE_AREA = 35.04 35.28 3564.96 2023.56
 export TOP_PORT_STRIP = 30.24
 export MAKE_TRACKS = $(FLOW_TCL)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_TCL)/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_TCL)/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal2
+# TopMetal2 holds the ring and straps of 6 um. Signal wires beside them
+# break the kit's wide-metal spacing (TM2.bR, 5 um over a parallel run of
+# 50 um), which the technology LEF does not state, so signals stop below.
+export MAX_ROUTING_LAYER = TopMetal1
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export POST_FLOORPLAN_TCL = $(FLOW_TCL)/scan_swap.tcl
@@ -51,6 +55,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/top_pre_route.tcl
 
 # finish
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -14,5 +14,5 @@ dict set targets sides {
   eg3_* {bottom 2714 3556}
   * {left 1625 2024}
 }
-dict set targets top_layer TopMetal2
+dict set targets top_layer TopMetal1
 dict set targets scan_chains {16 17 18 19 20}

@@ -24,6 +24,7 @@ export DIE_AREA = 0 0 860.16 1549.8
 export CORE_AREA = 4.8 3.78 855.36 1546.02
 export MAKE_TRACKS = $(FLOW_TCL)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_TCL)/fastroute.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_TCL)/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(FLOW_TCL)/scan_swap.tcl

@@ -1,4 +1,4 @@
-# timing view of one corner and the LEF of a placed level
+# timing view of one corner and the LEF of a level
 # Run once per corner, each in a session of its own, since a session with
 # several corners gives every view the slow clock-to-output. The SDC is
 # read without port drivers, which write_timing_model would count into
@@ -12,17 +12,45 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { r
 define_corners $corner
 foreach lib $::env($libs) { read_liberty -corner $corner $lib }
 read_db $results/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# parasitics
+# A routed level is extracted as sign-off extracts it, with the kit's rules
+# and their capacitance scaled by 1.12 at the slow corner and 0.88 at the
+# fast one. A placed level has estimates only.
+set routed [string match 6_* $stage]
+if {$routed} {
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/abstract_$corner.spef
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    utl::error FLW 960 "abstract.tcl: $spef has no capacitance unit of 1 PF"
+  }
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
+  read_spef $spef
+  set ::clock_tree_built 1
+}
+
 set ::env(SDC_NO_DRIVERS) 1
 read_sdc $::env(PBUF_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   $results/$::env(DESIGN_NAME)_$corner.lib
 
 # LEF
-# Before routing only some layers hold shapes, so the slice's routing
-# layers are blocked whole, as they will be once it is routed.
+# The slice's routing layers are blocked whole. Before routing only some
+# of them hold shapes, and the top must not count on the rest.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]

@@ -1,13 +1,17 @@
-# picture of a placed level from its DEF
+# picture of a level from its DEF
 foreach lef $::env(IMAGE_LEFS) { read_lef $lef }
 read_def $::env(IMAGE_DEF)
 
-# cells, macros, pins and supply, without signal nets
+# cells, macros, pins and supply; signal wires too once routed
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true

@@ -30,8 +30,12 @@ set ram_h [expr {[$master getHeight] / double($dbu)}]
 set channel 80.0
 set pair_h [expr {2 * $ram_h + $channel}]
 set logic_h [expr {$core_y1 - $core_y0 - 2 * $pair_h}]
-set egress_h [expr {0.3 * $logic_h}]
-set lists_h [expr {0.4 * $logic_h}]
+# The middle band gets 70% of the logic height. The lists talk to both
+# ports and to both pairs, and wider outer bands only drew list entries
+# out of the middle, whose wires then filled the columns beside the SRAMs,
+# the only way north or south below Metal5.
+set egress_h [expr {0.15 * $logic_h}]
+set lists_h [expr {0.7 * $logic_h}]
 
 # places snap to the sites and rows of the core
 set site_w 0.48

@@ -1,0 +1,81 @@
+# repair of the routed level on its extracted wires
+# Run between routing and the final steps. Repair at global routing sees
+# estimates only, and a routed wire can come out over a pin's limit. The
+# level is extracted as sign-off extracts it, repaired where the extraction
+# shows a miss, and routed again where cells changed. The routed database
+# before the repair is kept as 5_route_unrepaired.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set results $::env(RESULTS_DIR)
+set_propagated_clock [all_clocks]
+
+# parasitics by corner
+# the kit's rules, capacitance scaled by 1.12 at the slow corner and 0.88
+# at the fast one
+proc ::read_extraction {} {
+  set spef $::env(OBJECTS_DIR)/eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $text
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      utl::error FLW 980 "eco.tcl: $spef has no capacitance unit of 1 PF"
+    }
+    set file [open $::env(OBJECTS_DIR)/eco_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
+  }
+}
+::read_extraction
+
+# misses as sign-off counts them: slew and capacitance over their limits,
+# negative setup or hold slack
+proc ::misses {} {
+  dict create electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+    setup [expr {[sta::worst_slack_cmd max] < 0}] hold [expr {[sta::worst_slack_cmd min] < 0}]
+}
+set before [::misses]
+puts "eco.tcl: misses on the extracted wires: $before"
+if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
+  puts "eco.tcl: nothing to repair"
+} else {
+  file copy -force $results/5_route.odb $results/5_route_unrepaired.odb
+
+  # repair
+  # Only what misses is repaired, without the flow's margins, so that the
+  # rest of the routed level stays as it is.
+  remove_fillers
+  global_route -start_incremental
+  if {[dict get $before electrical]} { repair_design -match_cell_footprint -verbose }
+  if {[dict get $before setup]} { repair_timing -setup -setup_margin 0 -match_cell_footprint -verbose }
+  if {[dict get $before hold]} { repair_timing -hold -hold_margin 0 -match_cell_footprint -verbose }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  # routing of what changed, with the flow's antenna repair
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+  detailed_route {*}$route_args
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  ::read_extraction
+  set after [::misses]
+  puts "eco.tcl: misses left after the repair: $after"
+  if {[tcl::mathop::+ {*}[dict values $after]] > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+    report_checks -path_delay min_max -digits 3
+  }
+  orfs_write_db $results/5_route.odb
+  orfs_write_sdc $results/5_route.sdc
+}
