@@ -9,7 +9,7 @@ include scripts/checks.mk
 -include tools/bench.mk
 -include model/model.mk
 
-.PHONY: ci sim bench bench-mutants function early clean
+.PHONY: ci sim bench bench-mutants function early signoff own-checks clean
 
 # the testbench in Verilator, every run of tb/pbuf_tb.runs
 sim:
@@ -46,6 +46,17 @@ early:
 ci: function flow-ci
 	$(MAKE) --no-print-directory -f flow/flow.mk PBUF_BUILD=$(abspath build/flow/ci) PLACE_STAGE=3_3_place_gp abstract-slice synth-top
 	$(MAKE) --no-print-directory early
+
+# every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks
+signoff:
+	$(MAKE) --no-print-directory route-slice
+	signoff run signoff/pbuf_slice.toml
+	$(MAKE) --no-print-directory route-top
+	signoff run signoff/pbuf.toml
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: check-outputs check-scan check-scan-top check-flat check-ir check-floorplan-figures
 
 clean:
 	rm -rf build/*

@@ -541,13 +541,20 @@ Floorplan
 
 The die is a rectangle about twice as wide as high, first taken as 3,600 x
 1,800 um and fixed from the utilization targets at RTL freeze (slices at
-52%, the top at 54% of the core outside the slices). The slices stand in a
+52%, the top at 54% of the core outside the slices). The layout of the RTL
+freeze is 3,600 x 2,058.84 um with slices of 860.16 x 1,549.8 um (slices at
+59.1%, the top at 54.1%). At the targets the slice becomes 860.16 x
+1,761.3 um (775,633 um2 of cells and SRAMs over 52%, the width kept for the
+SRAMs and their columns) and the die 3,600 x 2,270.3 um, the band kept. The slices stand in a
 row along the south edge, with plain channels of at most 30 um between them
 and their ``eg_`` pins on their south edge. Each slice is about 860 x
 1,550 um. Its four SRAMs (703 x 137 um, all pins on one long edge on Metal2)
 are stacked as two pairs, the lower SRAM of each pair mirrored so that both
-face one shared channel of address and data. Cell input and list logic sit
-above, egress logic below. Macros are placed R0 or MX only.
+face one shared channel of address and data. The logic sits in three bands
+(cell input above, lists between the pairs, egress below) in the ratio
+15:70:15, since the lists logic kept in one band halves the Metal2 overflow
+in the columns beside the SRAMs (run record Route 1). Macros are placed R0
+or MX only.
 
 The top's logic fills a band along the north edge, about 250 um high at
 first, sized so that the top's cells and SRAMs stay near 60% of it. The
@@ -567,7 +574,9 @@ Power grid
 
 The slice routes signals on Metal1 to Metal5. Its grid is Metal1 rails,
 Metal5 straps crossing the SRAMs' Metal4 supply pins, and TopMetal1 stripes,
-which are its supply pins. The top routes up to TopMetal2. Its grid is a
+which are its supply pins. The top's signals route up to TopMetal1, since
+signal wires on TopMetal2 beside its 6 um straps break the wide-metal spacing
+rule TM2.bR, and TopMetal2 carries the grid. Its grid is a
 core ring on all four sides (TopMetal1 east and west, TopMetal2 north and
 south), TopMetal2 straps over the die joining the slices' TopMetal1 pins,
 and TopMetal1 straps of about 10 um per rail north to south through the
