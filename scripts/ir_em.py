@@ -306,6 +306,8 @@ def main():
         # current density
         worst = {}
         via_current = defaultdict(float)
+        stubs = 0
+        stub_worst = 0.0
         for line, layer_a, point_a, layer_b, point_b, amperes in currents:
             for layer in (layer_a, layer_b):
                 if layer not in kinds:
@@ -314,6 +316,14 @@ def main():
             where = f"({point_a[0]:g}, {point_a[1]:g})"
             if layer_a == layer_b:
                 width = grid.wire_at(layer_a, point_a, point_b)
+                on_a = grid.wire_at(layer_a, point_a, point_a) is not None
+                on_b = grid.wire_at(layer_a, point_b, point_b) is not None
+                if width is None and on_a != on_b:
+                    # the solver's stub from a rail into a cell's own pin,
+                    # which is no wire of the grid; counted, not rated
+                    stubs += 1
+                    stub_worst = max(stub_worst, milliamperes)
+                    continue
                 if width is None:
                     failures.append(f"{name}.current.csv line {line}: segment on {layer_a} at {where} lies on no wire of {name}")
                     continue
@@ -365,6 +375,7 @@ def main():
         for layer in sorted(worst, key=order.get):
             ratio, _, value, rated, unit, where = worst[layer]
             print(f"{name:6} {layer:10} {value:10.4g} {rated:10.4g} {ratio:6.2f}  {unit} at {where}")
+        print(f"{name:6} {'pin stubs':10} {stubs} from rails into cell pins, worst {stub_worst:.3g} mA, not rated")
 
     if failures:
         for text in failures[:20]:
