@@ -7,8 +7,8 @@ POPPY_BENCH_DIR ?= build/tb/poppy
 POPPY_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 POPPY_PERIOD_NS ?= 7.407
 
-.PHONY: bench-poppy
-bench-poppy:
+.PHONY: bench-four-state
+bench-four-state:
 	@mkdir -p $(POPPY_BENCH_DIR)
 	@test -f tb/pbuf_tb.runs || { echo "missing tb/pbuf_tb.runs"; exit 1; }
 	@status=0; passed=0; failed=0; \
