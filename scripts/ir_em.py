@@ -148,8 +148,12 @@ class Grid:
                 for box in pin.getBoxes():
                     self.add(self.wires, box.getTechLayer().getName(), self.corners(box))
         # Macros' own supply pins are part of the grid, cells' pins lie on the rails.
+        self.cells = defaultdict(list)
         for iterm in net.getITerms():
             if not iterm.getInst().getMaster().isBlock():
+                outline = self.corners(iterm.getInst().getBBox())
+                for key in self.keys(outline):
+                    self.cells[key].append(outline)
                 continue
             transform = iterm.getInst().getTransform()
             for pin in iterm.getMTerm().getMPins():
@@ -191,6 +195,13 @@ class Grid:
         corners = self.corners(box)
         self.cuts[corners + (cut,)] = (count, size)
         self.add(self.vias, cut, corners)
+
+    def in_cell(self, start, end):
+        """Whether each end lies inside the outline of a cell on the net."""
+        def inside(point):
+            boxes = self.cells.get(self.keys(point + point)[0], [])
+            return any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in boxes)
+        return inside(start) and inside(end)
 
     def wire_at(self, layer, start, end):
         """The widest shape on the layer that holds the segment, and its width across it."""
@@ -308,6 +319,8 @@ def main():
         via_current = defaultdict(float)
         stubs = 0
         stub_worst = 0.0
+        pins = 0
+        pin_worst = 0.0
         for line, layer_a, point_a, layer_b, point_b, amperes in currents:
             for layer in (layer_a, layer_b):
                 if layer not in kinds:
@@ -323,6 +336,11 @@ def main():
                     # which is no wire of the grid; counted, not rated
                     stubs += 1
                     stub_worst = max(stub_worst, milliamperes)
+                    continue
+                if width is None and not on_a and not on_b and grid.in_cell(point_a, point_b):
+                    # the solver's model of cells' own pins, inside their outlines
+                    pins += 1
+                    pin_worst = max(pin_worst, milliamperes)
                     continue
                 if width is None:
                     failures.append(f"{name}.current.csv line {line}: segment on {layer_a} at {where} lies on no wire of {name}")
@@ -376,6 +394,7 @@ def main():
             ratio, _, value, rated, unit, where = worst[layer]
             print(f"{name:6} {layer:10} {value:10.4g} {rated:10.4g} {ratio:6.2f}  {unit} at {where}")
         print(f"{name:6} {'pin stubs':10} {stubs} from rails into cell pins, worst {stub_worst:.3g} mA, not rated")
+        print(f"{name:6} {'cell pins':10} {pins} inside cells' own pins, worst {pin_worst:.3g} mA, not rated")
 
     if failures:
         for text in failures[:20]:
