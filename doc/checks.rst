@@ -134,13 +134,17 @@ column               as read
 current file         two nodes, each a layer and a place in um, then the
                      current in A; a first line with a last column naming the
                      current is a header
-voltage file         ``Instance``, ``Voltage``, ``X location``, ``Y location``
+voltage file         ``Instance``, ``Terminal``, ``Layer``, ``X location``,
+                     ``Y location``, ``Voltage``
 ===================  =========================================================
 
 Only these columns are known, so a line with any other shape, a header with
 other columns, a layer that the technology LEF does not have, a segment that
 lies on no wire of its net and a via node with no via of the net fail the
-check.
+check. Two kinds of segment are not grid wires and are counted with their
+worst current but not rated: a stub from a rail into a cell's pin (one end
+on a wire of the net, the other not), and a segment inside cells' own pins
+(both ends inside cell outlines, neither on a wire of the net).
 
 The worst drop of each rail is taken at the cells' pins and given as a share
 of 1.08 V. The limit at 1.25 times is 0.625% in the slice and 1.375% at the
