@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 LEVELS := pbuf_slice pbuf
 SIGNOFF_OUT := build/signoff
+comma := ,
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -15,24 +16,23 @@ include scripts/checks.mk
 sim:
 	tb/run_bench.sh
 
-# sign-off's function checks at both levels: lock, design and bench
+# sign-off checks at both levels: $(1) the checks, $(2) the output's suffix
+define signoff_levels
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(1) --out $(SIGNOFF_OUT)/$$level.$(2) || exit 1; \
+	done
+endef
+
+# lock, design and bench
 bench:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
-	done
+	$(call signoff_levels,lock$(comma)design$(comma)bench,bench)
 
-# the function group at both levels: bench, coverage and mutants
+# the function group: bench, coverage and mutants
 function:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
-	    --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
-	done
+	$(call signoff_levels,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function)
 
-# mutants at both levels
 bench-mutants:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only mutants --out $(SIGNOFF_OUT)/$$level.mutants || exit 1; \
-	done
+	$(call signoff_levels,mutants,mutants)
 
 # constraints and taps before routing: the slice on its CI placement, the
 # top on its synthesized netlist with the slice's views from that placement
