@@ -120,47 +120,118 @@ the slices' views against their netlists are not judged.
 Drop and current density
 ------------------------
 
-The sign-off command's ir check writes, for each supply net, the current of
-every grid segment (``ir/NET.current.csv``) and the voltage at every cell's
-supply pin (``ir/NET.voltage.csv``), at 1.0 times the peak workload's power
-and at the typical corner's supply of 1.2 V. ``scripts/ir_em.py`` reads both
-files of ``VDD`` and ``VSS`` at each level, with the level's routed DEF for
-the width of each wire and the cuts of each via, and scales every current by
-1.25. The static solution is linear, so drop scales with it.
+The sign-off command's ir check solves each supply net at 1.0 times the peak
+workload's power and at the typical corner's supply of 1.2 V, and leaves
+three files of each net in ``ir/``. ``scripts/ir_em.py`` reads them for
+``VDD`` and ``VSS`` at each level, together with the database that the solver
+read (``layout/final.odb``), and scales every current and drop by 1.25. The
+static solution is linear, so drop scales with it.
 
-===================  =========================================================
-column               as read
-===================  =========================================================
-current file         two nodes, each a layer and a place in um, then the
-                     current in A; a first line with a last column naming the
-                     current is a header
-voltage file         ``Instance``, ``Terminal``, ``Layer``, ``X location``,
-                     ``Y location``, ``Voltage``
-===================  =========================================================
+=====================  =======================================================
+file                   as read
+=====================  =======================================================
+``NET.current.csv``    two nodes, each a layer and a place in um, then the
+                       size of the current in A; a first line with a last
+                       column naming the current is a header
+``NET.voltage.csv``    ``Instance``, ``Terminal``, ``Layer``, ``X location``,
+                       ``Y location``, ``Voltage``
+``NET.tcl``            the solver's script: its supply (``::so::volts``), the
+                       power of each instance (``::so::watts``) and the feed
+                       shapes (``::so::sources``)
+=====================  =======================================================
 
-Only these columns are known, so a line with any other shape, a header with
-other columns, a layer that the technology LEF does not have, a segment that
-lies on no wire of its net and a via node with no via of the net fail the
-check. Two kinds of segment are not grid wires and are counted with their
-worst current but not rated: a stub from a rail into a cell's pin (one end
-on a wire of the net, the other not), and a segment inside cells' own pins
-(both ends inside cell outlines, neither on a wire of the net).
+A segment with both ends on one layer is a wire. It is rated against the
+widest shape of the grid that holds both ends, with that shape's narrower
+side as its width. The grid's shapes are the net's special wires, the
+level's supply pins, the metal of the grid's vias and the supply pins of
+macros (the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4, and the
+slices' TopMetal1 pins at the top).
 
-The worst drop of each rail is taken at the cells' pins and given as a share
-of 1.08 V. The limit at 1.25 times is 0.625% in the slice and 1.375% at the
-top (the levels' ``ir_drop_pct`` of 0.5% and 1.1%, times 1.25), which add up
-to the 2% per rail of the specification (Agama-PBUF specification, section
-Power grid). Every wire segment and every via must carry at most 60% of the
-technology LEF's ``DCCURRENTDENSITY`` for its layer. On wires the rating is
-in mA per um of width, read at the wire's width from a table where the LEF
-gives one. On cut layers the kit's figure is taken as mA per cut, and a via
-may carry its number of cuts times that. The currents of all segments that
-pass one via are added. The LEF gives no current unit of its own, so mA
-applies. The worst density of each layer is printed.
+A segment between neighbouring layers is part of a via. The solver puts one
+node at the centre of a via that is smaller than its node pitch and one at
+every cut of a larger via, and then merges the nodes of each shape that lie
+within half a node pitch of one another. The node pitch is ten routing
+pitches of the layer and at most 10 um (4.2 um on Metal5, 4.8 um on
+Metal4). The SRAMs' Via4 arrays of 4.42 x 3 um are wider than the node
+pitch of Metal5, so they are split into their 54 cuts, and their segments
+end on the centre of the SRAM's pin shape, 3.2 um below the via, or on the
+node of the TopVia1 via 3 um beside it. A via segment is matched to the vias
+of its cut layer that have a node within half a node pitch of both its
+ends, which is as far as the solver can have moved them. The currents of all
+segments of one via are added, and a via may carry its number of cuts times
+the rating of one cut. Where two vias qualify, the segment's current is
+shared in proportion to their nodes within reach, as the solver's parallel
+cuts share it.
 
-``make check-ir`` runs it on the sign-off results of both levels. Drop is
-judged only at the cells' pins, since the voltage file has no other nodes,
-and transient drop and signal electromigration are not judged.
+Every segment must be either rated or counted as described below, every via
+of the grid must have a segment, and so must every shape longer than its
+layer's node pitch.
+Shorter shapes, such as the Metal5 pieces of a via stack, can hold a single
+merged node.
+
+Two kinds of segment lie on the cells' own Metal1 supply pins, which the
+solver adds to the rails, and are counted but not rated: a stub from a rail
+into a cell's pin (one end on a grid shape, the other on a cell's pin
+shape), and a segment between pin shapes (both ends on cells' pin shapes,
+neither on the grid). The solver draws each cell's current at the centres of
+its pin shapes and merges those nodes with their neighbours, so one stub
+can carry the current of many cells. In the top of run Route 2 the worst
+stub carries 0.158 mA into the pin of a scan flop that draws 5 uA. The worst
+current of each kind, and the use it would give on the pin's width, are
+printed, the use in parentheses.
+
+The worst drop of each rail is taken at the loads' pins, grouped by the
+layer of the pin (Metal1 for cells, Metal4 for SRAMs, TopMetal1 for the
+slices at the top), and given as a share of 1.08 V. The limit at 1.25 times
+is 0.625% in the slice and 1.375% at the top (the levels' ``ir_drop_pct`` of
+0.5% and 1.1%, times 1.25), which add up to the 2% per rail of the
+specification (Agama-PBUF specification, section Power grid). Every wire and
+via must carry at most 60% of the technology LEF's ``DCCURRENTDENSITY`` for
+its layer. The rating is in mA per um of width on wires, read at the wire's
+width where the LEF gives a table, and in mA per cut on cut layers. The LEF
+gives no current unit of its own, so mA applies.
+
+The current of a feed is the sum of the segments with one end in its shape,
+on its layer. All feeds together must carry the loads' current, the sum of
+the instances' power over the supply, to within 0.1%, which shows that the
+feeds were found. At the top they are the six taps of each rail on
+TopMetal2, in the slice its TopMetal1 pins.
+
+The check prints two reStructuredText tables and writes them, with the same
+rows as CSV, to ``build/checks/ir/LEVEL.rst``, ``LEVEL.csv`` and
+``LEVEL_feeds.csv``:
+
+====================  ========================================================
+column                contents
+====================  ========================================================
+``segments``          segments rated on the layer, or counted for the kinds
+                      that are not rated
+``vias``              vias rated on a cut layer
+``drop %``            worst drop at the loads whose pins are on the layer
+``use``               worst share of the derated limit, in parentheses where it
+                      is for information only
+``worst``             that segment's density (mA/um) or the via's current per
+                      cut (mA/cut), or the current of a segment not rated
+``limit``             60% of the LEF's rating at that width
+``width or cuts``     the width of the wire or the cuts of the via
+``at (um)``           the middle of the segment or the centre of the via
+``mA``, ``share %``   in the second table, the current of each feed and its
+                      share of all feeds
+====================  ========================================================
+
+The check fails on a wire or via over its limit, naming the width or the
+number of cuts that would carry the current, on a drop over the level's
+limit, on feeds that do not carry the loads, on a segment that is neither
+on the grid nor on cells' pins, on a via segment with no via in reach, on a
+via or long shape with no segment, on a load that is not in the layout, and
+on a missing file, an unparsed line, a layer that the technology LEF does
+not have or a rated layer without a rating.
+
+``make check-ir`` runs it on the sign-off results of both levels, and a DEF
+with its LEF files may stand in for the database. Drop is judged only at
+the loads' pins, since the voltage file has no other nodes. Transient drop,
+signal electromigration and the current inside the slices' own grid at the
+top, which their own run judges, are not judged.
 
 Floorplan figures
 -----------------
@@ -230,10 +301,14 @@ target                      faults
 ``test-outputs``            ``CTRL.enable`` without its reset value
 ``test-flat``               a missing netlist, the slices left unlinked, a
                             missing SPEF and no parasitics
-``test-ir``                 on a small grid (``ir_small.def``): a wire and a
-                            via over their ratings, drop over the slice's limit,
-                            an unparsed line, an unknown layer, a segment off
-                            the grid, an unknown column and a missing file
+``test-ir``                 on a small grid (``ir_small.def``) whose Via4 array
+                            has segments that end off the via: a wire, a via
+                            and the array over their ratings, a via segment
+                            out of any via's reach, a via with no segment,
+                            drop over the slice's limit, feeds short of the
+                            loads, an unparsed line, an unknown layer, a
+                            segment off the grid, an unknown load, an unknown
+                            column, a missing file and a missing solver script
 ``test-floorplan-figures``  a placed level (not routed) and the placed top
                             with ``u_slice3`` moved 10 um east
 ==========================  ==================================================

@@ -76,12 +76,15 @@ check-flat-placed:
 	env FLAT_ESTIMATED=1 $(CHECKS)/flat_timing.sh $(PLACED) $(call FLOW_RESULTS,pbuf)/3_5_place_dp.v \
 	  $(call FLOW_RESULTS,pbuf_slice)/3_5_place_dp.v $(PLACED)/pbuf $(PLACED)/pbuf_slice
 
-# drop and current density at 1.25 times peak, from the sign-off ir files
+# drop and current density at 1.25 times peak, from the sign-off ir files and
+# the database that the solver read; tables in build/checks/ir
 check-ir:
-	$(CHECKS)/ir_em.sh $(SIGNOFF_RUNS)/pbuf_slice/ir $(SIGNOFF_RUNS)/pbuf_slice/layout/final.def \
-	  $(CHECKS_ROOT)/signoff/pbuf_slice.limits.toml $(CHECK_LEFS)
-	$(CHECKS)/ir_em.sh $(SIGNOFF_RUNS)/pbuf/ir $(SIGNOFF_RUNS)/pbuf/layout/final.def \
-	  $(CHECKS_ROOT)/signoff/pbuf.limits.toml $(CHECK_LEFS) $(CHECK_SLICE_LEF)
+	status=0; \
+	$(CHECKS)/ir_em.sh $(SIGNOFF_RUNS)/pbuf_slice/ir $(SIGNOFF_RUNS)/pbuf_slice/layout/final.odb \
+	  $(CHECKS_ROOT)/signoff/pbuf_slice.limits.toml $(CHECKS_BUILD)/ir || status=1; \
+	$(CHECKS)/ir_em.sh $(SIGNOFF_RUNS)/pbuf/ir $(SIGNOFF_RUNS)/pbuf/layout/final.odb \
+	  $(CHECKS_ROOT)/signoff/pbuf.limits.toml $(CHECKS_BUILD)/ir || status=1; \
+	exit $$status
 
 # floorplan figures of each level, from its final DEF once routed
 LEVEL_DEF = $(firstword $(wildcard $(call FLOW_RESULTS,$(1))/6_final.def) $(call FLOW_RESULTS,$(1))/3_5_place_dp.def)

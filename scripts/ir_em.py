@@ -1,5 +1,5 @@
 # Runs in OpenROAD's Python (openroad -python -exit ir_em.py ...), which
-# brings odb for reading the DEF.
+# brings odb for reading the layout.
 import argparse
 import bisect
 import csv
@@ -18,6 +18,18 @@ SCALE = 1.25
 SHARE = 0.6
 REFERENCE_VOLTS = 1.08
 BUCKET_UM = 20.0
+
+# The solver puts one node at the centre of a via smaller than its node
+# pitch and one at every cut of a larger via, and then merges the nodes of
+# each shape that lie within half a node pitch of one another, so the ends
+# of a via's segments can lie outside the via. The node pitch is ten
+# routing pitches of the layer, and at most 10 um.
+NODE_PITCH_UM = 10.0
+NODE_PITCH_TRACKS = 10
+
+# The feeds must carry the loads' current to within the rounding of the
+# solver's currents.
+FEED_TOLERANCE = 0.001
 
 failures = []
 
@@ -130,100 +142,179 @@ def values_until_semicolon(body, start, path, name):
     return values, end + 1
 
 
-# supply shapes of the DEF
+def inside(point, box, slack=0):
+    return box[0] - slack <= point[0] <= box[2] + slack and box[1] - slack <= point[1] <= box[3] + slack
+
+
+# boxes in database units, kept in square buckets
+class Index:
+    def __init__(self, size):
+        self.size = size
+        self.buckets = defaultdict(list)
+
+    def keys(self, box):
+        left, low, right, high = (value // self.size for value in box)
+        return [(x, y) for x in range(left, right + 1) for y in range(low, high + 1)]
+
+    def add(self, item):
+        for key in self.keys(item.box):
+            self.buckets[key].append(item)
+
+    def at(self, point):
+        key = (point[0] // self.size, point[1] // self.size)
+        return [item for item in self.buckets.get(key, []) if inside(point, item.box)]
+
+    def over(self, window):
+        found = {}
+        for key in self.keys(window):
+            for item in self.buckets.get(key, []):
+                box = item.box
+                if box[0] <= window[2] and window[0] <= box[2] and box[1] <= window[3] and window[1] <= box[3]:
+                    found[id(item)] = item
+        return list(found.values())
+
+
+class Shape:
+    def __init__(self, layer, box, pad=False):
+        self.layer = layer
+        self.box = box
+        self.width = min(box[2] - box[0], box[3] - box[1])
+        self.length = max(box[2] - box[0], box[3] - box[1])
+        self.pad = pad
+        self.segments = 0
+
+
+class Via:
+    def __init__(self, cut, count, area, box, nodes):
+        self.cut = cut
+        self.count = count
+        self.area = area
+        self.box = box
+        self.nodes = nodes
+        self.milliamperes = 0.0
+        self.segments = 0
+
+    def centre(self, units):
+        return ((self.box[0] + self.box[2]) / 2 / units, (self.box[1] + self.box[3]) / 2 / units)
+
+
+# supply shapes of one net, as the solver sees them
 class Grid:
-    def __init__(self, block, net):
+    def __init__(self, block, net, pitches):
         self.units = block.getDbUnitsPerMicron()
-        self.wires = defaultdict(lambda: defaultdict(list))
-        self.vias = defaultdict(lambda: defaultdict(list))
-        self.cuts = {}
+        self.pitches = pitches
+        size = int(BUCKET_UM * self.units)
+        self.wires = defaultdict(lambda: Index(size))
+        self.cell_pins = defaultdict(lambda: Index(size))
+        self.vias = defaultdict(lambda: Index(size))
+        self.shapes = []
+        self.all_vias = []
         for wire in net.getSWires():
             for box in wire.getWires():
                 if box.isVia():
                     self.add_via(box)
                 else:
-                    self.add(self.wires, box.getTechLayer().getName(), self.corners(box))
+                    self.add_wire(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         for port in net.getBTerms():
             for pin in port.getBPins():
                 for box in pin.getBoxes():
-                    self.add(self.wires, box.getTechLayer().getName(), self.corners(box))
-        # Macros' own supply pins are part of the grid, cells' pins lie on the rails.
-        self.cells = defaultdict(list)
+                    if box.getTechLayer() is not None:
+                        self.add_wire(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+        # Macros' supply pins are part of the grid, cells' pins are not.
+        placed = {}
         for iterm in net.getITerms():
-            if not iterm.getInst().getMaster().isBlock():
-                outline = self.corners(iterm.getInst().getBBox())
-                for key in self.keys(outline):
-                    self.cells[key].append(outline)
+            instance = iterm.getInst()
+            if not instance.isPlaced():
                 continue
-            transform = iterm.getInst().getTransform()
-            for pin in iterm.getMTerm().getMPins():
-                for box in pin.getGeometry():
-                    if box.isVia() or box.getTechLayer() is None:
-                        continue
-                    points = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
-                    for point in points:
-                        transform.apply(point)
-                    xs, ys = [point.getX() for point in points], [point.getY() for point in points]
-                    shape = (min(xs), min(ys), max(xs), max(ys))
-                    self.add(self.wires, box.getTechLayer().getName(), tuple(value / self.units for value in shape))
+            master = instance.getMaster()
+            key = (master.getName(), iterm.getMTerm().getName(), instance.getOrient())
+            bounds = instance.getBBox()
+            if key not in placed:
+                placed[key] = self.pin_shapes(iterm, bounds)
+            for layer, shape in placed[key]:
+                box = (shape[0] + bounds.xMin(), shape[1] + bounds.yMin(), shape[2] + bounds.xMin(), shape[3] + bounds.yMin())
+                if master.isBlock():
+                    self.add_wire(layer, box)
+                else:
+                    self.cell_pins[layer].add(Shape(layer, box))
 
-    def corners(self, box):
-        return tuple(value / self.units for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    def pin_shapes(self, iterm, bounds):
+        """Pin shapes of an instance's terminal, from the corner of its outline."""
+        transform = iterm.getInst().getTransform()
+        shapes = []
+        for pin in iterm.getMTerm().getMPins():
+            for box in pin.getGeometry():
+                if box.isVia() or box.getTechLayer() is None:
+                    continue
+                points = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+                for point in points:
+                    transform.apply(point)
+                xs = [point.getX() - bounds.xMin() for point in points]
+                ys = [point.getY() - bounds.yMin() for point in points]
+                shapes.append((box.getTechLayer().getName(), (min(xs), min(ys), max(xs), max(ys))))
+        return shapes
 
-    def add(self, table, layer, box):
-        for key in self.keys(box):
-            table[layer][key].append(box)
-
-    def keys(self, box):
-        left, low, right, high = (int(value // BUCKET_UM) for value in box)
-        return [(x, y) for x in range(left, right + 1) for y in range(low, high + 1)]
+    def add_wire(self, layer, box, pad=False):
+        shape = Shape(layer, box, pad)
+        self.wires[layer].add(shape)
+        self.shapes.append(shape)
 
     def add_via(self, box):
         via = box.getBlockVia() or box.getTechVia()
-        params = box.getBlockVia().getViaParams() if box.getBlockVia() and box.getBlockVia().hasParams() else None
-        if params:
-            cut = params.getCutLayer().getName()
-            count = params.getNumCutRows() * params.getNumCutCols()
-            size = (params.getXCutSize() / self.units) * (params.getYCutSize() / self.units)
+        origin = box.getViaXY()
+        cut = None
+        cuts = []
+        for shape in via.getBoxes():
+            layer = shape.getTechLayer()
+            corners = (shape.xMin() + origin[0], shape.yMin() + origin[1], shape.xMax() + origin[0], shape.yMax() + origin[1])
+            if layer.getType() == "CUT":
+                cut = layer.getName()
+                cuts.append(corners)
+            else:
+                # the via's own metal, which the solver joins to the wires
+                self.add_wire(layer.getName(), corners, pad=True)
+        if not cuts:
+            stop(f"via {via.getName()} has no cut")
+        bounds = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+        if max(bounds[2] - bounds[0], bounds[3] - bounds[1]) < min(self.pitches[bottom], self.pitches[top]):
+            nodes = [tuple(origin)]
         else:
-            cut_boxes = [shape for shape in via.getBoxes() if shape.getTechLayer().getType() == "CUT"]
-            if not cut_boxes:
-                stop(f"via {via.getName()} has no cut")
-            cut = cut_boxes[0].getTechLayer().getName()
-            count = len(cut_boxes)
-            size = (cut_boxes[0].getDX() / self.units) * (cut_boxes[0].getDY() / self.units)
-        corners = self.corners(box)
-        self.cuts[corners + (cut,)] = (count, size)
-        self.add(self.vias, cut, corners)
-
-    def in_cell(self, start, end):
-        """Whether each end lies inside the outline of a cell on the net."""
-        def inside(point):
-            boxes = self.cells.get(self.keys(point + point)[0], [])
-            return any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in boxes)
-        return inside(start) and inside(end)
+            nodes = [((shape[0] + shape[2]) // 2, (shape[1] + shape[3]) // 2) for shape in cuts]
+        area = (cuts[0][2] - cuts[0][0]) * (cuts[0][3] - cuts[0][1]) / self.units ** 2
+        record = Via(cut, len(cuts), area, bounds, nodes)
+        self.vias[cut].add(record)
+        self.all_vias.append(record)
 
     def wire_at(self, layer, start, end):
-        """The widest shape on the layer that holds the segment, and its width across it."""
-        found = None
-        for box in self.wires[layer].get(self.keys(start + start)[0], []):
-            if not all(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in (start, end)):
-                continue
-            if start[1] == end[1] and start[0] != end[0]:
-                width = box[3] - box[1]
-            elif start[0] == end[0] and start[1] != end[1]:
-                width = box[2] - box[0]
-            else:
-                width = min(box[2] - box[0], box[3] - box[1])
-            if found is None or width > found:
-                found = width
-        return found
+        """The widest shape on the layer that holds the segment."""
+        holding = [shape for shape in self.wires[layer].at(start) if inside(end, shape.box)]
+        for shape in holding:
+            shape.segments += 1
+        return max(holding, key=lambda shape: shape.width) if holding else None
 
-    def via_at(self, cut, point):
-        for box in self.vias[cut].get(self.keys(point + point)[0], []):
-            if box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]:
-                return box + (cut,)
-        return None
+    def on_wire(self, layer, point):
+        return bool(self.wires[layer].at(point))
+
+    def pin_at(self, layer, point):
+        """Width of the widest cell pin shape on the layer that holds the point."""
+        widths = [shape.width for shape in self.cell_pins[layer].at(point)]
+        return max(widths) / self.units if widths else None
+
+    def vias_near(self, cut, ends):
+        """Vias on the cut layer with nodes that the solver can have merged into both ends."""
+        window = [-math.inf, -math.inf, math.inf, math.inf]
+        for (x, y), reach in ends:
+            window = [max(window[0], x - reach), max(window[1], y - reach), min(window[2], x + reach), min(window[3], y + reach)]
+        if window[0] > window[2] or window[1] > window[3]:
+            return []
+        found = []
+        for via in self.vias[cut].over(window):
+            nodes = sum(1 for node in via.nodes if inside(node, window, 1))
+            if nodes:
+                found.append((via, nodes))
+        return found
 
 
 def read_currents(path):
@@ -241,9 +332,10 @@ def read_currents(path):
                 if "current" not in row[6].lower():
                     stop(f"{path}: unconfirmed columns {', '.join(row)}")
                 continue
-            if len(row) != 7 or None in values:
+            # the solver writes the size of each current, never its sign
+            if len(row) != 7 or None in values or values[4] < 0:
                 stop(f"{path}: unparsed line {line}: {','.join(row)}")
-            rows.append((line, row[0].strip(), (values[0], values[1]), row[3].strip(), (values[2], values[3]), abs(values[4])))
+            rows.append((line, row[0].strip(), (values[0], values[1]), row[3].strip(), (values[2], values[3]), values[4]))
     if not rows:
         stop(f"{path} holds no segment")
     return rows
@@ -265,140 +357,314 @@ def read_voltages(path):
             values = [number(row[key] or "") for key in ("Voltage", "X location", "Y location")]
             if None in values or None in row.values():
                 stop(f"{path}: unparsed line {line}")
-            rows.append((row["Instance"], *values))
+            rows.append((row["Instance"], row["Terminal"], *values))
     if not rows:
         stop(f"{path} holds no pin")
     return rows
 
 
+def read_solver_script(path):
+    """The supply, the loads' power and the feed shapes that the solver ran with."""
+    try:
+        text = open(path).read()
+    except OSError:
+        stop(f"missing {path}")
+    volts = re.search(r'^set ::so::volts "([^"]+)"$', text, re.M)
+    watts = re.search(r"^set ::so::watts \[list (.*)\]$", text, re.M)
+    sources = re.search(r"^set ::so::sources \[list (.*)\]$", text, re.M)
+    if volts is None or number(volts.group(1)) is None or watts is None or sources is None:
+        stop(f"{path}: no supply, power or sources of the solver")
+    pair = r'"(?:[^"\\]|\\.)*" "([^"]*)"'
+    powers = [number(value) for value in re.findall(pair, watts.group(1))]
+    if not powers or None in powers or re.sub(pair, "", watts.group(1)).strip():
+        stop(f"{path}: unparsed power of the loads")
+    shape = r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]'
+    found = re.findall(shape, sources.group(1))
+    if not found or re.sub(shape, "", sources.group(1)).strip():
+        stop(f"{path}: unparsed sources")
+    return number(volts.group(1)), sum(powers), [(layer, tuple(int(value) for value in box)) for layer, *box in found]
+
+
+def pin_layer(block, instance, terminal, order):
+    """The top layer of an instance's supply pin, where its current enters."""
+    found = block.findInst(instance)
+    mterm = found.getMaster().findMTerm(terminal) if found else None
+    if mterm is None:
+        return None
+    layers = [box.getTechLayer().getName() for pin in mterm.getMPins() for box in pin.getGeometry() if box.getTechLayer() is not None]
+    return max(layers, key=order.get) if layers else None
+
+
+def where(point):
+    return f"({point[0]:g}, {point[1]:g})"
+
+
+def needed_width(rating, milliamperes):
+    width = milliamperes / (SHARE * rating.limit(1e9))
+    for _ in range(50):
+        width = milliamperes / (SHARE * rating.limit(width))
+    return width
+
+
+class Level:
+    def __init__(self, block, ratings, kinds, drop_limit):
+        self.block = block
+        self.ratings = ratings
+        self.kinds = kinds
+        self.drop_limit = SCALE * drop_limit
+        self.units = block.getDbUnitsPerMicron()
+        layers = list(block.getTech().getLayers())
+        self.order = {layer.getName(): index for index, layer in enumerate(layers)}
+        self.levels = {layer.getName(): layer.getRoutingLevel() for layer in layers if layer.getType() == "ROUTING"}
+        self.pitches = {
+            layer.getName(): min(int(NODE_PITCH_UM * self.units), NODE_PITCH_TRACKS * max(1, layer.getPitch()))
+            for layer in layers if layer.getType() == "ROUTING"
+        }
+        self.cut_above = {
+            layer.getName(): layer.getUpperLayer().getName()
+            for layer in layers if layer.getType() == "ROUTING" and layer.getUpperLayer() is not None
+        }
+        for name in self.levels.keys() | self.cut_above.values():
+            if name not in kinds:
+                stop(f"layer {name} of the layout is not in the technology LEF")
+        self.layers = []
+        self.feeds = []
+        self.summary = []
+
+    def rating(self, layer):
+        if layer not in self.ratings:
+            stop(f"layer {layer} has no DCCURRENTDENSITY in the technology LEF")
+        return self.ratings[layer]
+
+    def judge(self, name, folder):
+        net = self.block.findNet(name)
+        if net is None or net.getSigType() not in ("POWER", "GROUND"):
+            stop(f"{name} is no supply net of the layout")
+        grid = Grid(self.block, net, self.pitches)
+        currents = read_currents(folder / f"{name}.current.csv")
+        voltages = read_voltages(folder / f"{name}.voltage.csv")
+        supply, power, sources = read_solver_script(folder / f"{name}.tcl")
+
+        worst = {}
+        segments = defaultdict(int)
+        kept = defaultdict(lambda: [0, 0.0, 0.0])
+        fed = [0.0] * len(sources)
+        for line, layer_a, point_a, layer_b, point_b, amperes in currents:
+            for layer in (layer_a, layer_b):
+                if layer not in self.kinds:
+                    stop(f"{name}.current.csv line {line}: layer {layer} is not in the technology LEF")
+                if layer not in self.levels:
+                    stop(f"{name}.current.csv line {line}: {layer} is no routing layer")
+            milliamperes = amperes * 1e3 * SCALE
+            node_a = tuple(round(value * self.units) for value in point_a)
+            node_b = tuple(round(value * self.units) for value in point_b)
+            middle = ((point_a[0] + point_b[0]) / 2, (point_a[1] + point_b[1]) / 2)
+
+            # a feed's current leaves it over the segments with one end in it
+            for index, (layer, box) in enumerate(sources):
+                if (layer == layer_a and inside(node_a, box, 1)) != (layer == layer_b and inside(node_b, box, 1)):
+                    fed[index] += milliamperes
+
+            # wires
+            if layer_a == layer_b:
+                shape = grid.wire_at(layer_a, node_a, node_b)
+                if shape is None:
+                    kind, width = self.cell_pin_segment(grid, layer_a, node_a, node_b)
+                    if kind is None:
+                        failures.append(f"{name}.current.csv line {line}: segment on {layer_a} at {where(point_a)} lies on no wire of {name}")
+                        continue
+                    figures = kept[kind, layer_a]
+                    figures[0] += 1
+                    figures[1] = max(figures[1], milliamperes)
+                    if layer_a in self.ratings:
+                        figures[2] = max(figures[2], milliamperes / width / (SHARE * self.ratings[layer_a].limit(width)))
+                    continue
+                width = shape.width / self.units
+                rating = self.rating(layer_a)
+                density = milliamperes / width
+                limit = SHARE * rating.limit(width)
+                segments[layer_a] += 1
+                if density / limit > worst.get(layer_a, (-1,))[0]:
+                    worst[layer_a] = (density / limit, density, limit, "mA/um", f"{width:g} um", middle)
+                if density > limit:
+                    failures.append(f"{name} {layer_a} at {where(middle)}: {density:.3g} mA/um over {limit:.3g} on {width:g} um, "
+                                    f"needs {needed_width(rating, milliamperes):.3g} um")
+                continue
+
+            # vias, which take the currents of all their segments
+            low, high = sorted(((layer_a, node_a), (layer_b, node_b)), key=lambda end: self.levels[end[0]])
+            if self.levels[high[0]] != self.levels[low[0]] + 1:
+                stop(f"{name}.current.csv line {line}: {layer_a} to {layer_b} joins no neighbouring layers")
+            cut = self.cut_above[low[0]]
+            found = grid.vias_near(cut, [(low[1], self.pitches[low[0]] // 2), (high[1], self.pitches[high[0]] // 2)])
+            if not found:
+                failures.append(f"{name}.current.csv line {line}: no {cut} via of {name} within the solver's reach of "
+                                f"{where(point_a)} and {where(point_b)}")
+                continue
+            nodes = sum(count for _, count in found)
+            for via, count in found:
+                via.milliamperes += milliamperes * count / nodes
+                via.segments += 1
+            segments[cut] += 1
+
+        vias = defaultdict(int)
+        for via in grid.all_vias:
+            if not via.segments:
+                continue
+            rating = self.rating(via.cut)
+            per_cut = via.milliamperes / via.count
+            limit = SHARE * rating.limit(via.area)
+            centre = via.centre(self.units)
+            vias[via.cut] += 1
+            if per_cut / limit > worst.get(via.cut, (-1,))[0]:
+                worst[via.cut] = (per_cut / limit, per_cut, limit, "mA/cut", f"{via.count} cuts", centre)
+            if per_cut > limit:
+                failures.append(f"{name} {via.cut} at {where(centre)}: {per_cut:.3g} mA a cut over {limit:.3g} with {via.count} cuts, "
+                                f"needs {math.ceil(via.milliamperes / limit)}")
+
+        # every via and every shape longer than a node pitch is rated
+        for via in grid.all_vias:
+            if not via.segments:
+                failures.append(f"{name} {via.cut} via at {where(via.centre(self.units))} has no segment of the solver")
+        for shape in grid.shapes:
+            if not shape.segments and not shape.pad and shape.length > self.pitches[shape.layer]:
+                failures.append(f"{name} {shape.layer} shape at {where(tuple(value / self.units for value in shape.box[:2]))} "
+                                "has no segment of the solver")
+
+        # drop at the loads' pins, by the layer of the pin
+        ground = net.getSigType() == "GROUND"
+        drops = {}
+        for instance, terminal, volts, x, y in voltages:
+            layer = pin_layer(self.block, instance, terminal, self.order)
+            if layer is None:
+                stop(f"{name}.voltage.csv: {instance} {terminal} is not in the layout")
+            percent = 100 * SCALE * (volts if ground else supply - volts) / REFERENCE_VOLTS
+            if percent > drops.get(layer, (-math.inf,))[0]:
+                drops[layer] = (percent, instance, (x, y))
+        for layer, (percent, instance, point) in drops.items():
+            if percent > self.drop_limit:
+                failures.append(f"{name} drops {percent:.3f}% at {instance} on {layer}, over {self.drop_limit:.3f}%")
+
+        # the feeds must carry what the loads draw
+        load = SCALE * power / supply * 1e3
+        if abs(sum(fed) - load) > FEED_TOLERANCE * load:
+            failures.append(f"{name} feeds carry {sum(fed):.4g} mA, the loads draw {load:.4g} mA")
+
+        level = self.block.getName()
+        for layer in sorted(set(worst) | set(drops), key=self.order.get):
+            row = {"level": level, "net": name, "layer": layer, "kind": "via" if self.kinds[layer] == "CUT" else "wire",
+                   "segments": segments.get(layer, 0), "vias": vias.get(layer, "")}
+            if layer in drops:
+                row["drop_pct"] = f"{drops[layer][0]:.3f}"
+            if layer in worst:
+                use, value, limit, unit, size, point = worst[layer]
+                row.update(use=f"{use:.3f}", worst=f"{value:.4g}", limit=f"{limit:.4g}", unit=unit, size=size, at=point)
+            self.layers.append(row)
+        for (kind, layer), (count, milliamperes, use) in sorted(kept.items()):
+            self.layers.append({"level": level, "net": name, "layer": layer, "kind": kind, "segments": count,
+                                "use": f"({use:.3f})", "worst": f"{milliamperes:.3g}", "unit": "mA"})
+        total = sum(fed)
+        for (layer, box), milliamperes in zip(sources, fed):
+            centre = ((box[0] + box[2]) / 2 / self.units, (box[1] + box[3]) / 2 / self.units)
+            self.feeds.append({"level": level, "net": name, "layer": layer, "at": centre, "current_ma": f"{milliamperes:.4g}",
+                               "share_pct": f"{100 * milliamperes / total:.1f}" if total else ""})
+
+        percent, instance, point = max(drops.values())
+        text = [f"{level} {name}: drop {percent:.3f}% of {self.drop_limit:.3f}% at {instance} {where(point)}"]
+        for kind, cut in (("wires", False), ("vias", True)):
+            entries = [(entry, layer) for layer, entry in worst.items() if (self.kinds[layer] == "CUT") == cut]
+            if entries:
+                entry, layer = max(entries)
+                text.append(f"{kind} {entry[0]:.3f} on {layer} at {where(entry[5])}")
+        text.append(f"feeds {total:.4g} mA for loads of {load:.4g} mA")
+        self.summary.append(", ".join(text))
+
+    def cell_pin_segment(self, grid, layer, start, end):
+        """The solver's own model of cells' pins: from a rail into a pin, or between pins."""
+        on_start, on_end = grid.on_wire(layer, start), grid.on_wire(layer, end)
+        pin_start, pin_end = grid.pin_at(layer, start), grid.pin_at(layer, end)
+        if on_start != on_end and (pin_end if on_start else pin_start):
+            return "cell pin stub", pin_end if on_start else pin_start
+        if not on_start and not on_end and pin_start and pin_end:
+            return "inside cell pins", min(pin_start, pin_end)
+        return None, None
+
+
+LAYER_COLUMNS = [("level", "level"), ("net", "net"), ("layer", "layer"), ("kind", "kind"), ("segments", "segments"),
+                 ("vias", "vias"), ("drop_pct", "drop %"), ("use", "use"), ("worst", "worst"), ("limit", "limit"),
+                 ("unit", "unit"), ("size", "width or cuts"), ("at", "at (um)")]
+FEED_COLUMNS = [("level", "level"), ("net", "net"), ("layer", "layer"), ("at", "at (um)"), ("current_ma", "mA"),
+                ("share_pct", "share %")]
+
+
+def rst_table(rows, columns):
+    cells = [[where(row[key]) if key == "at" and key in row else str(row.get(key, "")) or "--" for key, _ in columns] for row in rows]
+    widths = [max([len(heading)] + [len(row[index]) for row in cells]) for index, (_, heading) in enumerate(columns)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(heading.ljust(width) for (_, heading), width in zip(columns, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in cells]
+    return "\n".join(lines + [rule])
+
+
+def write_csv(path, rows, columns):
+    keys = [key for key, _ in columns if key != "at"] + ["x_um", "y_um"]
+    with open(path, "w", newline="") as stream:
+        writer = csv.DictWriter(stream, keys, extrasaction="ignore")
+        writer.writeheader()
+        for row in rows:
+            point = row.get("at")
+            writer.writerow({**row, "x_um": f"{point[0]:g}" if point else "", "y_um": f"{point[1]:g}" if point else ""})
+
+
 def main():
     parser = argparse.ArgumentParser(description="Drop and current density of one level at 1.25 times peak.")
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--layout", required=True, help="the routed level, an odb or a DEF with every LEF")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
-    parser.add_argument("--ir", required=True, help="folder of NET.current.csv and NET.voltage.csv")
+    parser.add_argument("--ir", required=True, help="folder of the solver's NET.current.csv, NET.voltage.csv and NET.tcl")
     parser.add_argument("--drop-limit", type=float, required=True, help="percent of 1.08 V at 1.0 times peak")
-    parser.add_argument("--supply", type=float, required=True, help="volts of the power net in the solver")
+    parser.add_argument("--out", required=True, help="folder for the tables")
     parser.add_argument("--net", action="append", default=[])
     options = parser.parse_args(sys.argv[1:])
 
-    for path in [options.def_file, *options.lef]:
+    for path in [options.layout, *options.lef]:
         if not Path(path).is_file():
             stop(f"missing {path}")
     ratings, kinds = read_ratings(options.lef[0])
 
     tech = Tech()
-    for lef in options.lef:
-        tech.readLef(lef)
     design = Design(tech)
-    design.readDef(options.def_file)
+    if options.layout.endswith(".odb"):
+        design.readDb(options.layout)
+    else:
+        for lef in options.lef:
+            tech.readLef(lef)
+        design.readDef(options.layout)
     block = design.getBlock()
     if block is None:
-        stop(f"no design in {options.def_file}")
+        stop(f"no design in {options.layout}")
     nets = options.net or [net.getName() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")]
     if not nets:
-        stop(f"{options.def_file} has no supply net")
-    layers = list(block.getTech().getLayers())
-    order = {layer.getName(): index for index, layer in enumerate(layers)}
-    levels = {layer.getName(): layer.getRoutingLevel() for layer in layers if layer.getType() == "ROUTING"}
-    cut_above = {}
-    for layer in layers:
-        if layer.getType() == "ROUTING" and layer.getUpperLayer() is not None:
-            cut_above[layer.getName()] = layer.getUpperLayer().getName()
+        stop(f"{options.layout} has no supply net")
 
-    print(f"{'net':6} {'layer':10} {'worst':>10} {'limit':>10} {'use':>6}  where")
+    level = Level(block, ratings, kinds, options.drop_limit)
     for name in nets:
-        net = block.findNet(name)
-        if net is None or net.getSigType() not in ("POWER", "GROUND"):
-            stop(f"{name} is no supply net of {options.def_file}")
-        grid = Grid(block, net)
-        currents = read_currents(Path(options.ir) / f"{name}.current.csv")
-        voltages = read_voltages(Path(options.ir) / f"{name}.voltage.csv")
+        level.judge(name, Path(options.ir))
 
-        # current density
-        worst = {}
-        via_current = defaultdict(float)
-        stubs = 0
-        stub_worst = 0.0
-        pins = 0
-        pin_worst = 0.0
-        for line, layer_a, point_a, layer_b, point_b, amperes in currents:
-            for layer in (layer_a, layer_b):
-                if layer not in kinds:
-                    stop(f"{name}.current.csv line {line}: layer {layer} is not in the technology LEF")
-            milliamperes = amperes * 1e3 * SCALE
-            where = f"({point_a[0]:g}, {point_a[1]:g})"
-            if layer_a == layer_b:
-                width = grid.wire_at(layer_a, point_a, point_b)
-                on_a = grid.wire_at(layer_a, point_a, point_a) is not None
-                on_b = grid.wire_at(layer_a, point_b, point_b) is not None
-                if width is None and on_a != on_b:
-                    # the solver's stub from a rail into a cell's own pin,
-                    # which is no wire of the grid; counted, not rated
-                    stubs += 1
-                    stub_worst = max(stub_worst, milliamperes)
-                    continue
-                if width is None and not on_a and not on_b and grid.in_cell(point_a, point_b):
-                    # the solver's model of cells' own pins, inside their outlines
-                    pins += 1
-                    pin_worst = max(pin_worst, milliamperes)
-                    continue
-                if width is None:
-                    failures.append(f"{name}.current.csv line {line}: segment on {layer_a} at {where} lies on no wire of {name}")
-                    continue
-                if layer_a not in ratings:
-                    stop(f"layer {layer_a} has no DCCURRENTDENSITY in the technology LEF")
-                density = milliamperes / width
-                limit = SHARE * ratings[layer_a].limit(width)
-                entry = (density / limit, layer_a, density, limit, "mA/um", where)
-                if entry[0] > worst.get(layer_a, (-1,))[0]:
-                    worst[layer_a] = entry
-                if entry[0] > 1:
-                    failures.append(f"{name} {layer_a} at {where}: {density:.3g} mA/um over {limit:.3g}")
-                continue
-            low, high = sorted((layer_a, layer_b), key=lambda layer: levels.get(layer, -1))
-            if low not in levels or high not in levels:
-                stop(f"{name}.current.csv line {line}: {layer_a} to {layer_b} joins no routing layers")
-            layer = low
-            while layer != high:
-                cut = cut_above[layer]
-                via = grid.via_at(cut, point_a) or grid.via_at(cut, point_b)
-                if via is None:
-                    failures.append(f"{name}.current.csv line {line}: no {cut} via of {name} at {where}")
-                    break
-                via_current[via] += milliamperes
-                layer = next(upper for upper, level in levels.items() if level == levels[layer] + 1)
-        for via, milliamperes in via_current.items():
-            cut = via[4]
-            if cut not in ratings:
-                stop(f"layer {cut} has no DCCURRENTDENSITY in the technology LEF")
-            count, size = grid.cuts[via]
-            per_cut = milliamperes / count
-            limit = SHARE * ratings[cut].limit(size)
-            where = f"({(via[0] + via[2]) / 2:g}, {(via[1] + via[3]) / 2:g})"
-            entry = (per_cut / limit, cut, per_cut, limit, "mA/cut", where)
-            if entry[0] > worst.get(cut, (-1,))[0]:
-                worst[cut] = entry
-            if entry[0] > 1:
-                failures.append(f"{name} {cut} at {where}: {per_cut:.3g} mA a cut over {limit:.3g}")
-
-        # drop at the cells' supply pins
-        power = net.getSigType() == "POWER"
-        instance, volts, x, y = max(voltages, key=lambda row: (options.supply - row[1]) if power else row[1])
-        drop = SCALE * ((options.supply - volts) if power else volts)
-        percent = 100 * drop / REFERENCE_VOLTS
-        limit = SCALE * options.drop_limit
-        print(f"{name:6} {'drop':10} {percent:9.3f}% {limit:9.3f}% {percent / limit:6.2f}  {instance} ({x:g}, {y:g}), {drop * 1e3:.2f} mV")
-        if percent > limit:
-            failures.append(f"{name} drops {percent:.3f}% at {instance}, over {limit:.3f}%")
-        for layer in sorted(worst, key=order.get):
-            ratio, _, value, rated, unit, where = worst[layer]
-            print(f"{name:6} {layer:10} {value:10.4g} {rated:10.4g} {ratio:6.2f}  {unit} at {where}")
-        print(f"{name:6} {'pin stubs':10} {stubs} from rails into cell pins, worst {stub_worst:.3g} mA, not rated")
-        print(f"{name:6} {'cell pins':10} {pins} inside cells' own pins, worst {pin_worst:.3g} mA, not rated")
-
+    out = Path(options.out)
+    out.mkdir(parents=True, exist_ok=True)
+    text = "\n\n".join([rst_table(level.layers, LAYER_COLUMNS), rst_table(level.feeds, FEED_COLUMNS)])
+    (out / f"{block.getName()}.rst").write_text(text + "\n")
+    write_csv(out / f"{block.getName()}.csv", level.layers, LAYER_COLUMNS)
+    write_csv(out / f"{block.getName()}_feeds.csv", level.feeds, FEED_COLUMNS)
+    print(f"drop at most {level.drop_limit:.3f}% of {REFERENCE_VOLTS} V and current at most {SHARE:g} of the LEF's rating, "
+          f"both at {SCALE} times peak. Segments on cells' own pins are counted and not rated, since the solver "
+          "draws the current of many cells through them.")
+    print(text)
+    for line in level.summary:
+        print(line)
     if failures:
-        for text in failures[:20]:
-            print(f"ir_em: FAIL {text}")
+        for line in failures[:20]:
+            print(f"ir_em: FAIL {line}")
         stop(f"{len(failures)} findings")
     print("ir_em: passes")
 

@@ -8,12 +8,15 @@ out=$1
 here=$(dirname "$0")
 check=$here/../scripts/ir_em.sh
 cases=$here/cases
+cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 status=0
 rm -rf "$out"
 mkdir -p "$out"
 
+# the small grid's files in a copy NAME, with the layout DEF, or the case's own
 run() {
-  "$check" "$out/$1" "$cases/ir_small.def" "$here/../signoff/pbuf_slice.limits.toml" > "$out/$1.log" 2>&1
+  "$check" "$out/$1" "${2:-$cases/ir_small.def}" "$here/../signoff/pbuf_slice.limits.toml" "$out/$1.tables" "$cells" \
+    > "$out/$1.log" 2>&1
 }
 
 copy() {
@@ -22,7 +25,7 @@ copy() {
 
 expect() {
   local name=$1 message=$2
-  if run "$name"; then
+  if run "$name" "${3:-}"; then
     echo "FAIL $name: the check passed"
     status=1
   elif ! grep -q -- "$message" "$out/$name.log"; then
@@ -33,6 +36,8 @@ expect() {
   fi
 }
 
+# The good grid has a Via4 array whose segments end off the via, where the
+# solver merged its cut nodes, as at the SRAMs' supply pins.
 copy good
 if run good; then
   echo "pass good: the small grid passes"
@@ -43,16 +48,34 @@ fi
 
 # faults in copies of the grid's files, held to the slice's drop limit
 copy wire_density
-sed -i 's/^Metal1,80,40,Metal1,60,40,0.00015$/Metal1,80,40,Metal1,60,40,0.0003/' "$out/wire_density/VDD.current.csv"
-expect wire_density "VDD Metal1 at (80, 40): .* mA/um over"
+sed -i 's/^\(Metal1,23.0750,40.0000,Metal1,60.0000,40.0000\),1.000e-04$/\1,3.000e-04/' "$out/wire_density/VDD.current.csv"
+expect wire_density "VDD Metal1 at (41.5375, 40): .* mA/um over .*, needs"
 
 copy via_density
-sed -i 's/^TopMetal1,20,50,Metal5,20,50,0.007$/TopMetal1,20,50,Metal5,20,50,0.009/' "$out/via_density/VDD.current.csv"
-expect via_density "VDD TopVia1 at (20, 50): .* mA a cut over"
+sed -i 's/^\(Metal5,20.0000,50.0000,TopMetal1,20.0000,50.0000\),3.600e-04$/\1,9.000e-03/' "$out/via_density/VDD.current.csv"
+expect via_density "VDD TopVia1 at (20, 50): .* mA a cut over .* with 12 cuts, needs"
+
+copy via_array
+awk -F, -v OFS=, '$1 == "Metal4" && $2 == "23.0750" && $4 == "Metal5" { $7 = sprintf("%.3e", $7 * 100) } { print }' \
+  "$cases/ir_small/VDD.current.csv" > "$out/via_array/VDD.current.csv"
+expect via_array "VDD Via4 at (23.075, 50): .* mA a cut over 0.24 with 54 cuts, needs"
+
+copy via_reach
+echo "Metal4,23.0750,44.0000,Metal5,22.1150,48.8000,1.000e-06" >> "$out/via_reach/VDD.current.csv"
+expect via_reach "no Via4 via of VDD within the solver's reach of (23.075, 44)"
+
+copy via_unrated
+sed 's/^\( *NEW Metal5 3000 + SHAPE STRIPE ( 20000 50000 ) via5_6_4000_3000_3_4_840_840\)$/\1\n      NEW Metal4 0 + SHAPE STRIPE ( 60000 50000 ) via4_5_4420_3000_6_9_480_480/' \
+  "$cases/ir_small.def" > "$out/via_unrated.def"
+expect via_unrated "VDD Via4 via at (60, 50) has no segment of the solver" "$out/via_unrated.def"
 
 copy drop
-sed -i 's/^\(u_cell_b,.*\),1.19941$/\1,1.1940/' "$out/drop/VDD.voltage.csv"
+sed -i 's/^\(u_cell_b,.*\),1.199410$/\1,1.194000/' "$out/drop/VDD.voltage.csv"
 expect drop "VDD drops .* at u_cell_b"
+
+copy feeds
+sed -i 's/"u_cell_a" "1.2e-04"/"u_cell_a" "2.4e-04"/' "$out/feeds/VDD.tcl"
+expect feeds "VDD feeds carry 0.45 mA, the loads draw 0.575 mA"
 
 copy unparsed
 echo "Metal1,80,40,Metal1,81" >> "$out/unparsed/VSS.current.csv"
@@ -66,6 +89,10 @@ copy off_grid
 echo "Metal5,20,70,Metal5,30,70,0.001" >> "$out/off_grid/VDD.current.csv"
 expect off_grid "segment on Metal5 at (20, 70) lies on no wire of VDD"
 
+copy unknown_pin
+echo "u_cell_x,VDD,Metal1,1.0000,1.0000,1.199900" >> "$out/unknown_pin/VDD.voltage.csv"
+expect unknown_pin "u_cell_x VDD is not in the layout"
+
 copy columns
 sed -i '1s/$/,Slack/; 2,$s/$/,0/' "$out/columns/VSS.voltage.csv"
 expect columns "unconfirmed columns"
@@ -73,5 +100,9 @@ expect columns "unconfirmed columns"
 copy missing
 rm "$out/missing/VSS.voltage.csv"
 expect missing "missing .*VSS.voltage.csv"
+
+copy no_script
+rm "$out/no_script/VDD.tcl"
+expect no_script "missing .*VDD.tcl"
 
 exit $status
