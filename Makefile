@@ -42,8 +42,9 @@ early:
 	signoff run signoff/pbuf.toml --early build/flow/ci/pbuf/synth/pbuf.v -D slice=$(CI_RESULTS) \
 	  --out $(SIGNOFF_OUT)/pbuf.early
 
-# what CI runs on every landing
-ci: function flow-ci
+# what CI runs on every landing; sim adds the scheduler check, which
+# sign-off's bench leaves out
+ci: function sim flow-ci
 	$(MAKE) --no-print-directory -f flow/flow.mk PBUF_BUILD=$(abspath build/flow/ci) PLACE_STAGE=3_3_place_gp abstract-slice synth-top
 	$(MAKE) --no-print-directory early
 

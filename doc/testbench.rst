@@ -3,8 +3,9 @@ Agama-PBUF testbench
 
 The testbench drives ``pbuf`` at its ports and checks what it sees there
 against a reference model written from the Agama-PBUF specification and the
-Agama-PBUF interface. It never looks inside the design and overrides no
-parameter. The top module is ``pbuf_tb``, which holds the design as ``dut``
+Agama-PBUF interface. It looks inside the design only through the scheduler
+check, which is bound into two of its modules, and overrides no parameter.
+The top module is ``pbuf_tb``, which holds the design as ``dut``
 with its default parameters (32 queues a port). One build serves every run,
 and the plusarg ``+test`` picks the run. The bench runs in Verilator
 (``--binary --timing``) and in the team's simulator, and writes no file.
@@ -29,6 +30,8 @@ file                                       contents
 ``tb/pbuf_eg_sink.sv``                     egress sink, one for each port
 ``tb/pbuf_rld_phy.sv``                     RLDRAM PHY model
 ``tb/pbuf_reg_master.sv``                  register-port master on ``reg_clk``
+``tb/pbuf_scheduler_check.sv``             scheduler and bank-timer checkers,
+                                           bound into the design
 ``tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv``  SRAM model, in place of the kit's
 ``tb/models/sg13g2_slgcp_1.sv``            clock-gate cell model for Verilator
                                            runs outside sign-off
@@ -184,6 +187,122 @@ handling (R2). The model also checks that ``A_DLY`` and ``B_DLY`` are 1,
 sign-off configuration names this file as the macro's model, so that it
 replaces the kit's model in gate-level runs too.
 
+Scheduler check
+---------------
+
+Two checkers in ``tb/pbuf_scheduler_check.sv`` are bound into the read
+scheduler and the bank timers, so that they see those modules' own signals.
+They judge the pick that the specification's Read scheduler section
+describes, and the bank timers that it relies on, in every cycle after a
+core reset. A failure is reported as a ``BENCH FAIL`` line like any other.
+Each checker prints its instance path at the start of a run, which shows in
+the log whether it was bound.
+
+==================================  ====================  ========================
+signal                              module                use
+==================================  ====================  ========================
+``read_next``                       ``pbuf_scheduler``    a read is decided in
+                                                          this cycle
+``ctx_valid``                       ``pbuf_scheduler``    context in use, which rises
+                                                          at admission
+``req_valid``, ``req_bank``         ``pbuf_scheduler``    the context's pending
+                                                          cell and its bank
+``older``                           ``pbuf_scheduler``    age matrix, compared
+                                                          with the admission order
+``free_pick``, ``protect``          ``pbuf_scheduler``    banks free at the read
+                                                          slot, banks held for a
+                                                          forced refresh
+``picked``                          ``pbuf_scheduler``    the context picked
+``pick_valid``, ``pick_mask``       ``pbuf_scheduler``    the pick as the bank
+                                                          timers take it
+``rd_valid``, ``rd_bank``           ``pbuf_scheduler``    the picked read, held to
+                                                          its slot
+``write_valid``, ``write_bank``,    ``pbuf_bank_timers``  commands decided in the
+``refresh_mask``, ``pick_valid``,                         cycle
+``pick_mask``
+``row_cycle``                       ``pbuf_bank_timers``  the row cycle when a
+                                                          command is decided
+``free_next``, ``free_pick``        ``pbuf_bank_timers``  the timers' outputs
+                                                          under check
+==================================  ====================  ========================
+
+The scheduler checker numbers the contexts in the order in which they enter
+the window and takes that as the age order, rather than the design's age
+matrix. A context is eligible when it has a pending cell whose bank is free
+at the read slot and not held for a forced refresh. In a cycle in which a
+read is decided, the checker requires that:
+
+* at most one context is picked, and it is eligible;
+* no eligible context entered the window before the picked one;
+* some context is picked whenever one is eligible, so that no read slot is
+  left empty while a cell could go;
+* ``pick_valid`` and ``pick_mask`` carry the picked bank to the timers, and
+  the read registers hold that bank, or no read, in the next cycle.
+
+In the other cycles nothing is picked. At most one context may enter the
+window in a cycle, and for every two contexts in use the age matrix must
+agree with the order in which they entered.
+
+The bank checker keeps the first cycle in which each bank may take a
+command: a read or write in cycle *c* holds the bank up to *c* +
+``ROW_CYCLE``, and a refresh one cycle longer. A write or refresh decided in
+cycle *d* is issued at *d* + 1 and a read picked in cycle *d* at *d* + 3,
+with ``ROW_CYCLE`` taken as it is when the command is decided. ``free_next``
+must be high exactly when the bank is free in the next cycle, and
+``free_pick`` exactly when it is free three cycles on. The PHY model already
+fails a bank that is used too early. This check also fails a bank that is
+held too long, which would only cost slots.
+
+Over the twelve runs the scheduler checker judges 63,523 read decisions and
+32,917 picks. In 9,230 of the picks two or more contexts were eligible and
+the age order chose. In 113 an older context was passed over because its
+bank was busy, and 454 decisions were left empty with cells pending on busy
+banks. The pending cell of each context and its bank are taken from the
+design, not derived from the bank maps. The order and data of the cells are
+checked at egress.
+
+The checkers are listed in ``tb/pbuf_tb.f``, so the Verilator runs of
+``make sim`` and the simulator's runs of ``make bench-four-state`` both
+carry them, on the RTL alone. They
+are not in the bench of the design descriptions, because sign-off's design
+check fails a bench that reaches inside the design, and a bind counts
+(``bench/inside``). Sign-off's bench, gate-level and mutant runs therefore
+go without them. Were the file given with a netlist, it would bind nothing:
+a flat netlist has no ``pbuf_scheduler`` or ``pbuf_bank_timers``, and both
+simulators build a bench whose bind finds no instance.
+
+``tests/sched_faults.sh OUT`` shows that the checkers catch a fault. It
+plants each patch ``tests/cases/sched_*.patch`` in a copy of the RTL, builds
+the bench in Verilator, and passes when the first failure of the runs is the
+checker's. A copy with no fault must pass every run. It takes about seven
+minutes and is not run by CI. Without the checkers two of these faults fail
+a single run, and only on throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - case
+     - fault
+     - first failure, all in the workload run
+     - the bench without the check
+   * - ``youngest``
+     - the youngest eligible context is picked
+     - cycle 201, context 1 picked while the older context 0 had a free bank
+     - only the workload run, at 127.969 read bits a cycle
+   * - ``stale_age``
+     - a reused context keeps its old place in the age matrix
+     - cycle 498, age matrix against the admission order
+     - 7 runs, the PHY model's row-cycle check
+   * - ``busy_bank``
+     - bank 5 is taken as free at the read slot while its timer runs
+     - cycle 2231, a pick for bank 5 while it is busy
+     - 3 runs, the PHY model's row-cycle check three cycles later
+   * - ``late_timer``
+     - the timers free a bank for a pick one cycle late
+     - cycle 67, ``free_pick`` low for a bank free at the read slot
+     - only the one-port run, at 127.502 read bits a cycle
+
 Other checks
 ------------
 
@@ -289,7 +408,8 @@ Running
 ``rtl/`` and runs each line of ``tb/pbuf_tb.runs`` with
 ``+period_ns=7.407``, printing the result and time of each run. Sign-off
 builds and runs the same lines from the design description, whose bench
-plusargs must equal ``tb/pbuf_tb.runs``. ``tb`` is an include directory of
+plusargs must equal ``tb/pbuf_tb.runs``, and whose bench files are those of
+``tb/pbuf_tb.f`` but the scheduler check. ``tb`` is an include directory of
 both the design and the bench. The simulator's make target is described in
 the tools README.
 
@@ -303,10 +423,10 @@ command port, the egress beats and the register port.
 What is not checked
 -------------------
 
-* The read scheduler's choice among pending cells, the window's age order,
-  and the refresh choice outside forced refreshes. Only their effects are
-  seen (order, throughput, refresh interval, ``FORCED_REFRESH`` while every
-  port is stalled).
+* The refresh choice outside forced refreshes. Only its effects are seen
+  (refresh interval, ``FORCED_REFRESH`` while every port is stalled).
+* The read scheduler's choice and the window's age order in sign-off's bench,
+  gate-level and mutant runs, which leave out the scheduler check.
 * The port limit while traffic to the limited port is in flight, since the
   map words held then depend on internal timing.
 * Whether a write acknowledged during a core reset had been carried out
@@ -358,3 +478,8 @@ output under the specified clocks and resets:
        at the switch into the fourth word (cells 42 to 47), after which no
        switch follows, since a packet has at most 48 cells. The index is
        cleared when the next packet enters the context.
+
+The scheduler check leaves these three as they are. Sign-off's mutant runs
+go without it, and with the scheduler's survivor planted in the RTL every
+run still passes with the check bound, since the extra word fetch changes no
+pick that the check judges.
