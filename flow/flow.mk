@@ -34,7 +34,7 @@ SDC_pbuf ?= $(PBUF_ROOT)/constraints/pbuf.sdc
 PLACE_STAGE ?= 3_5_place_dp
 
 .PHONY: synth-slice place-slice route-slice abstract-slice synth-top place-top \
-  route-top equiv-slice check-floorplan supply-taps images flow-ci clean-flow
+  route-top grt-slice grt-top equiv-slice check-floorplan supply-taps images flow-ci clean-flow
 
 # synthesis: $(1) level, $(2) extra settings
 define synthesize_level
@@ -107,6 +107,13 @@ endef
 route-slice: $(SLICE_NETLIST)
 	$(call route_level,pbuf_slice)
 	$(call slice_views,6_final)
+
+# a level to global route, where floorplans are judged
+grt-slice: $(SLICE_NETLIST)
+	$(call place_level,pbuf_slice,grt)
+
+grt-top: $(TOP_NETLIST)
+	$(call place_level,pbuf,grt)
 
 synth-top:
 	$(SYNTH_TOP)

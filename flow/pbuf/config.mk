@@ -21,11 +21,13 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SLIC
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(SLICE_DIR)/pbuf_slice_typ.lib
 
 # floorplan
-export DIE_AREA = 0 0 3600 2058.84
-export CORE_AREA = 35.04 35.28 3564.96 2023.56
+export DIE_AREA = 0 0 4039.68 2002.14
+export CORE_AREA = 35.04 35.28 4004.64 1966.86
 export TOP_PORT_STRIP = 30.24
+export RLD_PIN_SPAN = 420.0
 export MAKE_TRACKS = $(FLOW_TCL)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_TCL)/fastroute.tcl
+export METAL3_RESERVE = 0.3
 export LAYER_PARASITICS_FILE = $(FLOW_TCL)/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 # TopMetal2 holds the ring and straps of 6 um. Signal wires beside them
@@ -51,7 +53,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/post_detail_place.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -20,10 +20,11 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # floorplan
-export DIE_AREA = 0 0 860.16 1549.8
-export CORE_AREA = 4.8 3.78 855.36 1546.02
+export DIE_AREA = 0 0 970.08 1542.24
+export CORE_AREA = 4.8 3.78 965.28 1538.46
 export MAKE_TRACKS = $(FLOW_TCL)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_TCL)/fastroute.tcl
+export METAL3_RESERVE = 0.5
 export LAYER_PARASITICS_FILE = $(FLOW_TCL)/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -35,7 +36,9 @@ export PDN_TCL = $(FLOW_TCL)/slice_pdn.tcl
 export POST_PDN_TCL = $(FLOW_TCL)/supply_check.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# At 0.62 the placer packed the logic against the SRAMs' pin edges and global
+# routing overflowed there; 0.56 spreads it over the core at 52%.
+export PLACE_DENSITY = 0.56
 export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
@@ -44,7 +47,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/post_detail_place.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

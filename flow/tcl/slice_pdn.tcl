@@ -13,7 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 40.0 -offset 10.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Two cuts a via carry a rail's share of current. A stack as wide as the
+# strap closed about eight vertical tracks on Metal2 and Metal4 under every
+# strap.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAMs
 # Their supply pins run upright on Metal4, out of reach of the rails, so

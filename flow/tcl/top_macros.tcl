@@ -53,14 +53,15 @@ for {set index 0} {$index < 3} {incr index} {
 }
 
 # map SRAMs
-# Side by side at the middle of the core's north edge, under the RLDRAM
-# pins, R0 so that their pins face south into the band. The low half is
-# west, so that the bits of the next-packet field (31:30 low, 37:32 high)
-# meet at the gap, which is the two keep-outs.
-set gap 20.0
+# Against the core's north edge, R0 so that their pins face south into the
+# band, one either side of the span of the RLDRAM pins. Under the pins they
+# blocked Metal1 to Metal4, and every rld_ wire ran along the north margin
+# to get round them. The low half is west.
+set halo 10.0
 set site_w 0.48
 set row_h 3.78
 set middle [expr {($core_x0 + $core_x1) / 2}]
+set span $::env(RLD_PIN_SPAN)
 set ram_y [expr {$core_y0 + floor(($core_y1 - $ram_h - $core_y0) / $row_h) * $row_h}]
 set halves [dict create]
 foreach inst $rams {
@@ -71,7 +72,7 @@ foreach inst $rams {
 if {[dict size $halves] != 2} {
   utl::error FLW 906 "top_macros.tcl: the map SRAMs are not u_ram_lo and u_ram_hi"
 }
-foreach half {lo hi} x [list [expr {$middle - $gap / 2 - $ram_w}] [expr {$middle + $gap / 2}]] {
+foreach half {lo hi} x [list [expr {$middle - $span / 2 - $halo - $ram_w}] [expr {$middle + $span / 2 + $halo}]] {
   set inst [dict get $halves $half]
   set x [format %.2f [expr {$core_x0 + round(($x - $core_x0) / $site_w) * $site_w}]]
   place_macro -macro_name [$inst getName] -location [list $x [format %.2f $ram_y]] -orientation R0
@@ -91,14 +92,13 @@ $strip_blockage setMaxDensity 10.0
 
 # regions of the band
 # The bottom 50 um of the band above each slice hold that slice's return
-# repeater, and the pass-through stages stand in strips 160 um wide at a
-# third and two thirds of the core's width, between the repeaters and the
-# SRAMs' keep-out, so that no wire of the bus spans more than a third.
-set halo 10.0
+# repeater. The pass-through stages stand in strips 160 um wide beside the
+# outer ends of the map SRAMs, about a quarter and three quarters of the
+# way across, where the band keeps its whole height for the bus. Under the
+# SRAMs, at a third and two thirds, its 288 wires in and out overflowed the
+# horizontal layers.
 set band_y0 [expr {$slice_y + $slice_h + $halo}]
 set repeat_y1 [expr {$band_y0 + 50.0}]
-set pass_y1 [expr {$ram_y - $halo}]
-set third [expr {($core_x1 - $core_x0) / 3}]
 set strip 160.0
 set units {}
 set index 0
@@ -108,9 +108,10 @@ foreach inst $slices {
   lappend units u_repeat$index [list $x0 $band_y0 $x1 $repeat_y1]
   incr index
 }
-foreach stage {u_stage1 u_stage2} centre [list [expr {$core_x0 + $third}] [expr {$core_x0 + 2 * $third}]] {
-  lappend units u_pass.$stage [list [expr {$centre - $strip / 2}] $repeat_y1 [expr {$centre + $strip / 2}] $pass_y1]
-}
+set west_end [expr {[[[dict get $halves lo] getBBox] xMin] / double($dbu) - $halo}]
+set east_end [expr {[[[dict get $halves hi] getBBox] xMax] / double($dbu) + $halo}]
+lappend units u_pass.u_stage1 [list [expr {$west_end - $strip}] $repeat_y1 $west_end $core_y1]
+lappend units u_pass.u_stage2 [list $east_end $repeat_y1 [expr {$east_end + $strip}] $core_y1]
 
 foreach {unit box} $units {
   set name [string map {. _} $unit]

@@ -47,7 +47,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 \
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 40.0 -offset 10.0 \
   -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Two cuts a via carry a rail's share of current. A stack as wide as the
+# strap closed about eight vertical tracks on Metal2 and Metal4 under every
+# strap.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # slices
