@@ -163,17 +163,21 @@ images:
 	  $(OPEN_EXE) -exit $(PBUF_ROOT)/flow/tcl/image.tcl > $(PBUF_BUILD)/pbuf_image.log 2>&1
 	ls $(PBUF_BUILD)/pbuf_slice.png $(PBUF_BUILD)/pbuf.png
 
-# the checks that CI runs: the slice through global placement, its
-# equivalence with the RTL, the floorplan check, and the faults that the
-# flow and the check must stop at
+# the checks that CI runs: both levels through global placement, the
+# slice's equivalence with the RTL, the floorplan check, and the faults that
+# the flow and the check must stop at
 CI_FLOW = $(MAKE) --no-print-directory -f $(PBUF_ROOT)/flow/flow.mk \
   PBUF_BUILD=$(PBUF_BUILD)/ci PLACE_STAGE=3_3_place_gp
 flow-ci:
 	$(CI_FLOW) synth-slice
 	$(CI_FLOW) place-slice
+	$(CI_FLOW) synth-top
+	$(CI_FLOW) place-top
 	$(CI_FLOW) check-floorplan
 	$(CI_FLOW) equiv-slice
-	env OPEN_EXE=$(OPEN_EXE) $(PBUF_ROOT)/scripts/flow_faults.sh $(PBUF_BUILD)/ci/faults
+	env OPEN_EXE=$(OPEN_EXE) OUTLINE_DEF=$(PBUF_BUILD)/ci/pbuf/results/ihp-sg13g2/pbuf/base/3_3_place_gp.def \
+	  OUTLINE_LEFS="$(LEFS) $(PBUF_BUILD)/ci/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base/pbuf_slice.lef" \
+	  $(PBUF_ROOT)/scripts/flow_faults.sh $(PBUF_BUILD)/ci/faults
 
 clean-flow:
 	rm -rf $(PBUF_BUILD)/pbuf_slice $(PBUF_BUILD)/pbuf $(PBUF_BUILD)/faults

@@ -92,13 +92,14 @@ dict for {master count} [dict get $targets macros] {
 # Global placement spreads cells without rows and may leave some over the
 # macros, so the keep-out is held once the cells are legalized.
 set legal [expr {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL)}]
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
 set keepout [expr {round([dict get $targets keepout] * $dbu)}]
 set cell_area 0.0
 set intruders 0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isCore]} continue
+  if {[$master isBlock] || ![$master isCore] || [$master getType] eq "CORE_SPACER"} continue
   if {![$inst isPlaced]} { incr unplaced; continue }
   set box [$inst getBBox]
   set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
@@ -128,11 +129,42 @@ if {[dict exists $targets exclude_masters]} {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_area - $excluded)}]
-lassign [dict get $targets utilization] low high
+set band [expr {[dict exists $targets placed_utilization] && !$final ? "placed_utilization" : "utilization"}]
+lassign [dict get $targets $band] low high
 note [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, over %.0f um2)" \
   [expr {100 * $utilization}] $cell_area $macro_area [expr {$core_area - $excluded}]]
 if {$utilization < $low || $utilization > $high} {
   fail [format "utilization %.3f outside %.3f to %.3f" $utilization $low $high]
+}
+
+# outline and channels
+if {[dict exists $targets aspect]} {
+  lassign [dict get $targets aspect] low high
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  note [format "width / height %.3f" $aspect]
+  if {$aspect < $low || $aspect > $high} {
+    fail [format "width / height %.3f outside %.2f to %.2f" $aspect $low $high]
+  }
+}
+if {[dict exists $targets channel]} {
+  lassign [dict get $targets channel] channel_master widest
+  set spans {}
+  foreach {name box} $macro_boxes {
+    if {[[[$block findInst $name] getMaster] getName] eq $channel_master} {
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+    set width [um [expr {[lindex $east 0] - [lindex $west 1]}]]
+    note [format "channel %.2f um" $width]
+    if {$width > $widest} {
+      fail [format "channel of %.2f um between $channel_master instances, at most %.1f" $width $widest]
+    }
+  }
+  if {[llength $spans] < 2} {
+    fail "fewer than two $channel_master instances, no channel to measure"
+  }
 }
 
 # pins by side

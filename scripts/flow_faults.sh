@@ -65,5 +65,27 @@ else
   passed=$((passed + 1))
 fi
 
+# the top at the outline of the earlier specification, 3,600 x 2,270.3 um,
+# 1.59 times as wide as high
+if [ -z "${OUTLINE_DEF:-}" ] || [ ! -f "$OUTLINE_DEF" ]; then
+  echo "fault old_outline: FAIL, no placed top (OUTLINE_DEF=${OUTLINE_DEF:-})"
+  failed=$((failed + 1))
+else
+  awk '$1 == "DIEAREA" { $0 = "DIEAREA ( 0 0 ) ( 3600000 2270300 ) ;" } { print }' \
+    "$OUTLINE_DEF" > "$build/old_outline.def"
+  if env CHECK_DESIGN="$build/old_outline.def" CHECK_LEFS="$OUTLINE_LEFS" CHECK_LEGAL=0 \
+      "${OPEN_EXE:-openroad}" -exit "$root/scripts/check_floorplan.tcl" > "$build/old_outline.log" 2>&1; then
+    echo "fault old_outline: FAIL, the check passed"
+    failed=$((failed + 1))
+  elif grep -q "check_floorplan: FAIL width / height 1.586 outside 1.90 to 2.10" "$build/old_outline.log"; then
+    echo "fault old_outline: caught ($(grep -m1 -o 'FAIL width / height.*' "$build/old_outline.log"))"
+    passed=$((passed + 1))
+  else
+    echo "fault old_outline: FAIL, the check stopped for another reason:"
+    grep -E "ERROR|FAIL" "$build/old_outline.log" | head -5
+    failed=$((failed + 1))
+  fi
+fi
+
 echo "flow faults: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

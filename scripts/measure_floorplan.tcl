@@ -61,6 +61,18 @@ if {$utilization < $low || $utilization > $high} {
   fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 }
 
+# outline, width over height, where the targets give a band
+if {[dict exists $targets aspect]} {
+  lassign [dict get $targets aspect] low high
+  set die [$block getDieArea]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  note [format "%s outline %.2f x %.2f um, width / height %.3f, target %.2f to %.2f" $level \
+    [um [$die dx]] [um [$die dy]] $aspect $low $high]
+  if {$aspect < $low || $aspect > $high} {
+    fail [format "width / height %.3f outside %.2f to %.2f" $aspect $low $high]
+  }
+}
+
 # channels between neighbouring slices
 set channel_limit 30.0
 if {[llength $slices]} {

@@ -36,4 +36,13 @@ if cmp -s "$top_def" "$out/wide_channel.def"; then
   status=1
 fi
 expect wide_channel "FAIL channel u_slice2 to u_slice3 is 39.76 um" "$out/wide_channel.def" "$slice_lef"
+# the outline of the earlier specification, 3,600 x 2,270.3 um, 1.59 times
+# as wide as high
+awk '$1 == "DIEAREA" { $0 = "DIEAREA ( 0 0 ) ( 3600000 2270300 ) ;" } { print }' \
+  "$top_def" > "$out/old_outline.def"
+if cmp -s "$top_def" "$out/old_outline.def"; then
+  echo "FAIL old_outline: the die area was not changed"
+  status=1
+fi
+expect old_outline "FAIL width / height 1.586 outside 1.90 to 2.10" "$out/old_outline.def" "$slice_lef"
 exit $status
