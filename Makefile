@@ -7,6 +7,8 @@ comma := ,
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
+include scripts/cells.mk
 -include tools/bench.mk
 -include model/model.mk
 
