@@ -59,3 +59,23 @@ foreach {inst y orient} $slots {
   $inst setPlacementStatus FIRM
   puts "slice_macros.tcl: [$inst getName] at $x $y $orient"
 }
+
+# columns beside the pairs
+# Below Metal5 the columns between each pair and the core's east and west
+# edges are the only way north or south past the SRAMs, and their vertical
+# tracks also lose the via stacks of the TopMetal1 straps. Filled with
+# cells to the placement density, the west column overflowed by a track at
+# the corner of the north pair. They admit cells up to a density of 35%.
+set halo 9.9
+foreach {inst y orient} $slots {
+  if {$orient ne "MX"} continue
+  set box [$inst getBBox]
+  set y0 [expr {[$box yMin] - round($halo * $dbu)}]
+  set y1 [expr {[$box yMin] + round((2 * $ram_h + $channel + $halo) * $dbu)}]
+  foreach {x0 x1} [list [$core xMin] [expr {[$box xMin] - round($halo * $dbu)}] \
+      [expr {[$box xMax] + round($halo * $dbu)}] [$core xMax]] {
+    set column [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $column setMaxDensity 35.0
+  }
+  puts "slice_macros.tcl: columns beside [$inst getName] admit 35%"
+}
