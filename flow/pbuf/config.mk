@@ -44,7 +44,11 @@ export PDN_TCL = $(FLOW_TCL)/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_TCL)/top_taps.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# At 0.62 the band under the map SRAMs, which also carries the die-wide
+# buses, overflowed global routing by 49 tracks; at 0.58 by 23. A cap of
+# 50% under the SRAMs pushed the write data logic west of them, and its
+# wires to the RLDRAM pins overflowed the north margin (50 tracks).
+export PLACE_DENSITY = 0.58
 export SCAN_CHAINS = clk 16 clk 17 clk 18 clk 19 reg_clk 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
