@@ -51,12 +51,12 @@ ci: function sim flow-ci
 	$(MAKE) --no-print-directory early
 
 # every level from its sources to GDS, the sign-off command on each, and the
-# project's own checks
+# project's own checks; SIGNOFF_ARGS=--record writes runs/signoff.csv anew
 signoff:
 	$(MAKE) --no-print-directory route-slice
-	signoff run signoff/pbuf_slice.toml
+	signoff run signoff/pbuf_slice.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory route-top
-	signoff run signoff/pbuf.toml
+	signoff run signoff/pbuf.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks: check-outputs check-scan check-scan-top check-flat check-ir check-floorplan-figures

@@ -20,8 +20,8 @@ sdc = ["constraints/pbuf.sdc"]
 workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 916.08, 16.80], ["TopMetal2", 916.08, 2043.30], ["TopMetal2", 1806.00, 16.80], ["TopMetal2", 1806.00, 2043.30], ["TopMetal2", 2695.92, 16.80], ["TopMetal2", 2695.92, 2043.30]]
-sources.VSS = [["TopMetal2", 904.08, 28.80], ["TopMetal2", 904.08, 2031.30], ["TopMetal2", 1794.00, 28.80], ["TopMetal2", 1794.00, 2031.30], ["TopMetal2", 2683.92, 28.80], ["TopMetal2", 2683.92, 2031.30]]
+sources.VDD = [["TopMetal2", 1026.00, 16.80], ["TopMetal2", 1026.00, 1986.60], ["TopMetal2", 2025.84, 16.80], ["TopMetal2", 2025.84, 1986.60], ["TopMetal2", 3025.68, 16.80], ["TopMetal2", 3025.68, 1986.60]]
+sources.VSS = [["TopMetal2", 1014.00, 28.80], ["TopMetal2", 1014.00, 1974.60], ["TopMetal2", 2013.84, 28.80], ["TopMetal2", 2013.84, 1974.60], ["TopMetal2", 3013.68, 28.80], ["TopMetal2", 3013.68, 1974.60]]
 
 # the main rules only, as a release of over 10,000 cells has them
 [decks]

@@ -39,6 +39,11 @@ export POST_PDN_TCL = $(FLOW_TCL)/supply_check.tcl
 # At 0.62 the placer packed the logic against the SRAMs' pin edges and global
 # routing overflowed there; 0.56 spreads it over the core at 52%.
 export PLACE_DENSITY = 0.56
+# Timing-driven global placement buffered the slice against estimates that
+# the tree and the repair after it make good anyway: without it the routed
+# slice has 606 fewer cells and 0.17 ns more setup slack. The top keeps it,
+# since without it hold repair there added 390 buffers and slack fell.
+export GPL_TIMING_DRIVEN = 0
 export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
