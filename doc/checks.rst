@@ -39,9 +39,11 @@ kit's cell models without timing.
 =========  ====================================  ==============================
 level      netlist                               chains
 =========  ====================================  ==============================
-slice      CI placement (``3_3_place_gp.v``)     0 to 3 on ``clk``
-top        placed top with the placed slice      0 to 19 on ``clk``, 20 on
-           (``3_5_place_dp.v`` of each)          ``reg_clk``
+slice      routed slice (``6_final.v``), or      0 to 3 on ``clk``
+           the placed one before routing
+top        routed top with the routed slice      0 to 19 on ``clk``, 20 on
+           (``6_final.v`` of each), or the       ``reg_clk``
+           placed ones before routing
 =========  ====================================  ==============================
 
 ``make check-scan`` checks the slice and, once it is placed, the top.

@@ -24,10 +24,11 @@ TESTS = $(CHECKS_ROOT)/tests
 .PHONY: check-scan check-scan-top check-outputs check-flat check-flat-placed check-ir \
   check-floorplan-figures test-checks test-scan test-outputs test-flat test-ir test-floorplan-figures
 
-# scan shift: the slice's CI placement, and the placed top with its slices
-SCAN_SLICE_NETLIST ?= $(CHECKS_ROOT)/build/flow/ci/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base/3_3_place_gp.v
-SCAN_TOP_NETLIST ?= $(call FLOW_RESULTS,pbuf)/3_5_place_dp.v
-SCAN_TOP_SLICE_NETLIST ?= $(call FLOW_RESULTS,pbuf_slice)/3_5_place_dp.v
+# scan shift: each level's routed netlist, or its placed one before routing
+SCAN_NETLIST = $(firstword $(wildcard $(call FLOW_RESULTS,$(1))/6_final.v) $(call FLOW_RESULTS,$(1))/3_5_place_dp.v)
+SCAN_SLICE_NETLIST ?= $(call SCAN_NETLIST,pbuf_slice)
+SCAN_TOP_NETLIST ?= $(call SCAN_NETLIST,pbuf)
+SCAN_TOP_SLICE_NETLIST ?= $(SCAN_SLICE_NETLIST)
 check-scan:
 	$(CHECKS)/scan_check.sh $(CHECKS_BUILD)/scan/pbuf_slice pbuf_slice "scan_en rst_n" $(SCAN_SLICE_NETLIST)
 	@if [ -f $(SCAN_TOP_NETLIST) ]; then \
