@@ -7,7 +7,7 @@ resource. The behaviour behind the ports is described in the specification
 (Agama-PBUF specification). All ports are synchronous to ``clk`` unless the
 table says otherwise, and all are active high unless the name ends in ``_n``.
 
-``QUEUES`` is the number of queues per egress port (16). ``QB`` is
+``QUEUES`` is the number of queues per egress port (32). ``QB`` is
 ``$clog2(QUEUES)`` and ``QW`` is ``QB + 2``.
 
 Top level (``pbuf``)
@@ -25,9 +25,9 @@ port                    dir    edge  description
 ``rst_n``               in     west  core reset, asserted asynchronously
 ``reg_rst_n``           in     west  register-port reset, asserted
                                      asynchronously
-``scan_en``             in     west  shift enable of every scan chain
+``scan_en``             in     west  shift enable of every scan chain, and
+                                     test enable of every clock gate
 ``test_mode``           in     west  holds the reset synchronizers transparent
-                                     and the clock gates open
 ``scan_in[20:0]``       in     west  chain inputs
 ``scan_out[20:0]``      out    west  chain outputs
 ======================  =====  ====  ==========================================

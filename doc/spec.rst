@@ -12,16 +12,24 @@ Agama-PBUF interface document, which this page does not repeat.
 Levels and sizes
 ----------------
 
-=================  ==============  =========  =============  ==============
-level              module          instances  planned cells  SRAMs
-=================  ==============  =========  =============  ==============
-top                ``pbuf``        1          14,000 own     2 (bank maps)
-partition          ``pbuf_slice``  4          15,000 each    4 each (cells)
-=================  ==============  =========  =============  ==============
+=================  ==============  =========  =============  ===========  ===========  ==============
+level              module          instances  planned cells  synthesized  placed       SRAMs
+=================  ==============  =========  =============  ===========  ===========  ==============
+top                ``pbuf``        1          14,000 own     29,186 own   40,839 own   2 (bank maps)
+partition          ``pbuf_slice``  4          15,000 each    13,010 each  18,492 each  4 each (cells)
+whole design                                  74,000         81,226       114,807      18
+=================  ==============  =========  =============  ===========  ===========  ==============
+
+Synthesized and placed counts are those of the sign-off run Route 3, placed
+cells without fill and with the slices' own counted in each slice. The top's
+own logic is about twice the first estimate. Its registers (about 6,400)
+hold the ingress cell buffer, eight scheduler contexts, the free-word map,
+the pipes and repeaters, the pass-through stages and the register file.
 
 Every SRAM is an ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 18 in all. Each is used
 with port A for writes and port B for reads, both on ``clk``. The parameter
-``QUEUES`` (queues per egress port) is 16. It is the one parameter that
+``QUEUES`` (queues per egress port) is 32, the setting that brings the
+slice's synthesized count nearest its plan. It is the one parameter that
 moves the slice's size, and may lie anywhere from 8 to 32.
 
 Normal operation
@@ -462,9 +470,9 @@ its own active-low reset, asserted asynchronously and released through a
 two-stage synchronizer in its own domain. The slices receive the top's
 synchronized core reset.
 
-Every flip-flop is a scan flop. ``scan_en`` selects shift, and
-``test_mode`` holds the reset synchronizers transparent and the clock gates
-open through their test enable. Shift runs at 25 MHz on both clock ports.
+Every flip-flop is a scan flop. ``scan_en`` selects shift and holds the
+clock gates open through their test enable, and ``test_mode`` holds the
+reset synchronizers transparent. Shift runs at 25 MHz on both clock ports.
 Chains never cross a clock domain: each slice has four, and the top has four
 in the core domain and one in the register domain. Clock gates are the
 kit's ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable, and SRAMs,
@@ -539,31 +547,75 @@ ports                             budget   reason
 Floorplan
 ---------
 
-The die is a rectangle about twice as wide as high, first taken as 3,600 x
-1,800 um and fixed from the utilization targets at RTL freeze (slices at
-52%, the top at 54% of the core outside the slices). The layout of the RTL
-freeze is 3,600 x 2,058.84 um with slices of 860.16 x 1,549.8 um (slices at
-59.1%, the top at 54.1%). At the targets the slice becomes 860.16 x
-1,761.3 um (775,633 um2 of cells and SRAMs over 52%, the width kept for the
-SRAMs and their columns) and the die 3,600 x 2,270.3 um, the band kept. The slices stand in a
-row along the south edge, with plain channels of at most 30 um between them
-and their ``eg_`` pins on their south edge. Each slice is about 860 x
-1,550 um. Its four SRAMs (703 x 137 um, all pins on one long edge on Metal2)
-are stacked as two pairs, the lower SRAM of each pair mirrored so that both
-face one shared channel of address and data. The logic sits in three bands
-(cell input above, lists between the pairs, egress below) in the ratio
-15:70:15, since the lists logic kept in one band halves the Metal2 overflow
-in the columns beside the SRAMs (run record Route 1). Macros are placed R0
-or MX only.
+Utilization is the area of standard cells and SRAMs over the core, and for
+the top it is taken over the core outside the slices' outlines, channels and
+egress port strip included. The targets are 52% in the slice and 54% at the
+top, and the die is about twice as wide as high. From the layouts of RTL
+freeze (775,632 um2 of cells and SRAMs in a slice, 905,792 um2 of the top's
+own) the outline follows:
 
-The top's logic fills a band along the north edge, about 250 um high at
-first, sized so that the top's cells and SRAMs stay near 60% of it. The
-``rld_`` pins are at the centre of the north edge and the map SRAMs beside
-them, pins facing south. ``in_``, ``cfg_``, ``pt_in``, clocks, resets and
-test ports are on the west edge, ``pt_out`` on the east. The read return
-runs north to south over the band into each slice's north edge and crosses
-the pass-through, so the band's vertical layers carry the return and its
-horizontal layers the pass-through. The data pipes are the hottest logic at
+=========================================  ==================================
+quantity                                   value
+=========================================  ==================================
+slice core at 52%                          775,632 / 0.52 = 1,491,600 um2
+slice die, 4.8 um and 3.78 um margins      about 1,515,000 um2
+top core outside the slices at 54%         905,792 / 0.54 = 1,677,400 um2
+top core                                   4 x 1,515,000 + 1,677,400
+                                           = 7,737,400 um2
+top die, 35 um ring margin, width twice    about 4,040 x 2,020 um
+the height
+=========================================  ==================================
+
+On the placement grid (sites of 0.48 um, rows of 3.78 um) this gives:
+
+=================  =========================  ===============  ==============
+level              die                        core             area
+=================  =========================  ===============  ==============
+``pbuf_slice``     970.08 x 1,542.24 um       960.48 x         1,496,097 um2
+                                              1,534.68 um
+``pbuf``           4,039.68 x 2,002.14 um     3,969.6 x        8,088,005 um2
+                                              1,927.8 um
+=================  =========================  ===============  ==============
+
+The top is 2.02 times as wide as high. Four slices and three channels of
+29.76 um fill the top's core width exactly, and the slices stand in a row
+68.04 um above the die's south edge, over a strip of 30.24 um that holds
+the buffers of the ``eg_`` ports. The band above them is 352.8 um high from
+the slices' north edge to the core's. Keeping the first floorplan's width of
+3,600 um and growing only the height (3,600 x 2,270.3 um) would make the die
+1.59 times as wide as high. The floorplan check holds width over height
+between 1.9 and 2.1, each level's utilization within one point of its
+target and every channel at 30 um or less.
+
+Each slice's four SRAMs (703 x 137 um, all pins on one long edge on Metal2)
+are stacked in the middle of its width as two pairs, the lower SRAM of each
+pair mirrored so that both face one shared channel of 80 um that carries the
+address and data. The logic sits in three bands (cell input above, lists
+between the pairs, egress below) in the ratio 15:70:15, since the lists
+logic kept in one band halves the Metal2 overflow in the columns beside the
+SRAMs (run record Route 1). Those columns, about 120 um wide, are the only
+way north or south past the SRAMs below Metal5, so placement admits cells
+there up to a density of 35% only. Macros are placed R0 or MX.
+
+The top's ``rld_`` pins take 420 um at the middle of the north edge, at a
+pitch of 1.44 um on Metal2 and Metal4 alternately, each write data bit
+beside the read data bit of the same index and the command pins in the
+middle. The map SRAMs stand against the core's north edge either side of
+that span, pins facing south, the low half west. Under the pins they
+blocked Metal1 to Metal4, and every ``rld_`` wire ran along the north
+margin to get round them. ``in_``, ``cfg_``, ``pt_in``, clocks, resets and
+test ports are on the west edge within the band's height, ``pt_out`` on the
+east. The bottom 50 um of the band above each slice hold that slice's read
+return repeater. The pass-through stages stand in strips 160 um wide and
+the band's full height beside the outer ends of the map SRAMs, about a
+quarter and three quarters of the way across. At a third and two thirds of
+the width, under the SRAMs, the 288 wires in and out of each stage
+overflowed the band's horizontal layers. The read return runs north to
+south over the band into each slice's north edge and crosses the
+pass-through, so the band's vertical layers carry the return and its
+horizontal layers the pass-through.
+
+The data pipes are the hottest logic at
 the peak workload, and their registers are spread rather than packed
 (activity-based power estimation and thermal-aware spreading, after R. D.
 Somwanshi, *CAD Flow for Hotspot Management in FPGAs*, M.S. thesis, The
