@@ -9,6 +9,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
 include scripts/cells.mk
+include scripts/drc.mk
 -include tools/bench.mk
 -include model/model.mk
 
