@@ -15,9 +15,9 @@ Levels and sizes
 =================  ==============  =========  =============  ===========  ===========  ==============
 level              module          instances  planned cells  synthesized  placed       SRAMs
 =================  ==============  =========  =============  ===========  ===========  ==============
-top                ``pbuf``        1          14,000 own     29,186 own   40,839 own   2 (bank maps)
-partition          ``pbuf_slice``  4          15,000 each    13,010 each  18,492 each  4 each (cells)
-whole design                                  74,000         81,226       114,807      18
+top                ``pbuf``        1          14,000 own     29,186 own   40,833 own   2 (bank maps)
+partition          ``pbuf_slice``  4          15,000 each    13,010 each  18,488 each  4 each (cells)
+whole design                                  74,000         81,226       114,785      18
 =================  ==============  =========  =============  ===========  ===========  ==============
 
 Synthesized and placed counts are those of the sign-off run Route 3, placed

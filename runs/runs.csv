@@ -27,3 +27,22 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 5,2026-12-23,pbuf,4_1_cts,0.591,0.0,-,-,-,-,-,after the tree and its repair
 5,2026-12-23,pbuf,5_1_grt,0.446,0.0,0.104,320,-,-,-,after repair at global route
 5,2026-12-23,pbuf,6_final,0.543,0.0,0.086,-,0,713259,39590,sign-off PASS after one repair buffer on the extracted wires
+6,2026-12-23,pbuf,5_1_grt,-,-,-,1825,-,-,-,outline of RTL freeze; SRAMs under the rld pins; Metal3 reserve 0.5
+6,2026-12-23,pbuf,5_1_grt,-,-,-,186,-,-,-,Metal3 reserve 0.3
+6,2026-12-23,pbuf,5_1_grt,-,-,-,102,-,-,-,SRAMs beside a 300 um pin span and pass strips beside them
+6,2026-12-23,pbuf,5_1_grt,-,-,-,62,-,-,-,rld pins placed by script
+6,2026-12-23,pbuf_slice,5_1_grt,-,-,-,0,-,-,-,grid via stacks of two columns and density 0.56
+6,2026-12-23,pbuf,5_1_grt,-,-,-,19,-,-,-,grid via stacks of two columns
+6,2026-12-23,pbuf_slice,6_final,0.77,0.0,-,1,0,396443,19094,without CTS_BUF_DISTANCE
+6,2026-12-23,pbuf,6_final,0.71,0.0,-,49,0,711522,39512,without CTS_BUF_DISTANCE and density 0.62
+6,2026-12-23,pbuf,5_1_grt,-,-,-,50,-,-,-,density cap 50% under both map SRAMs
+6,2026-12-23,pbuf,5_1_grt,-,-,-,23,-,-,-,top density 0.58
+6,2026-12-23,pbuf_slice,5_1_grt,-,-,-,0,-,-,-,slice columns capped at 35%
+6,2026-12-23,pbuf_slice,6_final,0.94,0.0,-,0,0,-,18492,without timing-driven placement
+6,2026-12-23,pbuf,6_final,0.51,0.0,-,43,0,-,39674,top without timing-driven placement; not taken
+6,2026-12-23,pbuf,5_1_grt,-,-,-,60,-,-,-,density cap 50% under the east map SRAM; not taken
+6,2026-12-23,pbuf,5_1_grt,-,-,-,50,-,-,-,density cap 40% under the east map SRAM; not taken
+7,2026-12-23,pbuf_slice,5_1_grt,0.72,0.0,-,0,-,-,-,clean clone of bcde097
+7,2026-12-23,pbuf_slice,6_final,0.910,0.0,0.061,0,0,395115,18488,sign-off PASS
+7,2026-12-23,pbuf,5_1_grt,0.68,0.0,-,24,-,-,-,clean clone of bcde097
+7,2026-12-23,pbuf,6_final,0.643,0.0,0.059,24,0,724641,40833,sign-off PASS
