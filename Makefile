@@ -10,6 +10,7 @@ include scripts/checks.mk
 include flow/views.mk
 include scripts/cells.mk
 include scripts/drc.mk
+include scripts/power.mk
 -include tools/bench.mk
 -include model/model.mk
 
