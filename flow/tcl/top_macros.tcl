@@ -90,6 +90,18 @@ set strip_y1 [expr {round($slice_y * $dbu)}]
 set strip_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $strip_y1]
 $strip_blockage setMaxDensity 10.0
 
+# read return fork
+# The RLDRAM read data registers and the buffers that fan them out to the
+# four repeaters gather at the bottom of the band below the pin span, and
+# at the peak workload their tiles of 50 um drew 8 to 11 times the mean
+# power density of the top. A cap of 40% spreads them over more tiles.
+set fork_x0 [expr {$middle - 275.0}]
+set fork_x1 [expr {$middle + 275.0}]
+set fork_y0 [expr {$slice_y + $slice_h + $halo}]
+set fork [odb::dbBlockage_create $block [expr {round($fork_x0 * $dbu)}] [expr {round($fork_y0 * $dbu)}] \
+  [expr {round($fork_x1 * $dbu)}] [expr {round(($fork_y0 + 150.0) * $dbu)}]]
+$fork setMaxDensity 40.0
+
 # regions of the band
 # The bottom 50 um of the band above each slice hold that slice's return
 # repeater. The pass-through stages stand in strips 160 um wide beside the
