@@ -615,11 +615,34 @@ south over the band into each slice's north edge and crosses the
 pass-through, so the band's vertical layers carry the return and its
 horizontal layers the pass-through.
 
-The data pipes are the hottest logic at
-the peak workload, and their registers are spread rather than packed
-(activity-based power estimation and thermal-aware spreading, after R. D.
-Somwanshi, *CAD Flow for Hotspot Management in FPGAs*, M.S. thesis, The
-University of Texas at Dallas, 2017, chapters 2 and 4).
+At the peak workload the RLDRAM pipes have the highest power density of the
+top's logic, and they were found packed rather than spread. Their read data
+registers and the buffers that fan them out to the four repeaters gather at
+the bottom of the band below the pin span, and their write data registers
+at the band's north edge west of ``u_ram_lo``. Power density is measured on
+tiles of about 50 um from the workload's per-instance power (``make
+power-density``, activity-based power estimation after R. D. Somwanshi,
+*CAD Flow for Hotspot Management in FPGAs*, M.S. thesis, The University of
+Texas at Dallas, 2017, chapters 2 and 4). Placement admits cells up to 40%
+in the 550 x 150 um of the read return fork, which spreads them over more
+tiles:
+
+=====================================  ==============  ==============
+figure (top, typical corner)           unspread        fork at 40%
+=====================================  ==============  ==============
+hottest tile                           337 mW/mm2      261 mW/mm2
+hottest tile over the mean of tiles    11.6            9.0
+that hold cells
+hottest 3 x 3 tiles over the mean      5.2             4.8
+hottest tile in the fork               331 mW/mm2      178 mW/mm2
+=====================================  ==============  ==============
+
+The hottest tile left is that of the write data registers. A cap of 40%
+over them moved them little and raised the global-route overflow, so it was
+not kept. At 26 W/cm2 on one tile and a mean of 1.7 W/cm2 over the die, an
+estimate that treats the silicon as a half-space puts no tile more than
+0.3 K above its surroundings. No thermal solution was run. In the slice the lists and their
+clock tree reach 3.8 times the slice's mean (70 mW/mm2).
 
 Power grid
 ----------
