@@ -169,7 +169,11 @@ Sign-off's verdicts::
 
 The lock check had nothing to compare in that clone, which stood apart
 from the locked limits, and the record check compared nothing, since the
-run wrote ``runs/signoff.csv``. A run took 14 minutes for the slice and 24
+run wrote ``runs/signoff.csv``. A second clean clone, of commit 364b846
+with that record, beside the locked limits, ran plain ``make signoff`` in
+47 minutes: ``SIGNOFF PASS pbuf_slice: 30 passed`` and ``SIGNOFF PASS
+pbuf: 31 passed``, the lock and record checks included, and every own
+check passed again. A run took 14 minutes for the slice and 24
 for the top; the flow took about 6 minutes a level.
 
 Own checks
