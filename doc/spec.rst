@@ -15,12 +15,12 @@ Levels and sizes
 =================  ==============  =========  =============  ===========  ===========  ==============
 level              module          instances  planned cells  synthesized  placed       SRAMs
 =================  ==============  =========  =============  ===========  ===========  ==============
-top                ``pbuf``        1          14,000 own     29,186 own   40,833 own   2 (bank maps)
+top                ``pbuf``        1          14,000 own     29,186 own   39,458 own   2 (bank maps)
 partition          ``pbuf_slice``  4          15,000 each    13,010 each  18,488 each  4 each (cells)
-whole design                                  74,000         81,226       114,785      18
+whole design                                  74,000         81,226       113,410      18
 =================  ==============  =========  =============  ===========  ===========  ==============
 
-Synthesized and placed counts are those of the sign-off run Route 3, placed
+Synthesized and placed counts are those of the sign-off run Route 4, placed
 cells without fill and with the slices' own counted in each slice. The top's
 own logic is about twice the first estimate. Its registers (about 6,400)
 hold the ingress cell buffer, eight scheduler contexts, the free-word map,

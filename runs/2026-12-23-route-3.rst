@@ -110,9 +110,12 @@ buffered it against estimates that the tree and the repair after it make
 good anyway. Without it the slice has 606 fewer cells and more setup slack.
 Its tree then comes out deeper (683 buffers in 14 levels, against 1,106
 buffers and inverters), and its insertion delay at the slow corner rises
-from about 0.81 ns to 1.21 ns. The top balances its own registers against
-that delay, which added 725 leaf buffers and 454 hold buffers there, so the
-whole design gained 1,103 cells less than the slice alone saves. At the top
+from about 0.81 ns to 1.21 ns. The top placed on those views came out with
+725 more leaf buffers and 454 more hold buffers, so the whole design gained
+1,103 cells less than the slice alone saves. That the top's tree balanced
+against the later delay was the first reading, but it does not hold: in
+run Route 4, on the same slice views, the top's tree has 1,101 cells and its
+hold repair 1,182. At the top
 itself placement without timing drive added 390 hold buffers, lost 0.2 ns
 of setup and raised the overflow, so the top keeps it.
 

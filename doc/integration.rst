@@ -1,0 +1,495 @@
+Agama-PBUF integration
+======================
+
+Agama-PBUF is delivered to the chip as one hard block, ``pbuf``, laid out in
+IHP SG13G2 and signed off at 135 MHz at the slow corner (1.08 V, 125 C), with
+the fast corner for hold. The block holds four instances of the hardened
+partition ``pbuf_slice`` in a row along its south edge, the two SRAMs of the
+bank-map store and the top's own logic in a band along its north edge. The
+chip sees only the top's outline, pins, blockages and supply taps, and times
+the block with its Liberty views. Function, ports and registers are
+described in the Agama-PBUF specification and the Agama-PBUF interface, and
+the views that the chip takes are listed in Layout flow, section Hand-off
+views.
+
+Limits are those of the specification and of the sign-off settings of the
+top. Measured figures are taken from the routed top of run Route 4, and each
+table says which kind it gives. The layout is built at ``QUEUES`` = 32, so
+``in_queue`` has 7 bits and each ``egK_queue`` has 5.
+
+Outline
+-------
+
+The die is 4,039.68 x 2,002.14 um (8.09 mm2), with its origin at the lower
+left corner, and everything inside it belongs to the block. The core is
+inset 35.04 um east and west and 35.28 um north and south, which leaves room
+for the supply ring between the core and the die edge. Positions are those of
+the routed top, in um:
+
+========================  ====================  ====================  ======
+item                      lower left            upper right           orient
+========================  ====================  ====================  ======
+die                       0, 0                  4,039.68, 2,002.14    --
+core                      35.04, 35.28          4,004.64, 1,966.86    --
+supply ring, outer edge   9.04, 11.80           4,030.64, 1,991.60    --
+egress port strip         35.04, 35.28          4,004.64, 68.04       --
+``u_slice0``              35.04, 68.04          1,005.12, 1,610.28    R0
+``u_slice1``              1,034.88, 68.04       2,004.96, 1,610.28    R0
+``u_slice2``              2,034.72, 68.04       3,004.80, 1,610.28    R0
+``u_slice3``              3,034.56, 68.04       4,004.64, 1,610.28    R0
+band of the top's logic   35.04, 1,620.28       4,004.64, 1,966.86    --
+``u_ram_lo``              1,096.88, 1,825.74    1,799.71, 1,962.71    R0
+``u_ram_hi``              2,239.76, 1,825.74    2,942.59, 1,962.71    R0
+========================  ====================  ====================  ======
+
+Each slice is 970.08 x 1,542.24 um. The three channels between the slices
+are 29.76 um wide (x = 1,005.12 to 1,034.88, 2,004.96 to 2,034.72 and
+3,004.80 to 3,034.56) and hold the supply straps and wires, never cells. The
+egress port strip under the slices holds the buffers of the ``egK_`` ports.
+The map SRAMs (``u_map_store.u_ram_lo.u_macro`` and
+``u_map_store.u_ram_hi.u_macro``) stand against the core's north edge, either
+side of the ``rld_`` pins, with their pins facing south.
+
+Every SRAM is an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` of 702.83 x 136.97 um.
+Each slice stacks its four SRAMs as two pairs, the lower one of each pair
+mirrored. Their places within a slice, and in ``u_slice0`` as an example,
+are:
+
+===================  =================  ======  ==========================
+instance             in the slice       orient  in ``u_slice0``
+===================  =================  ======  ==========================
+``u_cell_ram2``      133.52, 128.52     MX      168.56, 196.56
+``u_cell_ram3``      133.52, 343.98     R0      168.56, 412.02
+``u_cell_ram0``      133.52, 1,062.18   MX      168.56, 1,130.22
+``u_cell_ram1``      133.52, 1,277.64   R0      168.56, 1,345.68
+===================  =================  ======  ==========================
+
+The other slices add their own lower left corner in the same way. A keep-out
+of 10 um surrounds every macro.
+
+Pins
+----
+
+All 1,402 signal pins lie on the die edge, each on one layer. Pins on the
+north and south edges are 0.20 x 0.72 um on Metal2 or Metal4, and pins on
+the west and east edges are 0.72 x 0.20 um on Metal3 or Metal5. Where an edge
+uses two layers, a pin on each layer can share one coordinate. The exact
+place of every pin is in the block's LEF. The supply taps are described
+under Supply.
+
+=====  ==================  ====  ====================  =============  ==========
+edge   ports               pins  span (um)             layers         pitch (um)
+=====  ==================  ====  ====================  =============  ==========
+north  ``rld_``            278   x = 1,820.64 to       Metal2,        2.88
+                                 2,219.52              Metal4
+south  ``eg0_``            142   x = 97.44 to 988.32   Metal4         0.96 or
+                                                                      more
+south  ``eg1_``            142   x = 1,097.76 to       Metal2         as above
+                                 1,988.64
+south  ``eg2_``            142   x = 2,097.12 to       Metal4         as above
+                                 2,988.00
+south  ``eg3_``            142   x = 3,097.44 to       Metal2         as above
+                                 3,988.32
+west   ``in_``, ``cfg_``,  412   y = 1,620.78 to       Metal3 (280),  0.84 or
+       ``pt_in``, clocks,        1,964.34              Metal5 (132)   more
+       resets, scan and
+       test
+east   ``pt_out``          144   y = 1,657.74 to       Metal3 (98),   0.84 or
+                                 1,962.66              Metal5 (46)    more
+=====  ==================  ====  ====================  =============  ==========
+
+The ``rld_`` pins alternate between Metal2 and Metal4 at 1.44 um, the PHY
+being abutted at the middle of the north edge. Each write data bit
+(``rld_wdata``, Metal2) stands beside the read data bit of the same index
+(``rld_rdata``, Metal4), bits 0 to 63 west of the middle and 64 to 127 east
+of it. The 22 command, refresh and read-valid pins sit between them, at
+x = 2,004.96 to 2,035.20 um. Each egress port stays below its own slice.
+
+The pins of the west edge are mixed along the height of the band:
+
+=====================  =====  ============================  =================
+ports                  pins   y (um)                        layers
+=====================  =====  ============================  =================
+``in_``                145    1,674.54 to 1,957.62          Metal3, Metal5
+``cfg_``               75     1,635.90 to 1,964.34          Metal3, Metal5
+``pt_in``              144    1,667.82 to 1,961.82          Metal3, Metal5
+``scan_in``            21     1,621.62 to 1,962.66          Metal3, Metal5
+``scan_out``           21     1,620.78 to 1,862.70          Metal3, Metal5
+``clk``                1      1,787.10                      Metal5
+``reg_clk``            1      1,703.94                      Metal3
+``rst_n``              1      1,620.78                      Metal5
+``reg_rst_n``          1      1,635.90                      Metal3
+``scan_en``            1      1,787.10                      Metal3
+``test_mode``          1      1,635.06                      Metal3
+=====================  =====  ============================  =================
+
+The chains of the slices (0 to 15) enter and leave in the lowest 14 um of
+this span, between y = 1,621.62 and 1,634.22 um.
+
+Routing layers
+--------------
+
+The top routes its signals on Metal2 to TopMetal1, and the slices on Metal2
+to Metal5 under their own TopMetal1 supply pins. TopMetal2 carries only the
+ring, its straps and the taps. No signal of the block uses it, since signal
+wires beside the 6 um straps would break the kit's wide-metal spacing TM2.bR
+(5 um where one line is wider than 5 um over a parallel run of more than
+50 um), which the technology LEF does not state.
+
+=============  ===============================================  ===============
+layer          use in the block                                 over the block
+=============  ===============================================  ===============
+Metal1         cell rails and wiring                            blocked
+Metal2         signals, ``rld_``, ``eg1_`` and ``eg3_`` pins    blocked
+Metal3         signals, west and east pins                      blocked
+Metal4         signals, ``rld_``, ``eg0_`` and ``eg2_`` pins    blocked
+Metal5         signals, west and east pins, straps over the     blocked
+               SRAMs
+TopMetal1      signals of the top, east and west sides of the   blocked
+               ring, channel and band straps, the slices'
+               supply pins
+TopMetal2      north and south sides of the ring, straps over   blocked
+               the whole die, the supply taps
+=============  ===============================================  ===============
+
+The block's LEF covers the whole die with an obstruction on every layer that
+holds shapes, which is every layer from Metal1 to TopMetal2. Its pins and
+supply taps are the only shapes that the chip may connect to. No layer is
+left free over the block. The chip routes no wire across it and reaches every
+pin from outside the die edge.
+
+Supply
+------
+
+The block has one supply domain, with the rails ``VDD`` and ``VSS``. The
+SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!``
+to ``VSS`` inside the block. A core ring runs on all four sides, on
+TopMetal2 along the north and south edges and on TopMetal1 along the west
+and east. Each side is 10 um wide per rail with 2 um between the rails,
+``VDD`` outside and ``VSS`` inside. TopMetal1 straps of 10 um per rail run
+north to south through each of the three channels from ring to ring, and
+TopMetal2 straps of 6 um every 40 um per rail cross the whole die from west
+to east.
+
+=====  ========  =========  ==================================  ===============
+rail   side      layer      centre line (um)                    extent (um)
+=====  ========  =========  ==================================  ===============
+VDD    south     TopMetal2  y = 16.80                           x = 9.04 to
+                                                                4,030.64
+VDD    north     TopMetal2  y = 1,986.60                        as south
+VDD    west      TopMetal1  x = 14.04                           y = 11.80 to
+                                                                1,991.60
+VDD    east      TopMetal1  x = 4,025.64                        as west
+VDD    channels  TopMetal1  x = 1,026.00, 2,025.84, 3,025.68    as west
+VDD    straps    TopMetal2  y = 67.80 + 40 k, k = 0 to 47       as south
+VSS    south     TopMetal2  y = 28.80                           x = 21.04 to
+                                                                4,018.64
+VSS    north     TopMetal2  y = 1,974.60                        as south
+VSS    west      TopMetal1  x = 26.04                           y = 23.80 to
+                                                                1,979.60
+VSS    east      TopMetal1  x = 4,013.64                        as west
+VSS    channels  TopMetal1  x = 1,014.00, 2,013.84, 3,013.68    as west
+VSS    straps    TopMetal2  y = 47.80 + 40 k, k = 0 to 47       as south
+=====  ========  =========  ==================================  ===============
+
+Each rail is fed at six taps on TopMetal2, three on the north side of the
+ring and three on the south, each where a channel strap meets the ring. A
+tap is a square of 10 x 10 um, the width of the strap by the width of the
+ring, and the taps are the block's only supply pins. Sign-off takes them as
+the power sources. The currents are those of the static solution at 1.25
+times the peak workload's power:
+
+=====  ========  ========  ==========  ===================================
+rail   x (um)    y (um)    side        current at 1.25 times peak (mA)
+=====  ========  ========  ==========  ===================================
+VDD    1,026.00  16.80     south       16.73
+VDD    2,025.84  16.80     south       13.18
+VDD    3,025.68  16.80     south       16.74
+VDD    1,026.00  1,986.60  north       36.47
+VDD    2,025.84  1,986.60  north       26.05
+VDD    3,025.68  1,986.60  north       30.88
+VSS    1,014.00  28.80     south       18.09
+VSS    2,013.84  28.80     south       14.35
+VSS    3,013.68  28.80     south       18.11
+VSS    1,014.00  1,974.60  north       33.17
+VSS    2,013.84  1,974.60  north       25.12
+VSS    3,013.68  1,974.60  north       31.21
+all    --        --        each rail   140.0 (VDD), 140.1 (VSS)
+=====  ========  ========  ==========  ===================================
+
+With every tap held at the supply, the static drop inside the block must
+stay within 2% per rail at 1.25 times the peak workload's power, and every
+grid wire and via must carry at most 60% of the technology LEF's
+``DCCURRENTDENSITY`` for the 125 C, 20-year rating (Agama-PBUF
+specification, section Power grid). The chip's own drop up to the taps comes
+on top of this figure.
+
+Note that the ``VSS`` taps lie on the inner side of the ring, with the
+``VDD`` ring between them and the die edge on the same layer. A chip wire on
+TopMetal2 can therefore reach the ``VDD`` taps from outside the die, but a
+``VSS`` tap only by crossing the ``VDD`` ring (see Open items).
+
+Metal fill and density
+----------------------
+
+The block's GDS holds no fill on any layer and no fill exclusion. Its rows
+are filled with the kit's fill cells, which count as cells, not as density
+fill. The kit's density rules, from its main rule set, are:
+
+==========================  =================  ============  =======  =======
+rules                       layer              window        minimum  maximum
+==========================  =================  ============  =======  =======
+AFil.g, AFil.g1             Activ              whole chip    35%      55%
+AFil.g2, AFil.g3            Activ              800 x 800 um  25%      65%
+GFil.g                      GatPoly            whole chip    15%      --
+M1.j, M1.k, M2.j to M5.k    Metal1 to Metal5   whole chip    35%      60%
+M1Fil.h to M5Fil.h,         Metal1 to Metal5   800 x 800 um  25%      75%
+M1Fil.k to M5Fil.k          with their filler
+TM1.c, TM1.d                TopMetal1          whole chip    25%      70%
+TM2.c, TM2.d                TopMetal2          whole chip    25%      70%
+==========================  =================  ============  =======  =======
+
+The kit's density deck steps the 800 um window by 400 um from the chip's lower
+left corner and adds windows that end on its top and right edges. Because the
+block spans several whole windows, its own coverage decides the local rules
+over it. Measured on the block's GDS at this outline, as the share of the
+die and of the 800 um windows that lie wholly inside it (the first routed
+layout of run record Route 3, whose grid, macros and outline are those of
+Route 4):
+
+==========  =========  ====================  ===================================
+layer       whole die  800 x 800 um windows  against the rules
+==========  =========  ====================  ===================================
+Activ       31.5%      29.8% to 35.0%        under AFil.g
+GatPoly     21.6%      20.1% to 23.4%        within
+Metal1      24.5%      22.6% to 27.6%        under M1.j, half the windows
+                                             under M1Fil.h
+Metal2      13.9%      12.9% to 18.3%        under M2.j and M2Fil.h
+Metal3      17.0%      13.9% to 25.4%        under M3.j and, in nearly every
+                                             window, M3Fil.h
+Metal4      15.0%      12.7% to 20.1%        under M4.j and M4Fil.h
+Metal5      17.5%      12.8% to 29.2%        under M5.j and, in nearly every
+                                             window, M5Fil.h
+TopMetal1   20.0%      16.7% to 21.5%        under TM1.c
+TopMetal2   30.5%      29.4% to 31.0%        within
+==========  =========  ====================  ===================================
+
+The rules over the whole chip are met or missed by the chip as a whole, but
+the windows inside the block miss the local minimum on Metal2 to Metal5 in
+nearly every window and on Metal1 in about half of them. The chip's fill must
+therefore add metal over the block. It may add filler shapes on every layer
+over the whole block, within the kit's filler rules (for example 0.42 um from
+Metal1 to Metal5 by M1Fil.c to M5Fil.c, and 3 um from TopMetal1 and TopMetal2
+by TM1Fil.c and TM2Fil.c). Fill must be computed on the block as a whole, with
+the slices merged in, and never inside the slice's own cell. The slice's
+TopMetal2 is empty, and the top's straps run over it, so fill placed in the
+slice's cell would meet them in every instance. Timing was signed off without
+fill, and the chip's extraction with fill gives the slack that counts.
+
+Clocks
+------
+
+The block has two clocks, each entering on the west edge. They are
+asynchronous to each other, and the block neither generates nor drives a
+clock.
+
+===========  ==================  =====  ==================================
+clock        func                shift  domain
+===========  ==================  =====  ==================================
+``clk``      7.407 ns (135 MHz)  40 ns  all but the register port, the
+                                        slices included
+``reg_clk``  40 ns (25 MHz)      40 ns  register port
+===========  ==================  =====  ==================================
+
+The sign-off constraints add 0.22 ns of setup and 0.05 ns of hold uncertainty
+to both clocks in both modes and derate cells and nets by 5% early and late.
+The block's trees give these insertion delays from the clock pin to the top's
+registers at the slow corner, midway between early and late, with extracted
+wires (run Route 4):
+
+===========  =========  ===============  ===============  ========
+clock        registers  mean             range            skew
+===========  =========  ===============  ===============  ========
+``clk``      6,378      1.633 ns         1.084 to         0.631 ns
+                                         1.716 ns
+``reg_clk``  44         0.245 ns         0.230 to         0.020 ns
+                                         0.251 ns
+===========  =========  ===============  ===============  ========
+
+These figures count the top's own registers, not those inside the slices.
+Sign-off, with its derates and the slow corner's scaled capacitance, reads
+the mean arrival at the 720 port registers of ``clk`` as 2.785 ns with a
+spread of 0.078 ns, and at the 42 of ``reg_clk`` as 0.342 ns with a spread
+of 0.005 ns.
+The top's tree balances each slice's ``clk`` pin against the insertion delay
+that the slice's timing view states, which places the slices' registers near
+the top's. The trunks from ``clk`` to the slices use twice the default width
+and spacing.
+
+Every port budget is counted from the mean clock arrival at the block's
+registers, not from the edge at the clock pin. When the constraints are read
+on the routed block, ``at_mean_arrival`` names as the delay's
+``-reference_pin`` the register clock pin nearest the mean arrival at every
+corner. A chip register clocked at that arrival, the edge at ``clk`` plus
+that mean arrival, sees the budgets exactly as stated. A chip
+register whose clock arrives earlier gains the difference on a path into the
+block and loses it on a path out of it, and a later one the reverse.
+
+The block's Liberty views hold the paths' own delays from the clock pin, with
+the clocks propagated. Their clock-to-output arcs are not derated, and the
+chip derates them as it derates its own cells. Their setup and hold arcs carry
+the block's 5% derates and no clock uncertainty or source latency, which the
+chip adds.
+
+Port budgets
+------------
+
+A budget is the share of the clock period that the chip may take outside the
+block, counted from the mean clock arrival (see Clocks). An input budget is
+the latest time after that edge at which the chip's data may reach the pin.
+An output budget is the time that the chip needs from the pin to its capture
+before the next edge. The earliest time is 0 ns for every port, both for
+inputs and for outputs. Every input is taken as driven by ``sg13g2_buf_4``
+and every output as loaded by 10 fF. The chip's driver or first load of
+each pin should therefore stand close to it.
+
+==============  =========================  ===========  ===========  ===========
+interface       ports                      clock        func         shift
+==============  =========================  ===========  ===========  ===========
+RLDRAM PHY      ``rld_*`` in and out       ``clk``      2.6 ns       2.6 ns
+ingress         ``in_*`` in and out        ``clk``      3.3 ns       3.3 ns
+egress          ``egK_ready`` in,          ``clk``      3.0 ns       3.0 ns
+                ``egK_*`` out
+pass-through    ``pt_in``, ``pt_out``      ``clk``      3.7 ns       3.7 ns
+register port   ``cfg_*`` in and out       ``reg_clk``  18 ns (45%)  18 ns (45%)
+chains 0 to 19  ``scan_in[19:0]``,         ``clk``      1.852 ns     10 ns
+                ``scan_out[19:0]``
+chain 20        ``scan_in[20]``,           ``reg_clk``  10 ns        10 ns
+                ``scan_out[20]``
+test control    ``scan_en``,               ``clk``      held at 0    held at 1
+                ``test_mode``
+==============  =========================  ===========  ===========  ===========
+
+The scan ports get a quarter of their clock's period in every mode. The
+test controls are constants in both modes and are timed against ``clk`` with
+the scan budget only in the layout flow. The register port's budget is 45%
+of the ``reg_clk`` period. The shift mode keeps the functional budgets on
+every interface against its 40 ns clock.
+
+The resets are asynchronous inputs without a budget of their own. Each is
+bounded from its pin by one period of its clock, ignoring clock latency, and
+has no hold check:
+
+=============  ===========  ===============================
+reset          clock        bound from the pin
+=============  ===========  ===============================
+``rst_n``      ``clk``      one period (7.407 ns, 40 ns in
+                            shift)
+``reg_rst_n``  ``reg_clk``  one period (40 ns)
+=============  ===========  ===============================
+
+These budgets are set in ``constraints/pbuf.sdc``. The sign-off settings
+of the top require the same figures for the func mode and repeat them for
+shift.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Both are asserted
+asynchronously and released through a two-stage synchronizer in their own
+domain. The slices receive the top's synchronized core reset, and the chip
+drives only the two pins.
+
+=============  ===========  ========================  ========================
+reset          domain       minimum length, both      clears
+                            clocks running
+=============  ===========  ========================  ========================
+``rst_n``      ``clk``      8 ``reg_clk`` cycles      every core flop, the
+                            (320 ns, 44 ``clk``       slices and the registers
+                            cycles)                   included
+``reg_rst_n``  ``reg_clk``  4 ``reg_clk`` cycles      the register port's
+                            (160 ns)                  request and ``cfg_ack``
+=============  ===========  ========================  ========================
+
+The resets need no order. Either may be asserted and released alone, and
+both may be asserted together. At power-up both must be held from the time
+that both clocks run until each has lasted its minimum length. The length of
+``rst_n`` covers the PHY's largest read latency (16 cycles and two beats), so
+no read data returns after the release, and the withdrawal of a register
+access that was acknowledged as the reset began.
+
+During a core reset ``in_ready``, every ``egK_valid``, ``rld_cmd_valid`` and
+``rld_ref_valid`` are low, and ``pt_out`` goes on following ``pt_in``, since
+the pass-through has no reset. A packet being sent at egress ends without
+its last beat, and its sink must discard it. After the release, ingress
+discards beats up to the first with ``in_start``. A register-port reset
+alone holds ``cfg_ack`` low. An access in flight may or may not have been
+carried out, and the master must start it again. Core traffic is not
+disturbed by it.
+
+The first cycle after a reset ends may carry a register access. It is taken
+once the synchronized reset is released, two cycles of the reset's own clock
+later. Every register returns to its reset value on ``rst_n`` and is left
+untouched by ``reg_rst_n`` alone.
+
+Scan and test
+-------------
+
+Every flop of the block is a scan flop, and the chains are stitched in the
+layout. They exist in the block's netlist only, because in the RTL every
+``scan_out`` is constant. Test patterns must therefore be made from the
+netlist handed off. Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``,
+and no chain crosses a clock domain.
+
+=========  ===========  ==============================  ========================
+chains     clock        flops                           flops each
+=========  ===========  ==============================  ========================
+0 to 15    ``clk``      slice *k* owns chains 4k to     963
+                        4k + 3
+16 to 19   ``clk``      the top's core domain           1,593 (16, 18), 1,594
+                                                        (17, 19)
+20         ``reg_clk``  the top's register port         44
+=========  ===========  ==============================  ========================
+
+The 21 chains hold 21,826 flops, and the longest takes 1,594 shift cycles.
+Shift runs at 25 MHz on both clock ports.
+
+===============================  ===================  ===================
+control                          in use               in shift
+===============================  ===================  ===================
+``scan_en``                      0                    1
+``test_mode``                    0                    1
+``rst_n``, ``reg_rst_n``         as under Resets      held at 1
+``clk``, ``reg_clk``             135 MHz, 25 MHz      25 MHz
+===============================  ===================  ===================
+
+``scan_en`` selects shift at every scan flop and holds the clock gates open
+through their test enable. The clock gates are the kit's ``sg13g2_slgcp_1``
+and exist only in the slices. ``test_mode`` makes both reset synchronizers
+transparent, so that the raw reset pins reach every flop. Both must be low
+in use, and the func timing is valid only with both at 0.
+
+The project's scan check shifts a pattern through every chain of the routed
+top, one clock at a time with the other stopped, with ``scan_en``,
+``test_mode`` and both resets at 1 (Agama-PBUF project checks, section Scan
+shift). Capture and its timing are not checked.
+
+Open items
+----------
+
+These items are open at the time of writing:
+
+- Global-route overflow. The top's global routing ends 13 tracks over the
+  router's adjusted capacity, all within the raw capacity, in the band
+  under the map SRAMs. Detailed routing is clean, and the item concerns the
+  layout's margin for later changes, not the delivered block.
+- Metal fill. Sign-off judges no density, and the kit's density deck has not
+  been run on the block.
+- DRC. Sign-off runs the top's DRC without the kit's extra rules, as a
+  release of over 10,000 cells does. A separate run with the extra rules is
+  recorded in the run record of the release.
+- The ``VSS`` feed. The ``VSS`` taps lie inside the ``VDD`` ring on
+  TopMetal2, and the abstract blocks every layer over the die, so the chip
+  can reach a ``VSS`` tap only by crossing the ``VDD`` ring. The way the chip
+  brings ``VSS`` to them is not yet agreed.
+- The testbench lists no open item.
