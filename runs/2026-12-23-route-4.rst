@@ -118,11 +118,14 @@ tap x      VDD north / south   VSS north / south
 
 (VDD taps stand 12 um east of the VSS taps given in the first column.)
 
-Hand-off views of the Route 3 layouts (``make views``, which the Route 4
-slice shares): the Liberty of each level agrees with its routed timing
-within 1.1 ps in the slice (132 arcs) and 7.6 ps at the top (312 arcs)
-at three corners, against a tolerance of 20 ps. The views were not built
-again on the Route 4 top.
+Hand-off views (``make views`` on the same clone, 25 views with their
+manifest): the Liberty of each level agrees with its routed timing within
+1.1 ps in the slice (132 arcs) and 7.9 ps at the top (312 arcs) at the
+slow, typical and fast corners, against a tolerance of 20 ps. The worst
+arcs are ``eg_bytes[0]`` late rise in the slice and ``eg1_data[49]`` late
+fall at the top, both at the slow corner. The manifest names the commit
+with ``-dirty``, since the clone's ``runs/signoff.csv`` had just been
+written.
 
 Not checked
 -----------
