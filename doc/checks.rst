@@ -245,9 +245,11 @@ OpenROAD, the routed ``6_final.def`` where it exists and the placed
 ======================  ====================================  ================
 figure                  measured as                           limit
 ======================  ====================================  ================
-utilization             cells and macros, without fill and    slice 45% to
-                        decap, over the core outside the      60%, top 40% to
-                        slices                                62%
+utilization             cells and macros, without fill and    slice 51% to
+                        decap, over the core outside the      53%, top 53% to
+                        slices                                55%
+width over height       the die, where the targets give a     top 1.9 to 2.1
+                        band
 channel                 gap between neighbouring slices,      30 um
                         which must stand in one row
 clock insertion delay   at each register's clock pin,         reported
@@ -265,6 +267,20 @@ fails with ``not routed``. ``make check-floorplan-figures`` runs it on both
 levels. Insertion delay and skew at the top count the top's own registers,
 not those inside the slices, and no limit is set for them.
 
+Placed cells and power density
+------------------------------
+
+``scripts/cell_kinds.py`` counts each level's cells in the synthesized
+netlist and in the DEF of every stage of the last layout, by the step that
+added them (names given by the repair, tree and diode steps, and the tie
+and port buffer masters), and fails on a cell of no known kind.
+``scripts/power_density.py`` joins sign-off's per-instance power of the
+workload to the instances' boxes, sums it on tiles of about 50 um, fills
+each slice of the top with the slice's own map, and fails unless its total
+is within 0.5% of sign-off's power figure. It prints the hottest tiles with
+the units that hold their power, and each unit's footprint and density.
+Neither sets a limit.
+
 Running
 -------
 
@@ -275,7 +291,7 @@ Every target runs from the repository's root and writes under
 target                          what it does
 ==============================  ==============================================
 ``check-scan``                  scan shift of the slice, and of the top once
-                                placed
+                                placed, on the routed netlists once routed
 ``check-scan-top``              scan shift of the top
 ``check-outputs``               control outputs after reset, on the RTL
 ``check-flat``                  flat timing from the sign-off results
@@ -283,6 +299,9 @@ target                          what it does
 ``check-ir``                    drop and current density from the sign-off
                                 results
 ``check-floorplan-figures``     floorplan figures of both levels
+``cell-kinds``                  placed cells of each level by kind and stage
+``power-density``               power density on 50 um tiles from the sign-off
+                                runs' per-instance power
 ``test-checks``                 every test below
 ==============================  ==============================================
 
@@ -299,7 +318,7 @@ target                      faults
 ``test-scan``               on a two-chain netlist (``scan_small.v``): a broken
                             chain, a chain on two clocks, two flops on one scan
                             net and a flop whose scan enable is tied low; on the
-                            slice's CI netlist, one flop's scan enable tied low
+                            slice's netlist, one flop's scan enable tied low
 ``test-outputs``            ``CTRL.enable`` without its reset value
 ``test-flat``               a missing netlist, the slices left unlinked, a
                             missing SPEF and no parasitics
@@ -311,6 +330,13 @@ target                      faults
                             loads, an unparsed line, an unknown layer, a
                             segment off the grid, an unknown load, an unknown
                             column, a missing file and a missing solver script
-``test-floorplan-figures``  a placed level (not routed) and the placed top
-                            with ``u_slice3`` moved 10 um east
+``test-floorplan-figures``  a placed level (not routed), the placed top
+                            with ``u_slice3`` moved 10 um east, and the
+                            placed top at the earlier outline of 3,600 x
+                            2,270.3 um
+``test-views``              the hand-off views with a slow view replaced by
+                            the fast one, a setup arc changed by 50 ps, an
+                            arc removed, no SPEF, a cut Liberty, no timer,
+                            and an SRAM or slice emptied in the GDS
+``test-cell-kinds``         faults on the slice's global placement
 ==========================  ==================================================
