@@ -484,10 +484,8 @@ These items are open at the time of writing:
   under the map SRAMs. Detailed routing is clean, and the item concerns the
   layout's margin for later changes, not the delivered block.
 - Metal fill. Sign-off judges no density, and the kit's density deck has not
-  been run on the block.
-- DRC. Sign-off runs the top's DRC without the kit's extra rules, as a
-  release of over 10,000 cells does. A separate run with the extra rules is
-  recorded in the run record of the release.
+  been run on the block. The kit's other rules, its extra rules included,
+  found no marker in the block's GDS (run record Route 4).
 - The ``VSS`` feed. The ``VSS`` taps lie inside the ``VDD`` ring on
   TopMetal2, and the abstract blocks every layer over the die, so the chip
   can reach a ``VSS`` tap only by crossing the ``VDD`` ring. The way the chip

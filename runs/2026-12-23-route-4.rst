@@ -127,8 +127,44 @@ fall at the top, both at the slow corner. The manifest names the commit
 with ``-dirty``, since the clone's ``runs/signoff.csv`` had just been
 written.
 
+Release
+-------
+
+``signoff run --release`` ran on both levels of the same clone, each whole
+and one after the other, with their own output folders::
+
+  SIGNOFF PASS pbuf_slice: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults
+  SIGNOFF PASS pbuf: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compared every figure with ``runs/signoff.csv`` of the
+make run and passed, and the top read the slice as a black box on the
+slice's release run. Both notes say that the kit's extra DRC rules were not
+run, as at a release of over 10,000 cells. The release carries the one
+open row of ``signoff/pending`` (``grt_overflow``), the project's own.
+
+DRC with the kit's extra rules
+------------------------------
+
+``make drc-extra`` ran the top's DRC with the kit's extra rules once, on the
+merged GDS of the same clone, with its own output folder, beside the top's
+release run. It took 72 minutes, most of it in one single-threaded part of
+the extra rules::
+
+  PASS  drc          3 of 3 items passed, 4318 s
+          note: black boxes, not checked inside: pbuf_slice (passed in
+          build/signoff/pbuf_slice/report.json)
+  deck: ran 862 KLayout rules
+
+Every marker database is empty: the main deck (wells, front end, back end)
+and the six parts of the extra rules (LU.a, LU.c and LU.c1, LU.d, LU.d1,
+the metal, via and slot rules, and the rest). The slices were read as black
+boxes on their own sign-off run of the make run, whose DRC ran the same 862
+rules with no marker. Density was not checked.
+
 Not checked
 -----------
 
 The top's global route still ends 13 tracks over the adjusted capacity
-(``signoff/pending``). Metal density was not checked.
+(``signoff/pending``). Metal density was not checked, and no thermal
+solution was run.
