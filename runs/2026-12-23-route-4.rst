@@ -162,6 +162,10 @@ the metal, via and slot rules, and the rest). The slices were read as black
 boxes on their own sign-off run of the make run, whose DRC ran the same 862
 rules with no marker. Density was not checked.
 
+The stricter copy of the kit's antenna deck, which counts only diodes as
+protection, ran on the top's merged GDS of the same clone in 26 minutes and
+found no marker. It has not been seen to fail on a bad input.
+
 Not checked
 -----------
 
