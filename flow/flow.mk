@@ -34,7 +34,7 @@ SDC_pbuf ?= $(PBUF_ROOT)/constraints/pbuf.sdc
 PLACE_STAGE ?= 3_5_place_dp
 
 .PHONY: synth-slice place-slice route-slice abstract-slice synth-top place-top \
-  route-top grt-slice grt-top equiv-slice check-floorplan supply-taps images flow-ci clean-flow
+  route-top grt-slice grt-top cut-demand equiv-slice check-floorplan supply-taps images flow-ci clean-flow
 
 # synthesis: $(1) level, $(2) extra settings
 define synthesize_level
@@ -126,6 +126,21 @@ place-top: $(TOP_NETLIST)
 
 route-top: $(TOP_NETLIST)
 	$(call route_level,pbuf)
+
+# horizontal demand across cut lines of a level's global route, and the
+# units that the nets crossing one of them join: the defaults are the
+# top's band under its map SRAMs (y 1,617 to 1,826 um), over them and the
+# north margin, on the router's gcells of 7.2 um
+CUT_LEVEL ?= pbuf
+CUT_X ?= 1202.4,1461.6,1785.6,2016,2246.4,2347.2,2700,2930.4,2952,3168
+CUT_BANDS ?= under:1617:1826,over:1826:1967,margin:1967:2003
+CUT_AT ?= 2930.4:under
+cut-demand:
+	python3 $(PBUF_ROOT)/scripts/cut_demand.py $(call RESULTS,$(CUT_LEVEL))/route.guide --gcell 7.2 \
+	  --cuts $(CUT_X) --bands $(CUT_BANDS) --nets $(CUT_AT):$(PBUF_BUILD)/$(CUT_LEVEL)/cut_nets.txt
+	$(call ORFS,$(CUT_LEVEL),run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/cut_units.tcl RUN_LOG_NAME_STEM=cut_units \
+	  CUT_NETS=$(PBUF_BUILD)/$(CUT_LEVEL)/cut_nets.txt CUT_STAGE=5_1_grt) > /dev/null
+	grep -h "^cut_units" $(call LOGS,$(CUT_LEVEL))/cut_units.log
 
 # equivalence of the last placed netlist with the RTL
 EQUIV_STAGE ?= $(PLACE_STAGE)

@@ -22,7 +22,7 @@ CHECKS = $(CHECKS_ROOT)/scripts
 TESTS = $(CHECKS_ROOT)/tests
 
 .PHONY: check-scan check-scan-top check-outputs check-flat check-flat-placed check-ir \
-  check-floorplan-figures test-checks test-scan test-outputs test-flat test-ir test-floorplan-figures
+  check-floorplan-figures test-checks test-scan test-outputs test-flat test-ir test-floorplan-figures test-cut
 
 # scan shift: each level's routed netlist, or its placed one before routing
 SCAN_NETLIST = $(firstword $(wildcard $(call FLOW_RESULTS,$(1))/6_final.v) $(call FLOW_RESULTS,$(1))/3_5_place_dp.v)
@@ -96,7 +96,7 @@ check-floorplan-figures:
 	exit $$status
 
 # each check seen to stop on a bad input
-test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures test-views test-cell-kinds
+test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures test-views test-cell-kinds test-cut
 
 test-scan:
 	$(TESTS)/scan_faults.sh $(CHECKS_BUILD)/tests/scan $(SCAN_SLICE_NETLIST)
@@ -106,6 +106,10 @@ test-outputs:
 
 test-flat:
 	$(TESTS)/flat_faults.sh $(CHECKS_BUILD)/tests/flat $(SCAN_TOP_NETLIST) $(SCAN_TOP_SLICE_NETLIST)
+
+# the cut-line count of global-route guides (flow/flow.mk, cut-demand)
+test-cut:
+	$(TESTS)/cut_faults.sh $(CHECKS_BUILD)/tests/cut
 
 test-ir:
 	$(TESTS)/ir_faults.sh $(CHECKS_BUILD)/tests/ir
