@@ -52,6 +52,7 @@ export PLACE_DENSITY = 0.58
 export SCAN_CHAINS = clk 16 clk 17 clk 18 clk 19 reg_clk 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
+export PASS_REPEATERS = 1
 export TREE_PINS = scan_en u_slice0/rst_n
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/post_detail_place.tcl
 

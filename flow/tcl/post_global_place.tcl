@@ -13,3 +13,7 @@ if {[info exists ::env(TREE_PINS)]} {
 }
 set stage 3_3_place_gp
 source $::env(PBUF_ROOT)/flow/tcl/place_report.tcl
+
+if {[info exists ::env(PASS_REPEATERS)] && $::env(PASS_REPEATERS)} {
+  source $::env(PBUF_ROOT)/flow/tcl/pass_repeaters.tcl
+}

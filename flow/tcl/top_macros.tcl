@@ -108,7 +108,11 @@ $fork setMaxDensity 40.0
 # outer ends of the map SRAMs, about a quarter and three quarters of the
 # way across, where the band keeps its whole height for the bus. Under the
 # SRAMs, at a third and two thirds, its 288 wires in and out overflowed the
-# horizontal layers.
+# horizontal layers. The strips stand level with the SRAMs, so that the
+# 144 wires from one stage to the other run straight over the SRAMs on
+# Metal5, which carries only their straps there. Strips of the
+# band's whole height let half of them run under the SRAMs, where they
+# filled the horizontal tracks beside the logic that has its pins there.
 set band_y0 [expr {$slice_y + $slice_h + $halo}]
 set repeat_y1 [expr {$band_y0 + 50.0}]
 set strip 160.0
@@ -122,8 +126,9 @@ foreach inst $slices {
 }
 set west_end [expr {[[[dict get $halves lo] getBBox] xMin] / double($dbu) - $halo}]
 set east_end [expr {[[[dict get $halves hi] getBBox] xMax] / double($dbu) + $halo}]
-lappend units u_pass.u_stage1 [list [expr {$west_end - $strip}] $repeat_y1 $west_end $core_y1]
-lappend units u_pass.u_stage2 [list $east_end $repeat_y1 [expr {$east_end + $strip}] $core_y1]
+set stage_y0 $ram_y
+lappend units u_pass.u_stage1 [list [expr {$west_end - $strip}] $stage_y0 $west_end $core_y1]
+lappend units u_pass.u_stage2 [list $east_end $stage_y0 [expr {$east_end + $strip}] $core_y1]
 
 foreach {unit box} $units {
   set name [string map {. _} $unit]
