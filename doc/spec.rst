@@ -606,14 +606,23 @@ blocked Metal1 to Metal4, and every ``rld_`` wire ran along the north
 margin to get round them. ``in_``, ``cfg_``, ``pt_in``, clocks, resets and
 test ports are on the west edge within the band's height, ``pt_out`` on the
 east. The bottom 50 um of the band above each slice hold that slice's read
-return repeater. The pass-through stages stand in strips 160 um wide and
-the band's full height beside the outer ends of the map SRAMs, about a
-quarter and three quarters of the way across. At a third and two thirds of
-the width, under the SRAMs, the 288 wires in and out of each stage
-overflowed the band's horizontal layers. The read return runs north to
-south over the band into each slice's north edge and crosses the
-pass-through, so the band's vertical layers carry the return and its
-horizontal layers the pass-through.
+return repeater. The pass-through stages stand in strips 160 um wide beside
+the outer ends of the map SRAMs, about a quarter and three quarters of the
+way across, level with the SRAMs. At a third and two thirds of the width,
+under the SRAMs, the 288 wires in and out of each stage overflowed the
+band's horizontal layers. The 144 wires from one stage to the other run
+straight over both SRAMs on Metal5, each at a height of its own on a track
+that no supply strap crowds, with one repeater beside the west stage and
+one in the span between the SRAMs (``flow/tcl/pass_repeaters.tcl``). The
+band under the SRAMs, about 208 um high and the only way east or west below
+Metal5 there, is thus left to the logic that has its pins there: the map
+store, the write wheel, the read return to the repeaters and the
+scheduler's order lists. The SRAMs' Metal5 supply straps stand 48 um
+apart, and the band's narrow TopMetal1 straps 30 um east of each 60 um
+step, so that none stands just inside an SRAM's end (run record Route 5).
+The read return runs north to south over the band into each slice's north
+edge and crosses the pass-through, so the band's vertical layers carry the
+return and its horizontal layers the pass-through.
 
 At the peak workload the RLDRAM pipes have the highest power density of the
 top's logic, and they were found packed rather than spread. Their read data
