@@ -96,7 +96,7 @@ check-floorplan-figures:
 	exit $$status
 
 # each check seen to stop on a bad input
-test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures test-views test-cell-kinds test-cut
+test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures test-views test-cell-kinds test-cut test-antenna
 
 test-scan:
 	$(TESTS)/scan_faults.sh $(CHECKS_BUILD)/tests/scan $(SCAN_SLICE_NETLIST)
