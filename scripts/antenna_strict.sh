@@ -20,6 +20,9 @@ for file in "$gds" "$deck/antenna.drc"; do
 done
 command -v klayout > /dev/null || { echo "antenna_strict: FAIL no klayout"; exit 2; }
 mkdir -p "$out"
+# the deck resolves relative paths from elsewhere
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$out/antenna.lyrdb"
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$deck'|" "$deck/antenna.drc" > "$out/strict.drc"

@@ -16,6 +16,7 @@ deck=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 status=0
 rm -rf "$out"
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 for case in joined_m1 joined_m2 none; do
   "$python" "$here/antenna_gds.py" $case "$out/$case.gds" || { echo "FAIL $case: no layout"; exit 1; }
 done
