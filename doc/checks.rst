@@ -281,6 +281,38 @@ is within 0.5% of sign-off's power figure. It prints the hottest tiles with
 the units that hold their power, and each unit's footprint and density.
 Neither sets a limit.
 
+Strict antenna deck
+-------------------
+
+The kit's antenna deck counts a net as protected once any diode joins it,
+on whatever layer, and then holds it to the limit with a diode (Ant.e,
+20,000). A diode that only a higher metal joins does not protect the gate
+while the lower metals are etched, so ``scripts/antenna_strict.sh`` runs a
+stricter copy, made from the kit's deck by the edits of the layout flow's
+notes: every net is held to the limits without a diode (Ant.b, 200; Ant.d),
+and a layer's area counts as 0 from the layer on which a diode of more than
+0.16 um2 has joined the net. The cumulative sums still carry the lower
+layers' area. The script checks that each edit took, runs the copy on a
+GDS, and ends 1 on any marker and 2 when it cannot run (a missing file, a
+deck that stops or writes no report, a report without the Ant.b rules).
+``make antenna-strict`` runs it on the top's merged GDS, in about half an
+hour.
+
+Cut-line demand
+---------------
+
+``scripts/cut_demand.py`` reads a level's global-route guides and counts
+the segments on the horizontal layers that cross chosen lines x =
+constant, by band of height and layer. A line is moved to the nearest gcell
+edge, where a segment that crosses it is a wire and not a pin's own gcell.
+It stops on a missing or empty file, an unparsed line, unbalanced brackets,
+and a layer or line that no segment crosses. ``flow/tcl/cut_units.tcl``
+then follows each net that crosses one line back and forward through
+unnamed cells, to a depth of 12, to the units whose registers or SRAMs it
+joins, and stops on a net that is not in the database. ``make
+cut-demand`` runs both on the top's global route. It is a measurement and
+sets no limit.
+
 Running
 -------
 
@@ -302,6 +334,9 @@ target                          what it does
 ``cell-kinds``                  placed cells of each level by kind and stage
 ``power-density``               power density on 50 um tiles from the sign-off
                                 runs' per-instance power
+``antenna-strict``              the strict antenna deck on the top's GDS
+``cut-demand``                  horizontal wires across cut lines of the
+                                top's global route, and their units
 ``test-checks``                 every test below
 ==============================  ==============================================
 
@@ -339,4 +374,13 @@ target                      faults
                             arc removed, no SPEF, a cut Liberty, no timer,
                             and an SRAM or slice emptied in the GDS
 ``test-cell-kinds``         faults on the slice's global placement
+``test-cut``                a small guide file whose counts are known, one
+                            with a short line, one with unbalanced brackets,
+                            one without Metal5, an empty and a missing file
+``test-antenna``            small layouts (``tests/antenna_gds.py``): a gate
+                            whose diode joins on Metal1 (passes), one whose
+                            diode joins only through Metal2 and one without a
+                            diode (both flag Ant.b_Metal1), the kit's deck on
+                            the Metal2 case (passes, so the case shows the
+                            difference) and a missing layout
 ==========================  ==================================================
