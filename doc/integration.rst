@@ -13,7 +13,7 @@ the views that the chip takes are listed in Layout flow, section Hand-off
 views.
 
 Limits are those of the specification and of the sign-off settings of the
-top. Measured figures are taken from the routed top of run Route 4, and each
+top. Measured figures are taken from the routed top of run Route 5, and each
 table says which kind it gives. The layout is built at ``QUEUES`` = 32, so
 ``in_queue`` has 7 bits and each ``egK_queue`` has 5.
 
@@ -90,12 +90,12 @@ south  ``eg2_``            142   x = 2,097.12 to       Metal4         as above
                                  2,988.00
 south  ``eg3_``            142   x = 3,097.44 to       Metal2         as above
                                  3,988.32
-west   ``in_``, ``cfg_``,  412   y = 1,620.78 to       Metal3 (280),  0.84 or
-       ``pt_in``, clocks,        1,964.34              Metal5 (132)   more
+west   ``in_``, ``cfg_``,  412   y = 1,620.78 to       Metal3 (226),  0.84 or
+       ``pt_in``, clocks,        1,964.34              Metal5 (186)   more
        resets, scan and
        test
-east   ``pt_out``          144   y = 1,657.74 to       Metal3 (98),   0.84 or
-                                 1,962.66              Metal5 (46)    more
+east   ``pt_out``          144   y = 1,815.66 to       Metal3 (88),   0.84 or
+                                 1,955.94              Metal5 (56)    more
 =====  ==================  ====  ====================  =============  ==========
 
 The ``rld_`` pins alternate between Metal2 and Metal4 at 1.44 um, the PHY
@@ -110,21 +110,23 @@ The pins of the west edge are mixed along the height of the band:
 =====================  =====  ============================  =================
 ports                  pins   y (um)                        layers
 =====================  =====  ============================  =================
-``in_``                145    1,674.54 to 1,957.62          Metal3, Metal5
+``in_``                145    1,672.02 to 1,956.78          Metal3, Metal5
 ``cfg_``               75     1,635.90 to 1,964.34          Metal3, Metal5
-``pt_in``              144    1,667.82 to 1,961.82          Metal3, Metal5
-``scan_in``            21     1,621.62 to 1,962.66          Metal3, Metal5
-``scan_out``           21     1,620.78 to 1,862.70          Metal3, Metal5
-``clk``                1      1,787.10                      Metal5
-``reg_clk``            1      1,703.94                      Metal3
-``rst_n``              1      1,620.78                      Metal5
+``pt_in``              144    1,821.54 to 1,961.82          Metal3, Metal5
+``scan_in``            21     1,620.78 to 1,961.82          Metal3, Metal5
+``scan_out``           21     1,627.50 to 1,853.46          Metal3, Metal5
+``clk``                1      1,789.62                      Metal3
+``reg_clk``            1      1,671.18                      Metal3
+``rst_n``              1      1,620.78                      Metal3
 ``reg_rst_n``          1      1,635.90                      Metal3
-``scan_en``            1      1,787.10                      Metal3
-``test_mode``          1      1,635.06                      Metal3
+``scan_en``            1      1,728.30                      Metal3
+``test_mode``          1      1,635.06                      Metal5
 =====================  =====  ============================  =================
 
-The chains of the slices (0 to 15) enter and leave in the lowest 14 um of
-this span, between y = 1,621.62 and 1,634.22 um.
+The chains of the slices (0 to 15) enter and leave in the lowest 15 um of
+this span, between y = 1,620.78 and 1,635.06 um. ``pt_in`` and ``pt_out``
+stand level with the map SRAMs, beside the pass-through stages. The pin
+spans were read from the routed DEF by ``scripts/pin_spans.py``.
 
 Routing layers
 --------------
@@ -202,19 +204,19 @@ times the peak workload's power:
 =====  ========  ========  ==========  ===================================
 rail   x (um)    y (um)    side        current at 1.25 times peak (mA)
 =====  ========  ========  ==========  ===================================
-VDD    1,026.00  16.80     south       16.73
-VDD    2,025.84  16.80     south       13.18
-VDD    3,025.68  16.80     south       16.74
-VDD    1,026.00  1,986.60  north       36.47
-VDD    2,025.84  1,986.60  north       26.05
-VDD    3,025.68  1,986.60  north       30.88
-VSS    1,014.00  28.80     south       18.09
-VSS    2,013.84  28.80     south       14.35
-VSS    3,013.68  28.80     south       18.11
-VSS    1,014.00  1,974.60  north       33.17
-VSS    2,013.84  1,974.60  north       25.12
-VSS    3,013.68  1,974.60  north       31.21
-all    --        --        each rail   140.0 (VDD), 140.1 (VSS)
+VDD    1,026.00  16.80     south       16.70
+VDD    2,025.84  16.80     south       13.14
+VDD    3,025.68  16.80     south       16.70
+VDD    1,026.00  1,986.60  north       36.46
+VDD    2,025.84  1,986.60  north       25.74
+VDD    3,025.68  1,986.60  north       30.85
+VSS    1,014.00  28.80     south       18.04
+VSS    2,013.84  28.80     south       14.61
+VSS    3,013.68  28.80     south       17.86
+VSS    1,014.00  1,974.60  north       33.16
+VSS    2,013.84  1,974.60  north       26.72
+VSS    3,013.68  1,974.60  north       29.19
+all    --        --        each rail   139.6 (VDD), 139.6 (VSS)
 =====  ========  ========  ==========  ===================================
 
 With every tap held at the supply, the static drop inside the block must
@@ -254,8 +256,9 @@ left corner and adds windows that end on its top and right edges. Because the
 block spans several whole windows, its own coverage decides the local rules
 over it. Measured on the block's GDS at this outline, as the share of the
 die and of the 800 um windows that lie wholly inside it (the first routed
-layout of run record Route 3, whose grid, macros and outline are those of
-Route 4):
+layout of run record Route 3, whose macros and outline are those of
+Route 5; Route 5 has a quarter of the Metal5 straps over the map SRAMs, so
+its Metal5 figures are somewhat lower, and it was not measured again):
 
 ==========  =========  ====================  ===================================
 layer       whole die  800 x 800 um windows  against the rules
@@ -305,22 +308,22 @@ The sign-off constraints add 0.22 ns of setup and 0.05 ns of hold uncertainty
 to both clocks in both modes and derate cells and nets by 5% early and late.
 The block's trees give these insertion delays from the clock pin to the top's
 registers at the slow corner, midway between early and late, with extracted
-wires (run Route 4):
+wires (run Route 5):
 
 ===========  =========  ===============  ===============  ========
 clock        registers  mean             range            skew
 ===========  =========  ===============  ===============  ========
-``clk``      6,378      1.633 ns         1.084 to         0.631 ns
-                                         1.716 ns
-``reg_clk``  44         0.245 ns         0.230 to         0.020 ns
-                                         0.251 ns
+``clk``      6,378      1.653 ns         1.094 to         0.682 ns
+                                         1.776 ns
+``reg_clk``  44         0.189 ns         0.182 to         0.008 ns
+                                         0.190 ns
 ===========  =========  ===============  ===============  ========
 
 These figures count the top's own registers, not those inside the slices.
 Sign-off, with its derates and the slow corner's scaled capacitance, reads
-the mean arrival at the 720 port registers of ``clk`` as 2.785 ns with a
-spread of 0.078 ns, and at the 42 of ``reg_clk`` as 0.342 ns with a spread
-of 0.005 ns.
+the mean arrival at the 718 port registers of ``clk`` as 2.762 ns with a
+spread of 0.082 ns, and at the 42 of ``reg_clk`` as 0.245 ns with a spread
+of 0.007 ns.
 The top's tree balances each slice's ``clk`` pin against the insertion delay
 that the slice's timing view states, which places the slices' registers near
 the top's. The trunks from ``clk`` to the slices use twice the default width
@@ -479,10 +482,12 @@ Open items
 
 These items are open at the time of writing:
 
-- Global-route overflow. The top's global routing ends 13 tracks over the
-  router's adjusted capacity, all within the raw capacity, in the band
-  under the map SRAMs. Detailed routing is clean, and the item concerns the
-  layout's margin for later changes, not the delivered block.
+- Global-route overflow. The top's global routing ends one track over the
+  router's adjusted capacity, within the raw capacity, on one vertical
+  gcell edge at the band's bottom (13 tracks in Route 4, before the
+  pass-through bus was routed over the map SRAMs). Detailed routing is
+  clean, and the item concerns the layout's margin for later changes, not
+  the delivered block.
 - Metal fill. Sign-off judges no density, and the kit's density deck has not
   been run on the block. The kit's other rules, its extra rules included,
   found no marker in the block's GDS (run record Route 4).

@@ -15,12 +15,12 @@ Levels and sizes
 =================  ==============  =========  =============  ===========  ===========  ==============
 level              module          instances  planned cells  synthesized  placed       SRAMs
 =================  ==============  =========  =============  ===========  ===========  ==============
-top                ``pbuf``        1          14,000 own     29,186 own   39,458 own   2 (bank maps)
+top                ``pbuf``        1          14,000 own     29,186 own   39,194 own   2 (bank maps)
 partition          ``pbuf_slice``  4          15,000 each    13,010 each  18,488 each  4 each (cells)
-whole design                                  74,000         81,226       113,410      18
+whole design                                  74,000         81,226       113,146      18
 =================  ==============  =========  =============  ===========  ===========  ==============
 
-Synthesized and placed counts are those of the sign-off run Route 4, placed
+Synthesized and placed counts are those of the sign-off run Route 5, placed
 cells without fill and with the slices' own counted in each slice. The top's
 own logic is about twice the first estimate. Its registers (about 6,400)
 hold the ingress cell buffer, eight scheduler contexts, the free-word map,
@@ -634,23 +634,27 @@ power-density``, activity-based power estimation after R. D. Somwanshi,
 *CAD Flow for Hotspot Management in FPGAs*, M.S. thesis, The University of
 Texas at Dallas, 2017, chapters 2 and 4). Placement admits cells up to 40%
 in the 550 x 150 um of the read return fork, which spreads them over more
-tiles:
+tiles (run records Route 3, Route 4 and Route 5):
 
-=====================================  ==============  ==============
-figure (top, typical corner)           unspread        fork at 40%
-=====================================  ==============  ==============
-hottest tile                           337 mW/mm2      261 mW/mm2
-hottest tile over the mean of tiles    11.6            9.0
+=====================================  ===========  ===========  ===========
+figure (top, typical corner)           unspread     fork at 40%  bus over
+                                                                 the SRAMs
+=====================================  ===========  ===========  ===========
+hottest tile                           337 mW/mm2   261 mW/mm2   298 mW/mm2
+hottest tile over the mean of tiles    11.6         9.0          10.4
 that hold cells
-hottest 3 x 3 tiles over the mean      5.2             4.8
-hottest tile in the fork               331 mW/mm2      178 mW/mm2
-=====================================  ==============  ==============
+hottest 3 x 3 tiles over the mean      5.2          4.8          5.2
+hottest tile in the fork               331 mW/mm2   178 mW/mm2   151 mW/mm2
+=====================================  ===========  ===========  ===========
 
 The hottest tile left is that of the write data registers. A cap of 40%
 over them moved them little and raised the global-route overflow, so it was
-not kept. At 26 W/cm2 on one tile and a mean of 1.7 W/cm2 over the die, an
-estimate that treats the silicon as a half-space puts no tile more than
-0.3 K above its surroundings. No thermal solution was run. In the slice the lists and their
+not kept. Since the pass-through bus was routed over the SRAMs (Route 5),
+the stages stand in strips half as high, and their tiles and the column of
+the bus's second repeaters follow at 220 to 256 mW/mm2. At 30 W/cm2 on one
+tile and a mean of 1.7 W/cm2 over the die, an estimate that treats the
+silicon as a half-space puts no tile more than about 0.35 K above its
+surroundings. No thermal solution was run. In the slice the lists and their
 clock tree reach 3.8 times the slice's mean (70 mW/mm2).
 
 Power grid

@@ -46,3 +46,18 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 7,2026-12-23,pbuf_slice,6_final,0.910,0.0,0.061,0,0,395115,18488,sign-off PASS
 7,2026-12-23,pbuf,5_1_grt,0.68,0.0,-,24,-,-,-,clean clone of bcde097
 7,2026-12-23,pbuf,6_final,0.643,0.0,0.059,24,0,724641,40833,sign-off PASS
+8,2026-12-23,pbuf,6_final,0.663,0.0,0.029,13,0,719756,39458,Route 4: read return fork capped at 40%; sign-off PASS
+9,2026-12-23,pbuf,5_1_grt,-,-,-,3,-,-,-,stage strips from 20 um under the SRAMs; SRAM straps 24 um apart
+9,2026-12-23,pbuf,5_1_grt,-,-,-,12,-,-,-,bus repeaters at their west register's height; not taken
+9,2026-12-23,pbuf,5_1_grt,-,-,-,5,-,-,-,bus heights spread; strips level with the SRAMs
+9,2026-12-23,pbuf,5_1_grt,-,-,-,4,-,-,-,SRAM straps 48 um apart
+9,2026-12-23,pbuf,5_1_grt,-,-,-,2,-,-,-,bus registers at the wire's height; west repeater in the strip's group
+9,2026-12-23,pbuf,5_1_grt,-,-,-,4,-,-,-,bus heights on strap-free tracks
+9,2026-12-23,pbuf,5_1_grt,-,-,-,1,-,-,-,band straps 10 um east
+9,2026-12-23,pbuf,5_1_grt,-,-,-,1,-,-,-,trunk buffers padded by 3 sites; not taken
+9,2026-12-23,pbuf,5_1_grt,-,-,-,1,-,-,-,band 7.56 um higher; not taken
+9,2026-12-23,pbuf,5_1_grt,-,-,-,1,-,-,-,trunk buffers padded and second bus repeaters in seven columns; not taken
+10,2026-12-23,pbuf_slice,5_1_grt,0.72,0.0,-,0,-,-,-,Route 5: clean clone of ea5d561
+10,2026-12-23,pbuf_slice,6_final,0.910,0.0,0.061,0,0,395115,18488,sign-off PASS
+10,2026-12-23,pbuf,5_1_grt,0.65,0.0,-,1,-,-,-,Route 5: clean clone of ea5d561
+10,2026-12-23,pbuf,6_final,0.707,0.0,0.093,1,0,712949,39194,sign-off PASS
