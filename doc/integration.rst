@@ -255,31 +255,29 @@ The kit's density deck steps the 800 um window by 400 um from the chip's lower
 left corner and adds windows that end on its top and right edges. Because the
 block spans several whole windows, its own coverage decides the local rules
 over it. Measured on the block's GDS at this outline, as the share of the
-die and of the 800 um windows that lie wholly inside it (the first routed
-layout of run record Route 3, whose macros and outline are those of
-Route 5; Route 5 has a quarter of the Metal5 straps over the map SRAMs, so
-its Metal5 figures are somewhat lower, and it was not measured again):
+die and of the 800 um windows, stepped by 400 um, that lie wholly inside it
+(36 windows; ``scripts/density.py`` on the merged GDS of run Route 5):
 
 ==========  =========  ====================  ===================================
 layer       whole die  800 x 800 um windows  against the rules
 ==========  =========  ====================  ===================================
-Activ       31.5%      29.8% to 35.0%        under AFil.g
-GatPoly     21.6%      20.1% to 23.4%        within
-Metal1      24.5%      22.6% to 27.6%        under M1.j, half the windows
-                                             under M1Fil.h
-Metal2      13.9%      12.9% to 18.3%        under M2.j and M2Fil.h
-Metal3      17.0%      13.9% to 25.4%        under M3.j and, in nearly every
-                                             window, M3Fil.h
-Metal4      15.0%      12.7% to 20.1%        under M4.j and M4Fil.h
-Metal5      17.5%      12.8% to 29.2%        under M5.j and, in nearly every
-                                             window, M5Fil.h
-TopMetal1   20.0%      16.7% to 21.5%        under TM1.c
+Activ       31.5%      29.8% to 35.2%        under AFil.g
+GatPoly     21.6%      20.7% to 23.3%        within
+Metal1      24.5%      22.4% to 27.9%        under M1.j, some windows under
+                                             M1Fil.h
+Metal2      14.0%      12.9% to 18.1%        under M2.j and M2Fil.h
+Metal3      16.5%      13.7% to 24.5%        under M3.j and, in every window,
+                                             M3Fil.h
+Metal4      14.7%      12.5% to 19.4%        under M4.j and M4Fil.h
+Metal5      16.6%      12.5% to 24.6%        under M5.j and, in every window,
+                                             M5Fil.h
+TopMetal1   20.0%      16.6% to 21.5%        under TM1.c
 TopMetal2   30.5%      29.4% to 31.0%        within
 ==========  =========  ====================  ===================================
 
 The rules over the whole chip are met or missed by the chip as a whole, but
 the windows inside the block miss the local minimum on Metal2 to Metal5 in
-nearly every window and on Metal1 in about half of them. The chip's fill must
+every window and on Metal1 in some of them. The chip's fill must
 therefore add metal over the block. It may add filler shapes on every layer
 over the whole block, within the kit's filler rules (for example 0.42 um from
 Metal1 to Metal5 by M1Fil.c to M5Fil.c, and 3 um from TopMetal1 and TopMetal2
@@ -490,7 +488,7 @@ These items are open at the time of writing:
   the delivered block.
 - Metal fill. Sign-off judges no density, and the kit's density deck has not
   been run on the block. The kit's other rules, its extra rules included,
-  found no marker in the block's GDS (run record Route 4).
+  found no marker in the block's GDS (run record Route 5).
 - The ``VSS`` feed. The ``VSS`` taps lie inside the ``VDD`` ring on
   TopMetal2, and the abstract blocks every layer over the die, so the chip
   can reach a ``VSS`` tap only by crossing the ``VDD`` ring. The way the chip

@@ -265,4 +265,68 @@ in a session of its own, so the fast view carries the fast corner's delays
 manifest names the commit with ``-dirty``, since the clone's
 ``runs/signoff.csv`` had just been written.
 
-RELEASE
+Release
+-------
+
+``signoff run --release`` ran on both levels of the same clone, each whole
+and one after the other, with their own output folders::
+
+  SIGNOFF PASS pbuf_slice: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults
+  SIGNOFF PASS pbuf: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compared every figure with ``runs/signoff.csv`` of the
+make run and passed (19 and 20 items), and the top read the slice as a
+black box on the slice's release run. Both notes say that the kit's extra
+DRC rules were not run, as at a release of over 10,000 cells. The release
+carries the one open row of ``signoff/pending`` (``grt_overflow``, now one
+track), the project's own. This state replaces Route 4 as release 1.0.
+
+Stricter antenna deck
+---------------------
+
+``scripts/antenna_strict.sh`` (now ``make antenna-strict``) ran the
+stricter copy of the kit's antenna deck on the top's merged GDS of the same
+clone in 22 minutes::
+
+  antenna_strict: 31 rules, 0 markers
+
+Its new test (``make test-antenna``) shows it failing on a bad input: on
+three small layouts it passes a gate whose diode joins on Metal1, and flags
+Ant.b_Metal1 on a gate whose diode joins only through Metal2 and on one
+without a diode; the kit's own deck passes the Metal2 case, which is the
+difference that the stricter copy is for.
+
+DRC with the kit's extra rules
+------------------------------
+
+``make drc-extra`` ran the top's DRC with the kit's extra rules once, on
+the merged GDS of the same clone, with its own output folder, beside the
+release runs, in 43 minutes::
+
+  PASS  drc          3 of 3 items passed, 2568 s
+          note: black boxes, not checked inside: pbuf_slice (passed in
+          build/signoff/pbuf_slice/report.json)
+  deck: ran 862 KLayout rules
+
+All nine marker databases are empty (wells, front end, back end and the six
+parts of the extra rules). The slices were read as black boxes on their own
+sign-off run of the make run, whose DRC ran the same 862 rules with no
+marker.
+
+Density
+-------
+
+``scripts/density.py`` (new) measured each layer's merged area on the
+top's merged GDS, over the die and over the 36 windows of 800 um, stepped
+by 400 um, that lie wholly inside it, in 17 minutes. The figures differ
+from those of the Route 3 layout by at most 1 point (Metal5 over the whole
+die 16.6% against 17.5%, with a quarter of the straps over the map SRAMs)
+and stand in the integration notes. The kit's density deck was not run.
+
+Not checked
+-----------
+
+The top's global route still ends one track over the adjusted capacity
+(``signoff/pending``). The kit's density deck was not run, and no thermal
+solution was run.
