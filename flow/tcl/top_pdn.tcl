@@ -66,8 +66,9 @@ add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
 # Their supply pins run upright on Metal4, so Metal5 straps cross them and
 # meet the band's TopMetal1 straps. Metal5 is the only layer on which
 # signals cross an SRAM, and the pass-through bus runs there. At a pitch of
-# 12 um the straps took a third of its tracks and carried under 9% of
-# their derated current limit (run Route 4), so they stand 24 um apart.
+# 12 um the straps of both rails covered half of Metal5 over the SRAMs and
+# carried under 9% of their derated current limit (run Route 4), so they
+# stand 48 um apart and cover an eighth (run Route 5).
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 48.0 -offset 3.0
