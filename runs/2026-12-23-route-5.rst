@@ -1,8 +1,9 @@
 Route 5: the pass-through bus over the map SRAMs
 ================================================
 
-The layouts of run record Route 4 with three changes at the top (commits
-9e4e5bf and ea5d561): the 144 wires between the pass-through stages run
+The layouts of run record Route 4 with three changes at the top (commit
+9e4e5bf; the clone's commit ea5d561 adds the pending row and the
+specification's text): the 144 wires between the pass-through stages run
 over the map SRAMs on Metal5 with planned repeaters, the SRAMs' Metal5
 supply straps stand 48 um apart instead of 12, and the band's narrow
 TopMetal1 straps stand 10 um further east. The slice is the same layout as
@@ -38,7 +39,8 @@ only way east or west past the SRAM, since the SRAMs block Metal1 to
 Metal4. Its 29 gcell rows offer about 650 horizontal tracks after the
 router's reserves, and 617 were taken at x = 2,930.4 um, next to the east
 end of ``u_ram_hi``, where the overflow sat. Over the SRAMs only Metal5
-is open, and it carried 27 to 49 wires of about 190 that it offers.
+is open; with the straps then 12 um apart, covering half of it, it
+carried 27 to 49 wires.
 
 Of the 609 nets that crossed x = 2,930.4 um under the SRAM, 68 were the
 pass-through bus from stage to stage, 84 and more the read return from the
@@ -62,8 +64,8 @@ Changes
   later rebuffering; the repeaters' sizes stay free, and so does the net
   from the west register, which may carry a scan path that needs a hold
   buffer.
-- The SRAMs' Metal5 straps stand 48 um apart. At 12 um they took about a
-  third of the Metal5 tracks over the SRAMs and carried under 9% of their
+- The SRAMs' Metal5 straps stand 48 um apart. At 12 um the straps of both
+  rails covered half of Metal5 over the SRAMs and carried under 9% of their
   derated current limit (Route 4).
 - The band's 4 um TopMetal1 straps stand 30 um east of each 60 um step
   instead of 20. The via stacks under a strap close some horizontal
