@@ -344,7 +344,8 @@ Tests of the checks
 -------------------
 
 Each test runs its check on inputs with a planted fault and passes only when
-the check stops with the expected message. Inputs are kept in
+the check stops with the expected message (``tests/judge.sh``, which the
+tests share). Inputs are kept in
 ``tests/cases`` or made from the design's own files in ``build/checks``.
 
 ==========================  ==================================================

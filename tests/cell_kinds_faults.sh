@@ -11,6 +11,7 @@ for lef in "$@"; do lefs+=(--lef "$lef"); done
 script=$(dirname "$0")/../scripts/cell_kinds.py
 openroad=${OPEN_EXE:-openroad}
 status=0
+source "$(dirname "$0")/judge.sh"
 mkdir -p "$out"
 
 expect() {
@@ -18,16 +19,9 @@ expect() {
   shift 3
   local stages=()
   for stage in "$@"; do stages+=(--stage "$stage"); done
-  if timeout 600 "$openroad" -python -exit "$script" "${lefs[@]}" --synth "$synth" "${stages[@]}" \
-    --out "$out/$name" > "$out/$name.log" 2>&1; then
-    echo "FAIL $name: the check passed"
-    status=1
-  elif ! grep -q -- "$message" "$out/$name.log"; then
-    echo "FAIL $name: stopped without '$message' (see $out/$name.log)"
-    status=1
-  else
-    echo "pass $name: $(grep -m 1 -- "$message" "$out/$name.log")"
-  fi
+  timeout 600 "$openroad" -python -exit "$script" "${lefs[@]}" --synth "$synth" "${stages[@]}" \
+    --out "$out/$name" > "$out/$name.log" 2>&1
+  judge "$name" "$message" $?
 }
 
 for file in "$netlist" "$def" "$@"; do

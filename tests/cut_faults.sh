@@ -9,6 +9,7 @@ fi
 out=$1
 script=$(dirname "$0")/../scripts/cut_demand.py
 status=0
+source "$(dirname "$0")/judge.sh"
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -43,15 +44,8 @@ fi
 
 expect() {
   local name=$1 message=$2
-  if run "$out/$name.guide" "$name"; then
-    echo "FAIL $name: the script passed"
-    status=1
-  elif ! grep -q -- "$message" "$out/$name.log"; then
-    echo "FAIL $name: stopped without '$message' (see $out/$name.log)"
-    status=1
-  else
-    echo "pass $name: $(grep -m 1 -- "$message" "$out/$name.log")"
-  fi
+  run "$out/$name.guide" "$name"
+  judge "$name" "$message" $?
 }
 sed 's/^7200 7200 21600 14400 Metal5$/7200 7200 21600 Metal5/' "$out/good.guide" > "$out/short_line.guide"
 expect short_line "unparsed line"

@@ -8,20 +8,14 @@ out=$1 top=$2 slice=$3
 here=$(dirname "$0")
 flat=$here/../scripts/flat_timing.sh
 status=0
+source "$(dirname "$0")/judge.sh"
 mkdir -p "$out/no_spef"
 
 expect() {
   local name=$1 message=$2
   shift 2
-  if "$flat" "$out/$name" "$@" > "$out/$name.log" 2>&1; then
-    echo "FAIL $name: the check passed"
-    status=1
-  elif ! grep -q -- "$message" "$out/$name.log"; then
-    echo "FAIL $name: stopped without '$message' (see $out/$name.log)"
-    status=1
-  else
-    echo "pass $name: $(grep -m 1 -- "$message" "$out/$name.log")"
-  fi
+  "$flat" "$out/$name" "$@" > "$out/$name.log" 2>&1
+  judge "$name" "$message" $?
 }
 
 for file in "$top" "$slice"; do

@@ -10,6 +10,7 @@ check=$here/../scripts/ir_em.sh
 cases=$here/cases
 cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 status=0
+source "$(dirname "$0")/judge.sh"
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -25,15 +26,8 @@ copy() {
 
 expect() {
   local name=$1 message=$2
-  if run "$name" "${3:-}"; then
-    echo "FAIL $name: the check passed"
-    status=1
-  elif ! grep -q -- "$message" "$out/$name.log"; then
-    echo "FAIL $name: stopped without '$message' (see $out/$name.log)"
-    status=1
-  else
-    echo "pass $name: $(grep -m 1 -- "$message" "$out/$name.log")"
-  fi
+  run "$name" "${3:-}"
+  judge "$name" "$message" $?
 }
 
 # The good grid has a Via4 array whose segments end off the via, where the

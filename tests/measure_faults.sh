@@ -8,20 +8,14 @@ out=$1 slice_def=$2 top_def=$3 slice_lef=$4
 here=$(dirname "$0")
 measure=$here/../scripts/measure_floorplan.sh
 status=0
+source "$(dirname "$0")/judge.sh"
 mkdir -p "$out"
 
 expect() {
   local name=$1 message=$2
   shift 2
-  if "$measure" "$@" > "$out/$name.log" 2>&1; then
-    echo "FAIL $name: the check passed"
-    status=1
-  elif ! grep -q -- "$message" "$out/$name.log"; then
-    echo "FAIL $name: stopped without '$message' (see $out/$name.log)"
-    status=1
-  else
-    echo "pass $name: $(grep -m 1 -- "$message" "$out/$name.log")"
-  fi
+  "$measure" "$@" > "$out/$name.log" 2>&1
+  judge "$name" "$message" $?
 }
 
 for file in "$slice_def" "$top_def" "$slice_lef"; do

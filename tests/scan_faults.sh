@@ -9,19 +9,13 @@ here=$(dirname "$0")
 check=$here/../scripts/scan_check.sh
 mkdir -p "$out"
 status=0
+source "$(dirname "$0")/judge.sh"
 
 expect() {
   local name=$1 message=$2 top=$3 high=$4
   shift 4
-  if "$check" "$out/$name" "$top" "$high" "$@" > "$out/$name.log" 2>&1; then
-    echo "FAIL $name: the check passed"
-    status=1
-  elif ! grep -q -- "$message" "$out/$name.log"; then
-    echo "FAIL $name: stopped without '$message' (see $out/$name.log)"
-    status=1
-  else
-    echo "pass $name: $(grep -m 1 -- "$message" "$out/$name.log")"
-  fi
+  "$check" "$out/$name" "$top" "$high" "$@" > "$out/$name.log" 2>&1
+  judge "$name" "$message" $?
 }
 
 # the good netlist

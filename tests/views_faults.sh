@@ -14,6 +14,7 @@ libs=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 libs=$libs,$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 sdc=$(cd "$(dirname "$0")/.." && pwd)/constraints/pbuf_slice.sdc
 status=0
+source "$(dirname "$0")/judge.sh"
 
 for file in "$slice/pbuf_slice.v" "$slice/pbuf_slice_slow.spef" "$slice/pbuf_slice_slow.lib" \
   "$slice/pbuf_slice_fast.lib" "$slice/pbuf_slice.gds" "$views/pbuf/pbuf.gds" "$slice_def" "$top_def"; do
@@ -39,15 +40,8 @@ liberty() {
 expect() {
   local name=$1 message=$2
   shift 2
-  if "$@" > "$out/$name.log" 2>&1; then
-    echo "FAIL $name: the check passed"
-    status=1
-  elif ! grep -q -- "$message" "$out/$name.log"; then
-    echo "FAIL $name: stopped without '$message' (see $out/$name.log)"
-    status=1
-  else
-    echo "pass $name: $(grep -m 1 -- "$message" "$out/$name.log")"
-  fi
+  "$@" > "$out/$name.log" 2>&1
+  judge "$name" "$message" $?
 }
 
 # add 50 ps to a port's setup, or drop its arcs
