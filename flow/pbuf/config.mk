@@ -42,6 +42,13 @@ export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/top_macros.tcl
 export TAPCELL_TCL = $(FLOW_TCL)/rows.tcl
 export PDN_TCL = $(FLOW_TCL)/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_TCL)/top_taps.tcl
+# The middle north pair of supply taps stands at least 50 um clear of the
+# RLDRAM PHY's pins. Drawn on the routed top of run Route 5 on either side,
+# sign-off's drop was 0.676% with the pair west of the PHY and 0.670% east
+# of it, and the project's drop check at 1.25 times peak 0.982% and 0.981%
+# (run record Release 1.1), so it stands east.
+export TAP_PHY_CLEARANCE = 50.0
+export TAP_MIDDLE_SIDE = east
 
 # placement
 # At 0.62 the band under the map SRAMs, which also carries the die-wide

@@ -1,50 +1,319 @@
-# supply taps
-# Each rail is fed at six taps on TopMetal2, three on the north side of the
-# ring and three on the south, each where a channel strap meets the ring,
-# so that no tap's current has to turn a corner. The taps are the only
-# supply pins of the top.
+# supply taps at the die edge
+# Each rail is fed at six taps on TopMetal2, three on the north edge and
+# three on the south. A tap is a stub of TopMetal2 from its own rail's ring
+# side straight to the die edge, and the stub is the pin. VDD's ring is the
+# outer one, so a VSS stub crosses it through a gap, and VDD is carried
+# across the gap on TopMetal1 with a TopVia2 array at each end, so that its
+# ring stays closed. The south taps and the outer north pairs stand where
+# the channel straps meet the ring. The middle north pair stands where the
+# band straps meet the ring, clear of the RLDRAM PHY that abuts the middle of
+# the north edge (TAP_PHY_CLEARANCE, on the side TAP_MIDDLE_SIDE). The
+# specification's Power grid section states the geometry.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 set core [$block getCoreArea]
 set tech [[ord::get_db] getTech]
 set ring_layer [$tech findLayer TopMetal2]
-set strap_layer [$tech findLayer TopMetal1]
-set strap_width [expr {round(10.0 * $dbu)}]
+set bridge_layer [$tech findLayer TopMetal1]
+set ring_space [$ring_layer getSpacing]
+set bridge_space [$bridge_layer getSpacing]
+set tap_width [expr {round(10.0 * $dbu)}]
+set clearance [expr {round($::env(TAP_PHY_CLEARANCE) * $dbu)}]
+set middle_side $::env(TAP_MIDDLE_SIDE)
+if {$middle_side ni {west east}} {
+  utl::error FLW 931 "top_taps.tcl: TAP_MIDDLE_SIDE is '$middle_side', west or east expected"
+}
 
+proc tap_box {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc tap_um {value} {
+  return [format %.2f [expr {$value / 1000.0}]]
+}
+# one box apart from another by less than space, or overlapping (space 0)
+proc tap_near {a b space} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 + $space && $bx0 < $ax1 + $space && $ay0 < $by1 + $space && $by0 < $ay1 + $space}]
+}
+
+# The ring sides (TopMetal2 outside the core, north or south of it), the
+# channel straps (TopMetal1 as wide as a tap, over half the core's height)
+# and the band straps (other TopMetal1 inside the core's width that reach
+# the north ring), found before any gap is cut.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set rings {}
-  set straps {}
+  set wire($net_name) [lindex [$net getSWires] 0]
+  foreach side {north south} { set ring($net_name,$side) {} }
+  set channels($net_name) {}
+  set band($net_name) {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
       set layer [$box getTechLayer]
-      if {$layer eq $ring_layer && [$box dx] > [$core dx] / 2 &&
-          ([$box yMin] >= [$core yMax] || [$box yMax] <= [$core yMin])} {
-        lappend rings $box
-      } elseif {$layer eq $strap_layer && [$box dx] == $strap_width && [$box dy] > [$core dy] / 2 &&
-                [$box xMin] > [$core xMin] && [$box xMax] < [$core xMax]} {
-        lappend straps $box
+      if {$layer eq $ring_layer && [$box yMin] >= [$core yMax]} {
+        lappend ring($net_name,north) $box
+      } elseif {$layer eq $ring_layer && [$box yMax] <= [$core yMin]} {
+        lappend ring($net_name,south) $box
+      } elseif {$layer eq $bridge_layer && [$box xMin] > [$core xMin] && [$box xMax] < [$core xMax]} {
+        if {[$box dx] == $tap_width && [$box dy] > [$core dy] / 2} {
+          lappend channels($net_name) $box
+        } elseif {[$box yMax] > [$core yMax]} {
+          lappend band($net_name) $box
+        }
       }
     }
   }
-  if {[llength $rings] != 2 || [llength $straps] != 3} {
-    utl::error FLW 930 "top_taps.tcl: $net_name has [llength $rings] ring sides and [llength $straps] channel straps, 2 and 3 expected"
+  foreach side {north south} {
+    if {[llength $ring($net_name,$side)] != 1} {
+      utl::error FLW 930 "top_taps.tcl: $net_name has [llength $ring($net_name,$side)] ring sides on the $side, 1 expected"
+    }
+    set ring($net_name,$side) [lindex $ring($net_name,$side) 0]
+    set extent($net_name,$side) [tap_box $ring($net_name,$side)]
   }
+  if {[llength $channels($net_name)] != 3} {
+    utl::error FLW 932 "top_taps.tcl: $net_name has [llength $channels($net_name)] channel straps, 3 expected"
+  }
+  set channels($net_name) [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $channels($net_name)]
+}
+
+# the span of the RLDRAM PHY's pins on the north edge
+set phy_x0 {}
+set phy_x1 {}
+foreach bterm [$block getBTerms] {
+  if {![string match rld_* [$bterm getName]]} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {$phy_x0 eq {} || [$box xMin] < $phy_x0} { set phy_x0 [$box xMin] }
+      if {$phy_x1 eq {} || [$box xMax] > $phy_x1} { set phy_x1 [$box xMax] }
+    }
+  }
+}
+if {$phy_x0 eq {}} {
+  utl::error FLW 933 "top_taps.tcl: no placed rld_ pin, so the PHY's span is unknown"
+}
+
+# A tap's x span, centred on a strap.
+proc tap_span {box width} {
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  return [list [expr {$centre - $width / 2}] [expr {$centre + $width / 2}]]
+}
+
+# the middle north pair: for each rail, the band strap whose tap lies
+# nearest the PHY's span while keeping the clearance on the chosen side
+foreach net_name {VDD VSS} {
+  set best {}
+  foreach box $band($net_name) {
+    lassign [tap_span $box $tap_width] x0 x1
+    if {$middle_side eq "west"} {
+      set gap [expr {$phy_x0 - $x1}]
+    } else {
+      set gap [expr {$x0 - $phy_x1}]
+    }
+    if {$gap >= $clearance && ($best eq {} || $gap < [lindex $best 0])} {
+      set best [list $gap $box]
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 934 "top_taps.tcl: no $net_name band strap $middle_side of the PHY's span with [tap_um $clearance] um clearance"
+  }
+  set middle($net_name) [lindex $best 1]
+}
+
+# taps: side, net and x span
+set taps {}
+foreach side {south north} {
+  foreach index {0 1 2} {
+    foreach net_name {VDD VSS} {
+      if {$side eq "north" && $index == 1} {
+        set strap $middle($net_name)
+      } else {
+        set strap [lindex $channels($net_name) $index]
+      }
+      lappend taps [list $side $net_name {*}[tap_span $strap $tap_width]]
+    }
+  }
+}
+
+# The outer ring side of each edge, and the gaps that the inner rail's
+# stubs need in it.
+foreach side {south north} {
+  set edge [expr {$side eq "south" ? [$die yMin] : [$die yMax]}]
+  set distance {}
+  foreach net_name {VDD VSS} {
+    lassign $extent($net_name,$side) -> y0 -> y1
+    lappend distance [list [expr {min(abs($y0 - $edge), abs($y1 - $edge))}] $net_name]
+  }
+  lassign [lsort -integer -index 0 $distance] outer_entry inner_entry
+  set outer($side) [lindex $outer_entry 1]
+  set inner($side) [lindex $inner_entry 1]
+  set gaps($side) {}
+}
+foreach tap $taps {
+  lassign $tap side net_name x0 x1
+  if {$net_name eq $inner($side)} {
+    lappend gaps($side) [list [expr {$x0 - $ring_space}] [expr {$x1 + $ring_space}]]
+  }
+}
+
+# shapes of the other rail on a layer near a box
+proc tap_clash {net_name layer box space} {
+  set block [ord::get_db_block]
+  foreach other {VDD VSS} {
+    if {$other eq $net_name} continue
+    foreach swire [[$block findNet $other] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+        if {[tap_near $box [tap_box $shape] $space]} {
+          return [tap_box $shape]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# The TopVia2 array of the ring's crossings with the channel straps, for the
+# bridges' ends.
+set bridge_via {}
+foreach swire [[$block findNet $outer(south)] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+      set via [$box getBlockVia]
+      if {[$via getTopLayer] eq $ring_layer && [$box dx] == $tap_width && [$box dy] == $tap_width} {
+        set bridge_via $via
+        break
+      }
+    }
+  }
+  if {$bridge_via ne {}} break
+}
+if {$bridge_via eq {}} {
+  utl::error FLW 935 "top_taps.tcl: no TopVia2 array of a channel strap on the $outer(south) ring"
+}
+
+# cuts of a via placed at a point
+proc tap_cuts {via x y} {
+  set cuts {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      lappend cuts [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $cuts
+}
+set cut_layer [[$ring_layer getLowerLayer] getName]
+set cut_space [[$tech findLayer $cut_layer] getSpacing]
+
+# the cuts of the existing TopVia2 arrays of a net
+proc tap_net_cuts {net_name cut_layer} {
+  set cuts {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+      set via [$box getBlockVia]
+      if {[[[$via getTopLayer] getLowerLayer] getName] ne $cut_layer} continue
+      lappend cuts {*}[tap_cuts $via {*}[$box getViaXY]]
+    }
+  }
+  return $cuts
+}
+
+foreach side {south north} {
+  set net_name $outer($side)
+  set box $ring($net_name,$side)
+  set ring_y0 [$box yMin]
+  set ring_y1 [$box yMax]
+  set ring_x0 [$box xMin]
+  set ring_x1 [$box xMax]
+  set shape [$box getWireShapeType]
+  set swire [$box getSWire]
+
+  # the ring side in pieces between the gaps
+  set gaps($side) [lsort -integer -index 0 $gaps($side)]
+  odb::dbSBox_destroy $box
+  set start $ring_x0
+  foreach gap $gaps($side) {
+    lassign $gap g0 g1
+    odb::dbSBox_create $swire $ring_layer $start $ring_y0 $g0 $ring_y1 $shape
+    set start $g1
+  }
+  odb::dbSBox_create $swire $ring_layer $start $ring_y0 $ring_x1 $ring_y1 $shape
+
+  # bridges over the gaps, a via array's length beyond each end, widened
+  # to swallow the rail's own TopMetal1 within spacing of an end
+  set existing [tap_net_cuts $net_name $cut_layer]
+  foreach gap $gaps($side) {
+    lassign $gap g0 g1
+    set b0 [expr {$g0 - $tap_width}]
+    set b1 [expr {$g1 + $tap_width}]
+    foreach own [$swire getWires] {
+      if {[$own isVia] || [$own getTechLayer] ne $bridge_layer} continue
+      if {[$own yMin] > $ring_y1 || [$own yMax] < $ring_y0} continue
+      if {[$own xMin] < $b0 && [$own xMax] > $b0 - $bridge_space} { set b0 [$own xMin] }
+      if {[$own xMax] > $b1 && [$own xMin] < $b1 + $bridge_space} { set b1 [$own xMax] }
+    }
+    set bridge [list $b0 $ring_y0 $b1 $ring_y1]
+    set clash [tap_clash $net_name $bridge_layer $bridge $bridge_space]
+    if {$clash ne {}} {
+      utl::error FLW 936 "top_taps.tcl: the $side bridge at x [tap_um $b0] to [tap_um $b1] comes within spacing of the other rail's TopMetal1 at [lmap v $clash {tap_um $v}]"
+    }
+    odb::dbSBox_create $swire $bridge_layer {*}$bridge STRIPE
+    foreach x [list [expr {$g0 - $tap_width / 2}] [expr {$g1 + $tap_width / 2}]] {
+      set y [expr {($ring_y0 + $ring_y1) / 2}]
+      set cuts [tap_cuts $bridge_via $x $y]
+      # an end that already has the same array needs none; any other cut
+      # must keep the cut spacing
+      set present [llength [lmap cut $cuts {if {[lsearch -exact $existing $cut] >= 0} {set cut} else continue}]]
+      if {$present == [llength $cuts]} {
+        continue
+      }
+      foreach cut $cuts {
+        foreach other $existing {
+          if {[tap_near $cut $other $cut_space]} {
+            utl::error FLW 937 "top_taps.tcl: a $cut_layer cut of the $side bridge at [tap_um $x] comes within [tap_um $cut_space] um of another at [lmap v $other {tap_um $v}]"
+          }
+        }
+      }
+      odb::dbSBox_create $swire $bridge_via $x $y STRIPE
+      lappend existing {*}$cuts
+    }
+  }
+}
+
+# stubs and pins
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $net_name]
   }
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
-  foreach ring $rings {
-    foreach strap $straps {
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $ring_layer [$strap xMin] [$ring yMin] [$strap xMax] [$ring yMax]
-      $pin setPlacementStatus FIRM
-    }
+}
+set count [dict create VDD 0 VSS 0]
+foreach tap $taps {
+  lassign $tap side net_name x0 x1
+  lassign $extent($net_name,$side) -> ring_y0 -> ring_y1
+  if {$side eq "south"} {
+    set stub [list $x0 [$die yMin] $x1 $ring_y0]
+  } else {
+    set stub [list $x0 $ring_y1 $x1 [$die yMax]]
   }
-  puts "top_taps.tcl: $net_name fed at [expr {[llength $rings] * [llength $straps]}] taps"
+  set clash [tap_clash $net_name $ring_layer $stub $ring_space]
+  if {$clash ne {}} {
+    utl::error FLW 938 "top_taps.tcl: the $net_name stub at x [tap_um $x0] on the $side comes within spacing of the other rail at [lmap v $clash {tap_um $v}]"
+  }
+  odb::dbSBox_create $wire($net_name) $ring_layer {*}$stub STRIPE
+  set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+  odb::dbBox_create $pin $ring_layer {*}$stub
+  $pin setPlacementStatus FIRM
+  dict incr count $net_name
+  puts "top_taps.tcl: $net_name tap on the $side at x [tap_um $x0] to [tap_um $x1], y [tap_um [lindex $stub 1]] to [tap_um [lindex $stub 3]]"
+}
+dict for {net_name taps_of_net} $count {
+  puts "top_taps.tcl: $net_name fed at $taps_of_net taps, gaps in the $outer(south) ring: [llength $gaps(south)] south, [llength $gaps(north)] north"
 }
 
 source $::env(PBUF_ROOT)/flow/tcl/supply_check.tcl
