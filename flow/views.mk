@@ -34,6 +34,7 @@ VIEWS_SRAM_LIB_fast = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 # a level's libraries at a corner and its LEF files: $(1) level, $(2) corner
 VIEWS_LIBS = $(VIEWS_CELL_LIB_$(2)) $(VIEWS_SRAM_LIB_$(2)) \
   $(if $(filter pbuf,$(1)),$(VIEWS_DIR)/pbuf_slice/pbuf_slice_$(2).lib)
+VIEWS_TECH_LEF = $(firstword $(LEFS))
 VIEWS_LEFS = $(LEFS) $(if $(filter pbuf,$(1)),$(VIEWS_DIR)/pbuf_slice/pbuf_slice.lef)
 
 # the views of a level, named within VIEWS_DIR
@@ -99,8 +100,13 @@ views:
 	@$(call VIEWS_STEP,pbuf_slice,views_extract.tcl,views_extract)
 	@$(call VIEWS_STEP,pbuf,views_extract.tcl,views_extract)
 	@for corner in $(VIEWS_CORNERS); do \
-	  $(call VIEWS_STEP,pbuf,views_top_abstract.tcl,views_abstract_$$corner,VIEWS_CORNER=$$corner); \
+	  $(call VIEWS_STEP,pbuf,views_top_abstract.tcl,views_abstract_$$corner,VIEWS_CORNER=$$corner \
+	    VIEWS_ABSTRACT=$(VIEWS_WORK)/pbuf_abstract.lef); \
 	done
+	$(PYTHON_EXE) $(VIEWS_SCRIPTS)/lef_taps.py cut $(VIEWS_WORK)/pbuf_abstract.lef $(VIEWS_DIR)/pbuf/pbuf.lef \
+	  --tech-lef $(VIEWS_TECH_LEF)
+	$(PYTHON_EXE) $(VIEWS_SCRIPTS)/lef_taps.py check $(VIEWS_DIR)/pbuf/pbuf.lef --tech-lef $(VIEWS_TECH_LEF) \
+	  --pins VDD=6 VSS=6
 
 # netlists
 	@$(call VIEWS_NETLISTS,pbuf_slice)
@@ -124,7 +130,7 @@ views:
 	  --expect $(foreach level,$(VIEWS_LEVELS),$(call VIEWS_FILES,$(level))) liberty_check.tsv \
 	  --source $(VIEWS_SOURCES)
 
-# the Liberty and GDS checks seen to stop on bad views
+# the Liberty, GDS and abstract checks seen to stop on bad views
 test-views:
 	$(PBUF_ROOT)/tests/views_faults.sh $(VIEWS_TESTS) $(VIEWS_DIR) $(VIEWS_SLICE_RESULTS)/6_final.def \
 	  $(VIEWS_TOP_RESULTS)/6_final.def

@@ -123,4 +123,47 @@ expect empty_sram "RM_IHPSG13_2P_256x32_c2_bm_bist in pbuf_slice is empty" \
 
 clear_cell "$views/pbuf/pbuf.gds" pbuf_slice "$out/empty_slice.gds"
 expect empty_slice "pbuf_slice in pbuf is empty" "$python" "$check" gds "$out/empty_slice.gds" "$top_def" "$slice_def"
+
+# the top's supply pins in its abstract: the unchanged LEF passes, and a
+# whole-die obstruction on TopMetal2 (as release 1.0 wrote it), a pin moved
+# off the edge onto the ring (as release 1.0 drew its taps) and a missing
+# pin fail
+lef=$views/pbuf/pbuf.lef
+tech_lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+taps=$(cd "$(dirname "$0")/.." && pwd)/scripts/lef_taps.py
+lef_check() {
+  "$python" "$taps" check "$1" --tech-lef "$tech_lef" --pins VDD=6 VSS=6
+}
+if lef_check "$lef" > "$out/lef_good.log" 2>&1; then
+  echo "pass lef_good: $(tail -n 1 "$out/lef_good.log")"
+else
+  echo "FAIL lef_good: the unchanged LEF fails (see $out/lef_good.log)"
+  status=1
+fi
+"$python" - "$lef" "$out" <<'EOF'
+import re
+import sys
+
+lef, out = sys.argv[1:]
+text = open(lef).read()
+obs = text.index("\n  OBS\n")
+layer = re.compile(r"(    LAYER TopMetal2 ;\n)((?:     RECT .*\n)+)").search(text, obs)
+size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+) ;", text)
+whole = f"{layer.group(1)}     RECT  0 0 {size.group(1)} {size.group(2)} ;\n"
+open(f"{out}/whole_obstruction.lef", "w").write(text[:layer.start()] + whole + text[layer.end():])
+rect = re.compile(r"RECT  ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ;")
+first = rect.search(text, text.index("  PIN VDD\n"))
+x0, y0, x1, y1 = (float(value) for value in first.groups())
+shift = 12 if y0 == 0 else -12
+moved = f"RECT  {x0:g} {y0 + shift:g} {x1:g} {y1 + shift:g} ;"
+open(f"{out}/inner_pin.lef", "w").write(text[:first.start()] + moved + text[first.end():])
+port = text.index("    PORT\n", text.index("  PIN VSS\n"))
+end = text.index("    END\n", port) + len("    END\n")
+open(f"{out}/missing_pin.lef", "w").write(text[:port] + text[end:])
+EOF
+expect lef_whole_obstruction "FAIL whole_obstruction.lef: VDD pin on TopMetal2 .* lies under or beside obstruction" \
+  lef_check "$out/whole_obstruction.lef"
+expect lef_inner_pin "FAIL inner_pin.lef: VDD pin on TopMetal2 .* does not touch the die boundary" \
+  lef_check "$out/inner_pin.lef"
+expect lef_missing_pin "FAIL missing_pin.lef: VSS has 5 supply pins, 6 expected" lef_check "$out/missing_pin.lef"
 exit $status

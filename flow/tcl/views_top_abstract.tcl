@@ -1,4 +1,4 @@
-# The top's timing view at one corner, and at the slow corner its LEF.
+# The top's timing view at one corner, and at the slow corner its abstract.
 # Each corner needs a session of its own: with several loaded, the fast view
 # gets the slow corner's clock-to-output.
 set corner $::env(VIEWS_CORNER)
@@ -27,7 +27,9 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner -library_name ${design}_$corner $out/${design}_$corner.lib
 
+# The abstract obstructs each occupied layer over the whole die. The views
+# step then cuts the TopMetal2 obstruction back around the supply taps.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_ABSTRACT)
 }
 puts "views_top_abstract.tcl: $design at $corner in $out"
