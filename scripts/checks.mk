@@ -83,7 +83,7 @@ check-ir:
 	status=0; \
 	$(CHECKS)/ir_em.sh $(SIGNOFF_RUNS)/pbuf_slice/ir $(SIGNOFF_RUNS)/pbuf_slice/layout/final.odb \
 	  $(CHECKS_ROOT)/signoff/pbuf_slice.limits.toml $(CHECKS_BUILD)/ir || status=1; \
-	$(CHECKS)/ir_em.sh $(SIGNOFF_RUNS)/pbuf/ir $(SIGNOFF_RUNS)/pbuf/layout/final.odb \
+	$(CHECKS)/ir_em.sh --taps $(SIGNOFF_RUNS)/pbuf/ir $(SIGNOFF_RUNS)/pbuf/layout/final.odb \
 	  $(CHECKS_ROOT)/signoff/pbuf.limits.toml $(CHECKS_BUILD)/ir || status=1; \
 	exit $$status
 

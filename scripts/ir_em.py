@@ -142,6 +142,10 @@ def values_until_semicolon(body, start, path, name):
     return values, end + 1
 
 
+def touching(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
 def inside(point, box, slack=0):
     return box[0] - slack <= point[0] <= box[2] + slack and box[1] - slack <= point[1] <= box[3] + slack
 
@@ -288,8 +292,17 @@ class Grid:
         self.all_vias.append(record)
 
     def wire_at(self, layer, start, end):
-        """The widest shape on the layer that holds the segment."""
+        """The widest shape on the layer that holds the segment, or else, for
+        a segment from one shape into another that touches it (the solver
+        joins a feed's square to the ring so), the narrower of the widest
+        such pair."""
         holding = [shape for shape in self.wires[layer].at(start) if inside(end, shape.box)]
+        if not holding:
+            pairs = [(a, b) for a in self.wires[layer].at(start) for b in self.wires[layer].at(end) if touching(a.box, b.box)]
+            if pairs:
+                for shape in {id(shape): shape for pair in pairs for shape in pair}.values():
+                    shape.segments += 1
+                return min(max(pairs, key=lambda pair: min(pair[0].width, pair[1].width)), key=lambda shape: shape.width)
         for shape in holding:
             shape.segments += 1
         return max(holding, key=lambda shape: shape.width) if holding else None
@@ -370,6 +383,7 @@ def read_solver_script(path):
     except OSError:
         stop(f"missing {path}")
     volts = re.search(r'^set ::so::volts "([^"]+)"$', text, re.M)
+    ohms = re.search(r"^set ::so::ohms \[list (.*)\]$", text, re.M)
     watts = re.search(r"^set ::so::watts \[list (.*)\]$", text, re.M)
     sources = re.search(r"^set ::so::sources \[list (.*)\]$", text, re.M)
     if volts is None or number(volts.group(1)) is None or watts is None or sources is None:
@@ -382,7 +396,14 @@ def read_solver_script(path):
     found = re.findall(shape, sources.group(1))
     if not found or re.sub(shape, "", sources.group(1)).strip():
         stop(f"{path}: unparsed sources")
-    return number(volts.group(1)), sum(powers), [(layer, tuple(int(value) for value in box)) for layer, *box in found]
+    # the layers' resistances, which only the taps' stubs need
+    resistances = None
+    if ohms is not None:
+        resistances = {layer: number(value) for layer, value in re.findall(r'"(\w+)" "([^"]*)"', ohms.group(1))}
+        if not resistances or None in resistances.values() or re.sub(r'"\w+" "[^"]*"', "", ohms.group(1)).strip():
+            stop(f"{path}: unparsed resistances of the solver")
+    return (number(volts.group(1)), sum(powers), [(layer, tuple(int(value) for value in box)) for layer, *box in found],
+            resistances)
 
 
 def pin_layer(block, instance, terminal, order):
@@ -407,8 +428,11 @@ def needed_width(rating, milliamperes):
 
 
 class Level:
-    def __init__(self, block, ratings, kinds, drop_limit):
+    def __init__(self, block, ratings, kinds, drop_limit, taps=False):
         self.block = block
+        self.taps = taps
+        self.stubs = []
+        self.bridges = []
         self.ratings = ratings
         self.kinds = kinds
         self.drop_limit = SCALE * drop_limit
@@ -443,9 +467,10 @@ class Level:
         grid = Grid(self.block, net, self.pitches)
         currents = read_currents(folder / f"{name}.current.csv")
         voltages = read_voltages(folder / f"{name}.voltage.csv")
-        supply, power, sources = read_solver_script(folder / f"{name}.tcl")
+        supply, power, sources, resistances = read_solver_script(folder / f"{name}.tcl")
 
         worst = {}
+        shape_use = {}
         segments = defaultdict(int)
         kept = defaultdict(lambda: [0, 0.0, 0.0])
         fed = [0.0] * len(sources)
@@ -484,6 +509,7 @@ class Level:
                 density = milliamperes / width
                 limit = SHARE * rating.limit(width)
                 segments[layer_a] += 1
+                shape_use[id(shape)] = max(shape_use.get(id(shape), (0.0, 0.0)), (density / limit, milliamperes))
                 if density / limit > worst.get(layer_a, (-1,))[0]:
                     worst[layer_a] = (density / limit, density, limit, "mA/um", f"{width:g} um", middle)
                 if density > limit:
@@ -541,9 +567,16 @@ class Level:
             percent = 100 * SCALE * (volts if ground else supply - volts) / REFERENCE_VOLTS
             if percent > drops.get(layer, (-math.inf,))[0]:
                 drops[layer] = (percent, instance, (x, y))
+        # The solver holds each feed's whole shape at the supply. With taps,
+        # each feed is a stub from the die edge, whose own drop at its current
+        # comes on top: the largest of them is added to every load's drop.
+        stub_drop = 0.0
+        if self.taps:
+            stub_drop = self.judge_taps(name, grid, sources, fed, resistances, shape_use)
         for layer, (percent, instance, point) in drops.items():
-            if percent > self.drop_limit:
-                failures.append(f"{name} drops {percent:.3f}% at {instance} on {layer}, over {self.drop_limit:.3f}%")
+            if percent + stub_drop > self.drop_limit:
+                failures.append(f"{name} drops {percent + stub_drop:.3f}% at {instance} on {layer} "
+                                f"({stub_drop:.3f}% of it along a tap's stub), over {self.drop_limit:.3f}%")
 
         # the feeds must carry what the loads draw
         load = SCALE * power / supply * 1e3
@@ -570,7 +603,8 @@ class Level:
                                "share_pct": f"{100 * milliamperes / total:.1f}" if total else ""})
 
         percent, instance, point = max(drops.values())
-        text = [f"{level} {name}: drop {percent:.3f}% of {self.drop_limit:.3f}% at {instance} {where(point)}"]
+        text = [f"{level} {name}: drop {percent + stub_drop:.3f}% of {self.drop_limit:.3f}% at {instance} {where(point)}"
+                + (f" ({percent:.3f}% in the grid, {stub_drop:.3f}% along a tap's stub)" if self.taps else "")]
         for kind, cut in (("wires", False), ("vias", True)):
             entries = [(entry, layer) for layer, entry in worst.items() if (self.kinds[layer] == "CUT") == cut]
             if entries:
@@ -578,6 +612,58 @@ class Level:
                 text.append(f"{kind} {entry[0]:.3f} on {layer} at {where(entry[5])}")
         text.append(f"feeds {total:.4g} mA for loads of {load:.4g} mA")
         self.summary.append(", ".join(text))
+
+    def judge_taps(self, name, grid, sources, fed, resistances, shape_use):
+        """Each feed as a stub from the die edge: its use and its own drop.
+        Then the bridges (shapes on the layer below the feeds' that lie wholly
+        north or south of the core) and the vias that join them to the ring.
+        Returns the largest stub drop in percent."""
+        die = self.block.getDieArea()
+        core = self.block.getCoreArea()
+        largest = 0.0
+        layers = set()
+        for (layer, box), milliamperes in zip(sources, fed):
+            layers.add(layer)
+            if box[1] <= die.yMin() or box[3] >= die.yMax():
+                width, depth = box[2] - box[0], box[3] - box[1]
+            elif box[0] <= die.xMin() or box[2] >= die.xMax():
+                width, depth = box[3] - box[1], box[2] - box[0]
+            else:
+                failures.append(f"{name} feed on {layer} at {where((box[0] / self.units, box[1] / self.units))} touches no die edge")
+                continue
+            if resistances is None or layer not in resistances:
+                stop(f"the solver's script gives {layer} no resistance, which the taps' stubs need")
+            width_um = width / self.units
+            use = milliamperes / width_um / (SHARE * self.rating(layer).limit(width_um))
+            percent = 100 * milliamperes * 1e-3 * resistances[layer] * depth / width / REFERENCE_VOLTS
+            largest = max(largest, percent)
+            if use > 1:
+                failures.append(f"{name} stub on {layer} at {where((box[0] / self.units, box[1] / self.units))}: use {use:.3f}")
+            self.stubs.append({"level": self.block.getName(), "net": name, "layer": layer,
+                               "at": ((box[0] + box[2]) / 2 / self.units, (box[1] + box[3]) / 2 / self.units),
+                               "current_ma": f"{milliamperes:.4g}", "size": f"{width_um:g} x {depth / self.units:g} um",
+                               "use": f"{use:.3f}", "drop_pct": f"{percent:.3f}"})
+        if len(layers) != 1:
+            stop(f"{name} is fed on {len(layers)} layers, one expected with taps")
+        below = self.block.getTech().findLayer(layers.pop()).getLowerLayer().getLowerLayer().getName()
+        bridges = [shape for shape in grid.shapes if shape.layer == below and not shape.pad
+                   and (shape.box[3] <= core.yMin() or shape.box[1] >= core.yMax())]
+        for shape in bridges:
+            if id(shape) not in shape_use:
+                failures.append(f"{name} bridge on {below} at {where((shape.box[0] / self.units, shape.box[1] / self.units))} "
+                                "carries no segment of the solver")
+                continue
+            use, milliamperes = shape_use[id(shape)]
+            vias = [via for via in grid.all_vias if via.box[0] < shape.box[2] and shape.box[0] < via.box[2]
+                    and via.box[1] < shape.box[3] and shape.box[1] < via.box[3] and via.cut != below]
+            via_use = max((via.milliamperes / via.count / (SHARE * self.rating(via.cut).limit(via.area)) for via in vias),
+                          default=None)
+            self.bridges.append({"level": self.block.getName(), "net": name, "layer": below,
+                                 "at": ((shape.box[0] + shape.box[2]) / 2 / self.units, (shape.box[1] + shape.box[3]) / 2 / self.units),
+                                 "size": f"{(shape.box[2] - shape.box[0]) / self.units:g} x {(shape.box[3] - shape.box[1]) / self.units:g} um",
+                                 "worst": f"{milliamperes:.4g}", "use": f"{use:.3f}", "vias": len(vias),
+                                 "via_use": f"{via_use:.3f}" if via_use is not None else "--"})
+        return largest
 
     def cell_pin_segment(self, grid, layer, start, end):
         """The solver's own model of cells' pins: from a rail into a pin, or between pins."""
@@ -593,6 +679,10 @@ class Level:
 LAYER_COLUMNS = [("level", "level"), ("net", "net"), ("layer", "layer"), ("kind", "kind"), ("segments", "segments"),
                  ("vias", "vias"), ("drop_pct", "drop %"), ("use", "use"), ("worst", "worst"), ("limit", "limit"),
                  ("unit", "unit"), ("size", "width or cuts"), ("at", "at (um)")]
+STUB_COLUMNS = [("level", "level"), ("net", "net"), ("layer", "layer"), ("at", "at (um)"), ("size", "width x depth"),
+                ("current_ma", "mA"), ("use", "use"), ("drop_pct", "drop %")]
+BRIDGE_COLUMNS = [("level", "level"), ("net", "net"), ("layer", "layer"), ("at", "at (um)"), ("size", "size"),
+                  ("worst", "worst mA"), ("use", "use"), ("vias", "vias"), ("via_use", "via use")]
 FEED_COLUMNS = [("level", "level"), ("net", "net"), ("layer", "layer"), ("at", "at (um)"), ("current_ma", "mA"),
                 ("share_pct", "share %")]
 
@@ -624,6 +714,7 @@ def main():
     parser.add_argument("--drop-limit", type=float, required=True, help="percent of 1.08 V at 1.0 times peak")
     parser.add_argument("--out", required=True, help="folder for the tables")
     parser.add_argument("--net", action="append", default=[])
+    parser.add_argument("--taps", action="store_true", help="the feeds are stubs from the die edge, with bridges")
     options = parser.parse_args(sys.argv[1:])
 
     for path in [options.layout, *options.lef]:
@@ -646,13 +737,20 @@ def main():
     if not nets:
         stop(f"{options.layout} has no supply net")
 
-    level = Level(block, ratings, kinds, options.drop_limit)
+    level = Level(block, ratings, kinds, options.drop_limit, options.taps)
     for name in nets:
         level.judge(name, Path(options.ir))
+    if options.taps and not level.bridges:
+        failures.append("no bridge north or south of the core")
 
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
-    text = "\n\n".join([rst_table(level.layers, LAYER_COLUMNS), rst_table(level.feeds, FEED_COLUMNS)])
+    tables = [rst_table(level.layers, LAYER_COLUMNS), rst_table(level.feeds, FEED_COLUMNS)]
+    if options.taps:
+        tables += [rst_table(level.stubs, STUB_COLUMNS), rst_table(level.bridges, BRIDGE_COLUMNS)]
+        write_csv(out / f"{block.getName()}_stubs.csv", level.stubs, STUB_COLUMNS)
+        write_csv(out / f"{block.getName()}_bridges.csv", level.bridges, BRIDGE_COLUMNS)
+    text = "\n\n".join(tables)
     (out / f"{block.getName()}.rst").write_text(text + "\n")
     write_csv(out / f"{block.getName()}.csv", level.layers, LAYER_COLUMNS)
     write_csv(out / f"{block.getName()}_feeds.csv", level.feeds, FEED_COLUMNS)

@@ -99,4 +99,28 @@ copy no_script
 rm "$out/no_script/VDD.tcl"
 expect no_script "missing .*VDD.tcl"
 
+# With --taps each feed is a stub from the die edge. The small grid's feed
+# is a TopMetal1 stripe across the whole die, 4 um wide and 100 um long, so
+# at 1 ohm a square its own drop breaks the limit; without
+# the solver's resistances its drop can't be judged; and it has no bridge.
+taps() {
+  "$check" --taps "$out/$1" "$cases/ir_small.def" "$here/../signoff/pbuf_slice.limits.toml" "$out/$1.tables" "$cells" \
+    > "$out/$1.log" 2>&1
+  judge "$1" "$2" $?
+}
+copy taps_drop
+for net in VDD VSS; do
+  echo 'set ::so::ohms [list "Metal5" "0.103" "TopMetal1" "1.0"]' >> "$out/taps_drop/$net.tcl"
+done
+taps taps_drop "VDD drops .* of it along a tap's stub), over"
+
+copy taps_no_bridge
+for net in VDD VSS; do
+  echo 'set ::so::ohms [list "Metal5" "0.103" "TopMetal1" "0.0001"]' >> "$out/taps_no_bridge/$net.tcl"
+done
+taps taps_no_bridge "no bridge north or south of the core"
+
+copy taps_no_ohms
+taps taps_no_ohms "gives TopMetal1 no resistance, which the taps' stubs need"
+
 exit $status
