@@ -212,3 +212,95 @@ Second reading
        packet, which the scheduler reads ahead of admission.
      - Run ``one_queue``, one-cell packets at full rate with refresh at its
        shortest interval, no read slot lost; scheduler model.
+
+Supply taps at the die edge (release 1.1)
+-----------------------------------------
+
+The change that moves the supply taps to the die edge (Agama-PBUF
+specification, section Power grid) was read against the requirements, the
+integration notes, the grid scripts and the technology LEF before it was
+built. The bridge's spacing to the ``VSS`` channel strap, the stubs'
+spacing, the current of stubs, bridges and TopVia2 arrays, the egress port
+spans and sign-off's sources were worked through and held. The drop after
+the middle north pair moved could not be bounded by hand (about 0.06% to
+0.9% against 0.58% of headroom) and was left to the layouts. Findings T5
+and T6 came from building and checking the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The abstract is written with an obstruction the size of the die on
+       every occupied layer, TopMetal2 included. A tap at the edge (south
+       ``VDD``, x = 1,021 to 1,031, y = 0 to 11.8 um) lies inside it and
+       touches the outside only along y = 0, so a chip grid built by
+       OpenROAD's generator stops 2 um outside the edge, while a check that
+       the pin touches the boundary would still pass.
+     - serious
+     - The views step cuts the TopMetal2 obstruction back over each supply
+       pin's depth and 2 um to each side (``scripts/lef_taps.py``), and
+       checks that each supply pin touches the die boundary and lies clear
+       of obstruction on its layer, six to a rail.
+     - ``make views`` of release 1.1; ``make test-views``, whose planted
+       faults are a whole-die TopMetal2 obstruction, a pin moved off the
+       edge and a missing pin. Release 1.0's abstract fails the check.
+   * - T2
+     - The taps script took as a ring side a TopMetal2 box longer than half
+       the core, and as straps only 10 um TopMetal1 boxes. Once the ``VDD``
+       ring is gapped its longest piece is about 1,010 um, so the flow would
+       stop, and the band straps were never looked for, which would put the
+       middle north pair back at the channel.
+     - minor
+     - The ring sides are found by layer and by lying outside the core
+       before any gap is cut, and the middle north pair from the band straps
+       nearest the PHY that keep the clearance.
+     - The top rebuilt from the grid stage in run Release 1.1, and again by
+       ``make signoff`` from a clean checkout.
+   * - T3
+     - The plan put the ring's outer edge 11.8 um inside the die on both
+       edges; on the north it is 10.54 um.
+     - minor
+     - Stub lengths and tap figures are taken from the rebuilt layout.
+     - Run record Release 1.1; the specification's Power grid section.
+   * - T4
+     - At each channel the ``VDD`` and ``VSS`` taps face each other 2 um
+       apart. That is legal inside the block (facing runs of about 22 um
+       against the 50 um of the wide-metal rule TM2.bR), but chip wires
+       continued straight from the 10 um pins for more than about 28 um break
+       its 5 um.
+     - minor
+     - The integration notes give the width each tap's wire needs and where
+       the wires of a pair must part.
+     - Integration notes, section Supply.
+   * - T5
+     - The solver feeds a rail over a square of the wire's width centred on
+       each source point, not over the pin. With the points at the pins'
+       centres, the squares ended 0.9 um short of the south edge, and the
+       drop along the stub up to them was left out; the project's drop
+       check also found segments that the solver draws from a feed's square
+       into the ring, which lie on no single wire.
+     - minor
+     - Each source point stands half a tap's width inside the die edge, so
+       its square ends on the edge. The drop check adds the largest drop
+       across a feed's square at its current to every load's drop, rates
+       each feed square, bridge and bridge via at 1.25 times peak, and rates
+       a segment between two touching shapes on the narrower.
+     - ``make check-ir`` on release 1.1; ``make test-ir``, whose planted
+       faults include a feed whose own drop breaks the limit, a solver
+       script without resistances and a layout without bridges.
+   * - T6
+     - The two sides of the ring, 10 um wide each, run 2 um apart along the
+       whole die. TM2.bR as the kit states it (5 um where a line is wider
+       than 5 um and the parallel run exceeds 50 um) would ask for more; the
+       sign-off DRC, which runs the kit's recommended rules, reports no
+       marker there.
+     - minor
+     - Not changed in this release; it is older than the taps, and the
+       sign-off DRC is the judge. Listed as open in the integration notes.
+     - none

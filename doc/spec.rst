@@ -669,8 +669,40 @@ core ring on all four sides (TopMetal1 east and west, TopMetal2 north and
 south), TopMetal2 straps over the die joining the slices' TopMetal1 pins,
 and TopMetal1 straps of about 10 um per rail north to south through the
 three channels and across the band. The ring is fed by six taps per rail on
-TopMetal2, three on the north edge and three on the south, each where a
-channel strap meets the ring.
+TopMetal2, three on the north edge and three on the south.
+
+Each tap is a stub of TopMetal2, 10 um wide, from its own rail's ring side
+straight to the die edge, and the stub is the rail's pin. On the north and
+south the ring's sides are TopMetal2, 10 um wide with 2 um between them,
+``VDD`` outside (its outer edge 11.80 um inside the die on the south and
+10.54 um on the north) and ``VSS`` inside. A ``VDD`` stub runs from the
+outer ring to the edge (11.80 um long on the south, 10.54 um on the north).
+A ``VSS`` stub runs from the inner ring through a gap in the ``VDD`` ring to
+the edge (23.80 and 22.54 um); the gap leaves TopMetal2's spacing of 2 um on
+each side of the stub, so it is 14 um wide. ``VDD`` crosses each gap on a
+TopMetal1 bridge as high as the ring side (10 um) that reaches 10 um past each
+end of the gap, with a TopVia2 array of 5 x 5 cuts (the arrays of the ring's
+crossings with the channel straps) where it overlaps each ring piece, so the
+``VDD`` ring stays closed. Where a ``VDD`` strap already meets the ring at a
+bridge's end, its own array serves that end, and a bridge that ends within
+TopMetal1's spacing (1.64 um) of a ``VDD`` strap takes the strap in. A bridge
+stands 2 um from the end of the ``VSS`` strap that meets the inner ring
+below it, above TopMetal1's spacing of 1.64 um. The stubs of a pair at a
+channel face each other 2 um apart over their length (at most about 22 um),
+under the 50 um of parallel run beyond which the wide-metal rule TM2.bR asks
+for 5 um. No signal routes on TopMetal2, and signals on TopMetal1 are routed
+after the bridges are drawn.
+
+The south taps and the two outer north pairs stand where the channel straps
+meet the ring (x = 1,009 to 1,031, 2,008.84 to 2,030.84 and 3,008.68 to
+3,030.68 um, ``VSS`` west of ``VDD``), between the egress port spans. The
+middle north pair stands where band straps meet the ring east of the RLDRAM
+PHY, whose pins span x = 1,820.64 to 2,219.52 um: ``VSS`` at x = 2,280.04 to
+2,290.04 um and ``VDD`` at x = 2,310.04 to 2,320.04 um, 60.52 um clear of the
+PHY's last pin against the 50 um asked. West of the PHY the drop was about
+the same (run record Release 1.1). The flow's grid stage draws the stubs, gaps,
+bridges and pins (``flow/tcl/top_taps.tcl``), and the abstract keeps
+TopMetal2 free of obstruction over each tap and 2 um to each side of it.
 
 At 1.25 times the peak workload's power the static drop must stay within 2%
 per rail. Sign-off measures drop at 1.0 times, so the levels share 1.6%:

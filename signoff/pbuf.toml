@@ -15,13 +15,15 @@ name = "func"
 sdc = ["constraints/pbuf.sdc"]
 
 # power of the workload's steady part, which the bench marks with figures,
-# with each rail fed at its six taps on the ring (make supply-taps)
+# with each rail fed at its six taps at the die edge (make supply-taps):
+# each point stands half a tap's width inside the edge, so that the square
+# of the tap's width over which each rail is fed ends on the die edge
 [power]
 workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 1026.00, 16.80], ["TopMetal2", 1026.00, 1986.60], ["TopMetal2", 2025.84, 16.80], ["TopMetal2", 2025.84, 1986.60], ["TopMetal2", 3025.68, 16.80], ["TopMetal2", 3025.68, 1986.60]]
-sources.VSS = [["TopMetal2", 1014.00, 28.80], ["TopMetal2", 1014.00, 1974.60], ["TopMetal2", 2013.84, 28.80], ["TopMetal2", 2013.84, 1974.60], ["TopMetal2", 3013.68, 28.80], ["TopMetal2", 3013.68, 1974.60]]
+sources.VDD = [["TopMetal2", 1026.00, 5.00], ["TopMetal2", 1026.00, 1997.14], ["TopMetal2", 2025.84, 5.00], ["TopMetal2", 2315.04, 1997.14], ["TopMetal2", 3025.68, 5.00], ["TopMetal2", 3025.68, 1997.14]]
+sources.VSS = [["TopMetal2", 1014.00, 5.00], ["TopMetal2", 1014.00, 1997.14], ["TopMetal2", 2013.84, 5.00], ["TopMetal2", 2285.04, 1997.14], ["TopMetal2", 3013.68, 5.00], ["TopMetal2", 3013.68, 1997.14]]
 
 # the main rules only, as a release of over 10,000 cells has them
 [decks]
