@@ -575,8 +575,9 @@ class Level:
             stub_drop = self.judge_taps(name, grid, sources, fed, resistances, shape_use)
         for layer, (percent, instance, point) in drops.items():
             if percent + stub_drop > self.drop_limit:
-                failures.append(f"{name} drops {percent + stub_drop:.3f}% at {instance} on {layer} "
-                                f"({stub_drop:.3f}% of it along a tap's stub), over {self.drop_limit:.3f}%")
+                part = f" ({stub_drop:.3f}% of it along a tap's stub)" if self.taps else ""
+                failures.append(f"{name} drops {percent + stub_drop:.3f}% at {instance} on {layer}{part}, "
+                                f"over {self.drop_limit:.3f}%")
 
         # the feeds must carry what the loads draw
         load = SCALE * power / supply * 1e3
