@@ -34,7 +34,7 @@ SDC_pbuf ?= $(PBUF_ROOT)/constraints/pbuf.sdc
 PLACE_STAGE ?= 3_5_place_dp
 
 .PHONY: synth-slice place-slice route-slice abstract-slice synth-top place-top \
-  route-top grt-slice grt-top cut-demand equiv-slice check-floorplan supply-taps images flow-ci clean-flow
+  route-top grt-slice grt-top cut-demand equiv-slice check-floorplan supply-taps images tap-images flow-ci clean-flow
 
 # synthesis: $(1) level, $(2) extra settings
 define synthesize_level
@@ -177,6 +177,17 @@ images:
 	  IMAGE_DEF=$(call RESULTS,pbuf)/$(IMAGE_STAGE).def IMAGE_FILE=$(PBUF_BUILD)/pbuf.png \
 	  $(OPEN_EXE) -exit $(PBUF_ROOT)/flow/tcl/image.tcl > $(PBUF_BUILD)/pbuf_image.log 2>&1
 	ls $(PBUF_BUILD)/pbuf_slice.png $(PBUF_BUILD)/pbuf.png
+
+# close-ups of the routed top's supply taps on TopMetal1 and TopMetal2: the
+# west channel's pair on the south edge and the middle north pair
+TAP_IMAGE = env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(SLICE_LEF)" IMAGE_WIDTH=700 IMAGE_WIRES=1 \
+  IMAGE_DEF=$(call RESULTS,pbuf)/6_final.def IMAGE_LAYERS="TopMetal1 TopVia2 TopMetal2" \
+  IMAGE_AREA="$(2)" IMAGE_FILE=$(PBUF_BUILD)/pbuf_taps_$(1).png \
+  $(OPEN_EXE) -exit $(PBUF_ROOT)/flow/tcl/image.tcl > $(PBUF_BUILD)/pbuf_taps_$(1).log 2>&1
+tap-images:
+	$(call TAP_IMAGE,south,985 0 1055 45)
+	$(call TAP_IMAGE,north,2260 1957.14 2340 2002.14)
+	ls $(PBUF_BUILD)/pbuf_taps_south.png $(PBUF_BUILD)/pbuf_taps_north.png
 
 # the checks that CI runs: both levels through global placement, the
 # slice's equivalence with the RTL, the floorplan check, and the faults that

@@ -15,4 +15,14 @@ if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+# a window of the die (IMAGE_AREA, x0 y0 x1 y1 in um) with only some
+# layers (IMAGE_LAYERS) shown, as for the supply taps
+if {[info exists ::env(IMAGE_LAYERS)]} {
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer $::env(IMAGE_LAYERS) { gui::set_display_controls "Layers/$layer" visible true }
+}
+if {[info exists ::env(IMAGE_AREA)]} {
+  save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+} else {
+  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+}
