@@ -371,6 +371,15 @@ def check_liberty(options):
     return 0
 
 
+def report(check, name, failures):
+    """Prints the first twelve findings of a check on a file; 1 if any."""
+    for failure in failures[:12]:
+        print(f"{check}: FAIL {name}: {failure}")
+    if len(failures) > 12:
+        print(f"{check}: FAIL {name}: {len(failures) - 12} more findings")
+    return 1 if failures else 0
+
+
 # GDS
 
 def read_def(path):
@@ -448,13 +457,7 @@ def check_gds(options):
         print(f"check_views: {path.name} {design}: {sum(masters.values())} instances of "
               f"{len(masters)} masters, outline {box.width():.2f} x {box.height():.2f} um"
               + (f", with {blocks}" if blocks else ""))
-    if failures:
-        for failure in failures[:12]:
-            print(f"check_views: FAIL {path.name}: {failure}")
-        if len(failures) > 12:
-            print(f"check_views: FAIL {path.name}: {len(failures) - 12} more findings")
-        return 1
-    return 0
+    return report("check_views", path.name, failures)
 
 
 def main():

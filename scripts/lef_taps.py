@@ -15,6 +15,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_views import report
+
 
 def stop(text):
     sys.exit(f"lef_taps: FAIL {text}")
@@ -227,11 +229,7 @@ def check(options):
                 failures.append(f"{where} lies under or beside obstruction on its layer "
                                 f"({', '.join(um(value) for value in blocked[0])})")
     if failures:
-        for failure in failures[:12]:
-            print(f"lef_taps: FAIL {abstract.path.name}: {failure}")
-        if len(failures) > 12:
-            print(f"lef_taps: FAIL {abstract.path.name}: {len(failures) - 12} more findings")
-        return 1
+        return report("lef_taps", abstract.path.name, failures)
     counts = ", ".join(f"{name} {len(rects)}" for name, rects in sorted(supplies.items()))
     print(f"lef_taps: {abstract.path.name}: supply pins at the die edge and clear of obstruction ({counts})")
     return 0
