@@ -199,6 +199,24 @@ the instances' power over the supply, to within 0.1%, which shows that the
 feeds were found. At the top they are the six taps of each rail on
 TopMetal2, in the slice its TopMetal1 pins.
 
+With ``--taps`` (the top, where each tap is a stub from the die edge) the
+check also judges the taps and the bridges that carry ``VDD`` over the gaps
+in its ring. The solver feeds each rail over a square of the tap's width at
+the die edge and holds the whole square at the supply, while the current
+enters at the edge. So each feed must touch the die edge; its use is its
+current over its width at the derated rating, and the drop across it, its
+current times the solver's own sheet resistance of the layer (from the
+solver's script) times its depth over its width, is added at its largest to
+every load's drop. The bridges are the shapes on the layer below the taps'
+(TopMetal1) that lie wholly north or south of the core; each must carry
+segments, and its worst use and that of the vias on it are printed. The
+solver joins a feed's square to the ring by segments that end on two shapes
+that touch; such a segment is rated on the narrower of the two. Two more
+tables, ``LEVEL_stubs.csv`` and ``LEVEL_bridges.csv``, hold these figures.
+The check then also fails on a feed that touches no die edge, a tap over its
+limit, a drop that the stubs take over the limit, no bridge at all, a bridge
+without a segment and a solver script without resistances.
+
 The check prints two reStructuredText tables and writes them, with the same
 rows as CSV, to ``build/checks/ir/LEVEL.rst``, ``LEVEL.csv`` and
 ``LEVEL_feeds.csv``:
@@ -280,6 +298,19 @@ each slice of the top with the slice's own map, and fails unless its total
 is within 0.5% of sign-off's power figure. It prints the hottest tiles with
 the units that hold their power, and each unit's footprint and density.
 Neither sets a limit.
+
+Supply taps in the abstract
+---------------------------
+
+``scripts/lef_taps.py`` works on the top's abstract in ``make views``.
+``cut`` cuts the obstruction on each supply pin's layer back over the pin,
+from the die edge to its inner end and the layer's spacing from the
+technology LEF to each side along the edge. ``check`` then requires every
+pin whose ``USE`` is ``POWER`` or ``GROUND`` to touch the die boundary and no
+obstruction on its layer to overlap it widened by that spacing, and each
+rail to have the number of pins given (six). It stops on a polygon or via in
+a pin or obstruction, which it does not read, on an unparsed rectangle and
+on a missing file or layer.
 
 Strict antenna deck
 -------------------
@@ -365,7 +396,10 @@ target                      faults
                             drop over the slice's limit, feeds short of the
                             loads, an unparsed line, an unknown layer, a
                             segment off the grid, an unknown load, an unknown
-                            column, a missing file and a missing solver script
+                            column, a missing file and a missing solver
+                            script; with ``--taps``, a feed whose own drop
+                            breaks the limit, no bridge and a solver script
+                            without resistances
 ``test-floorplan-figures``  a placed level (not routed), the placed top
                             with ``u_slice3`` moved 10 um east, and the
                             placed top at the earlier outline of 3,600 x
@@ -373,7 +407,10 @@ target                      faults
 ``test-views``              the hand-off views with a slow view replaced by
                             the fast one, a setup arc changed by 50 ps, an
                             arc removed, no SPEF, a cut Liberty, no timer,
-                            and an SRAM or slice emptied in the GDS
+                            and an SRAM or slice emptied in the GDS; the top's
+                            LEF with a whole-die obstruction on TopMetal2, a
+                            supply pin moved off the die edge and a supply pin
+                            missing (the unchanged LEF must pass)
 ``test-cell-kinds``         faults on the slice's global placement
 ``test-cut``                a small guide file whose counts are known, one
                             with a short line, one with unbalanced brackets,
