@@ -15,12 +15,12 @@ Levels and sizes
 =================  ==============  =========  =============  ===========  ===========  ==============
 level              module          instances  planned cells  synthesized  placed       SRAMs
 =================  ==============  =========  =============  ===========  ===========  ==============
-top                ``pbuf``        1          14,000 own     29,186 own   39,194 own   2 (bank maps)
+top                ``pbuf``        1          14,000 own     29,186 own   39,632 own   2 (bank maps)
 partition          ``pbuf_slice``  4          15,000 each    13,010 each  18,488 each  4 each (cells)
-whole design                                  74,000         81,226       113,146      18
+whole design                                  74,000         81,226       113,584      18
 =================  ==============  =========  =============  ===========  ===========  ==============
 
-Synthesized and placed counts are those of the sign-off run Route 5, placed
+Synthesized and placed counts are those of the sign-off run Release 1.1, placed
 cells without fill and with the slices' own counted in each slice. The top's
 own logic is about twice the first estimate. Its registers (about 6,400)
 hold the ingress cell buffer, eight scheduler contexts, the free-word map,
@@ -646,6 +646,9 @@ that hold cells
 hottest 3 x 3 tiles over the mean      5.2          4.8          5.2
 hottest tile in the fork               331 mW/mm2   178 mW/mm2   151 mW/mm2
 =====================================  ===========  ===========  ===========
+
+In release 1.1 (run record Release 1.1) the same tile reads 302 mW/mm2,
+10.47 times the mean, and the hottest 3 x 3 tiles 5.1 times.
 
 The hottest tile left is that of the write data registers. A cap of 40%
 over them moved them little and raised the global-route overflow, so it was
