@@ -13,7 +13,8 @@ the views that the chip takes are listed in Layout flow, section Hand-off
 views.
 
 Limits are those of the specification and of the sign-off settings of the
-top. Measured figures are taken from the routed top of run Route 5, and each
+top. Measured figures are taken from the routed top of run record Release
+1.1 (the layouts of commit 929c1ae, release 1.1), and each
 table says which kind it gives. The layout is built at ``QUEUES`` = 32, so
 ``in_queue`` has 7 bits and each ``egK_queue`` has 5.
 
@@ -155,9 +156,10 @@ TopMetal2      north and south sides of the ring, straps over   blocked
 =============  ===============================================  ===============
 
 The block's LEF covers the whole die with an obstruction on every layer that
-holds shapes, which is every layer from Metal1 to TopMetal2. Its pins and
-supply taps are the only shapes that the chip may connect to. No layer is
-left free over the block. The chip routes no wire across it and reaches every
+holds shapes, which is every layer from Metal1 to TopMetal2, except that
+TopMetal2's obstruction is cut back over each supply tap and 2 um to each
+side of it (see Supply). Its pins and supply taps are the only shapes that
+the chip may connect to. No layer is otherwise left free over the block. The chip routes no wire across it and reaches every
 pin from outside the die edge.
 
 Supply
@@ -177,7 +179,9 @@ to east.
 rail   side      layer      centre line (um)                    extent (um)
 =====  ========  =========  ==================================  ===============
 VDD    south     TopMetal2  y = 16.80                           x = 9.04 to
-                                                                4,030.64
+                                                                4,030.64, with
+                                                                gaps at the
+                                                                ``VSS`` taps
 VDD    north     TopMetal2  y = 1,986.60                        as south
 VDD    west      TopMetal1  x = 14.04                           y = 11.80 to
                                                                 1,991.60
@@ -194,42 +198,81 @@ VSS    channels  TopMetal1  x = 1,014.00, 2,013.84, 3,013.68    as west
 VSS    straps    TopMetal2  y = 47.80 + 40 k, k = 0 to 47       as south
 =====  ========  =========  ==================================  ===============
 
-Each rail is fed at six taps on TopMetal2, three on the north side of the
-ring and three on the south, each where a channel strap meets the ring. A
-tap is a square of 10 x 10 um, the width of the strap by the width of the
-ring, and the taps are the block's only supply pins. Sign-off takes them as
-the power sources. The currents are those of the static solution at 1.25
-times the peak workload's power:
+Each rail is fed at six taps on TopMetal2, three on the north edge and
+three on the south, and the taps are the block's only supply pins. A tap is
+a stub of TopMetal2, 10 um wide, drawn from its own rail's ring side straight
+to the die edge, and the whole stub is the pin, so every tap touches the die
+boundary. A ``VDD`` tap runs from the outer ring to the edge. A ``VSS`` tap
+runs from the inner ring to the edge through a gap in the ``VDD`` ring, 2 um
+clear of it on each side, and ``VDD`` crosses each gap on TopMetal1, with a
+TopVia2 array at each end, so its ring stays closed. The south taps and the
+outer north pairs stand at the channel straps, between the egress port
+spans; the middle north pair stands at the band straps east of the RLDRAM
+PHY (Agama-PBUF specification, section Power grid). Sign-off feeds each
+rail over a square of the tap's width at the die edge, and the currents are
+those of the static solution at 1.25 times the peak workload's power (run
+record Release 1.1). The last column is the width of TopMetal2 that the
+chip's wire to the tap needs to carry that current at 60% of the technology
+LEF's rating (16 mA/um, so 9.6 mA/um), and at least TopMetal2's minimum width
+of 2 um:
 
-=====  ========  ========  ==========  ===================================
-rail   x (um)    y (um)    side        current at 1.25 times peak (mA)
-=====  ========  ========  ==========  ===================================
-VDD    1,026.00  16.80     south       16.70
-VDD    2,025.84  16.80     south       13.14
-VDD    3,025.68  16.80     south       16.70
-VDD    1,026.00  1,986.60  north       36.46
-VDD    2,025.84  1,986.60  north       25.74
-VDD    3,025.68  1,986.60  north       30.85
-VSS    1,014.00  28.80     south       18.04
-VSS    2,013.84  28.80     south       14.61
-VSS    3,013.68  28.80     south       17.86
-VSS    1,014.00  1,974.60  north       33.16
-VSS    2,013.84  1,974.60  north       26.72
-VSS    3,013.68  1,974.60  north       29.19
-all    --        --        each rail   139.6 (VDD), 139.6 (VSS)
-=====  ========  ========  ==========  ===================================
+====  =====  ====================  ====================  ===========  =========
+rail  edge   x (um)                y (um)                mA at 1.25x  wire (um)
+====  =====  ====================  ====================  ===========  =========
+VDD   south  1,021.00 to 1,031.00  0 to 11.80            17.94        2.00
+VSS   south  1,009.00 to 1,019.00  0 to 23.80            18.64        2.00
+VDD   south  2,020.84 to 2,030.84  0 to 11.80            14.88        2.00
+VSS   south  2,008.84 to 2,018.84  0 to 23.80            15.61        2.00
+VDD   south  3,020.68 to 3,030.68  0 to 11.80            17.52        2.00
+VSS   south  3,008.68 to 3,018.68  0 to 23.80            18.40        2.00
+VDD   north  1,021.00 to 1,031.00  1,991.60 to 2,002.14  37.98        3.96
+VSS   north  1,009.00 to 1,019.00  1,979.60 to 2,002.14  35.76        3.73
+VDD   north  2,310.04 to 2,320.04  1,991.60 to 2,002.14  24.17        2.52
+VSS   north  2,280.04 to 2,290.04  1,979.60 to 2,002.14  23.16        2.42
+VDD   north  3,020.68 to 3,030.68  1,991.60 to 2,002.14  27.07        2.82
+VSS   north  3,008.68 to 3,018.68  1,979.60 to 2,002.14  28.00        2.92
+====  =====  ====================  ====================  ===========  =========
 
-With every tap held at the supply, the static drop inside the block must
-stay within 2% per rail at 1.25 times the peak workload's power, and every
-grid wire and via must carry at most 60% of the technology LEF's
+Each rail draws 139.6 mA at 1.25 times peak, ``VDD`` 64% and ``VSS`` 62% of
+it through the north taps, which lie nearer the band of the top's logic. The widest wire the chip
+needs is 3.96 um, to the ``VDD`` tap at x = 1,021 um on the north edge.
+
+The abstract leaves TopMetal2 free of obstruction over each tap, from the
+die edge to the tap's inner end, and 2 um to each side of it, so the chip's
+wire may overlap the whole tap. Elsewhere TopMetal2 is obstructed.
+
+At each channel the ``VSS`` and ``VDD`` taps of a pair face each other 2 um
+apart (``VSS`` west), and inside the block the two rails' metal runs side by
+side for 21.80 um on the south edge and 20.54 um on the north (the ``VDD``
+tap and the end of the ``VDD`` ring piece beside the ``VSS`` tap). The kit's
+wide-metal rule TM2.bR asks for 5 um between TopMetal2 lines where one of
+them is wider than 5 um and they run side by side for more than 50 um. Chip
+wires as wide as the taps (10 um), continued straight out of them, must
+therefore part to 5 um within 28.2 um of the south edge and 29.4 um of the
+north edge. Wires of at most 5 um, centred on their taps, stand at least
+7 um apart and may run out together. The middle north pair stands 20 um
+apart.
+
+The RLDRAM PHY abuts the north edge over its pins (x = 1,820.64 to
+2,219.52 um). Its footprint must leave TopMetal2 free for the chip's wires to
+the middle north pair: the taps span x = 2,280.04 to 2,320.04 um, 60.52 um
+east of the PHY's last pin, and the PHY's TopMetal2 shapes must stay 2 um
+from those wires (5 um where either is wider than 5 um and they run side by
+side for more than 50 um). The outer north pairs, at x = 1,009 to 1,031 um
+and 3,008.68 to 3,030.68 um, lie far outside its span.
+
+With every tap's square at the die edge held at the supply, the static drop
+inside the block must stay within 2% per rail at 1.25 times the peak
+workload's power, of which the top has 1.375% (1.1% at 1.0 times, as
+sign-off measures), and every grid wire and via, the taps, bridges and their
+vias included, must carry at most 60% of the technology LEF's
 ``DCCURRENTDENSITY`` for the 125 C, 20-year rating (Agama-PBUF
-specification, section Power grid). The chip's own drop up to the taps comes
-on top of this figure.
-
-Note that the ``VSS`` taps lie on the inner side of the ring, with the
-``VDD`` ring between them and the die edge on the same layer. A chip wire on
-TopMetal2 can therefore reach the ``VDD`` taps from outside the die, but a
-``VSS`` tap only by crossing the ``VDD`` ring (see Open items).
+specification, section Power grid). The top drops 0.974% at 1.25 times peak
+(``VDD``; ``VSS`` 0.967%), 0.051% of it across a tap's square at the edge,
+and 0.664% at 1.0 times by sign-off; the worst use is 0.654 on a wire, 0.249
+on a via, 0.396 on a tap's square, 0.118 on a bridge and 0.146 on a
+bridge's via (run record Release 1.1). The chip's own drop up to the taps
+comes on top of these figures.
 
 Metal fill and density
 ----------------------
@@ -256,23 +299,23 @@ left corner and adds windows that end on its top and right edges. Because the
 block spans several whole windows, its own coverage decides the local rules
 over it. Measured on the block's GDS at this outline, as the share of the
 die and of the 800 um windows, stepped by 400 um, that lie wholly inside it
-(36 windows; ``scripts/density.py`` on the merged GDS of run Route 5):
+(36 windows; ``scripts/density.py`` on the merged GDS of run Release 1.1):
 
 ==========  =========  ====================  ===================================
 layer       whole die  800 x 800 um windows  against the rules
 ==========  =========  ====================  ===================================
 Activ       31.5%      29.8% to 35.2%        under AFil.g
 GatPoly     21.6%      20.7% to 23.3%        within
-Metal1      24.5%      22.4% to 27.9%        under M1.j, some windows under
+Metal1      24.6%      22.4% to 27.9%        under M1.j, some windows under
                                              M1Fil.h
 Metal2      14.0%      12.9% to 18.1%        under M2.j and M2Fil.h
-Metal3      16.5%      13.7% to 24.5%        under M3.j and, in every window,
+Metal3      16.5%      13.7% to 24.4%        under M3.j and, in every window,
                                              M3Fil.h
-Metal4      14.7%      12.5% to 19.4%        under M4.j and M4Fil.h
-Metal5      16.6%      12.5% to 24.6%        under M5.j and, in every window,
+Metal4      14.7%      12.6% to 19.4%        under M4.j and M4Fil.h
+Metal5      16.6%      12.5% to 24.7%        under M5.j and, in every window,
                                              M5Fil.h
-TopMetal1   20.0%      16.6% to 21.5%        under TM1.c
-TopMetal2   30.5%      29.4% to 31.0%        within
+TopMetal1   19.9%      16.6% to 21.5%        under TM1.c
+TopMetal2   30.6%      29.4% to 31.0%        within
 ==========  =========  ====================  ===================================
 
 The rules over the whole chip are met or missed by the chip as a whole, but
@@ -306,13 +349,13 @@ The sign-off constraints add 0.22 ns of setup and 0.05 ns of hold uncertainty
 to both clocks in both modes and derate cells and nets by 5% early and late.
 The block's trees give these insertion delays from the clock pin to the top's
 registers at the slow corner, midway between early and late, with extracted
-wires (run Route 5):
+wires (run Release 1.1):
 
 ===========  =========  ===============  ===============  ========
 clock        registers  mean             range            skew
 ===========  =========  ===============  ===============  ========
-``clk``      6,378      1.653 ns         1.094 to         0.682 ns
-                                         1.776 ns
+``clk``      6,378      1.654 ns         1.094 to         0.682 ns
+                                         1.777 ns
 ``reg_clk``  44         0.189 ns         0.182 to         0.008 ns
                                          0.190 ns
 ===========  =========  ===============  ===============  ========
@@ -480,17 +523,18 @@ Open items
 
 These items are open at the time of writing:
 
-- Global-route overflow. The top's global routing ends one track over the
-  router's adjusted capacity, within the raw capacity, on one vertical
-  gcell edge at the band's bottom (13 tracks in Route 4, before the
-  pass-through bus was routed over the map SRAMs). Detailed routing is
+- Global-route overflow. The top's global routing ends two tracks over the
+  router's adjusted capacity, within the raw capacity, on two horizontal
+  gcell edges on Metal5 where the east channel's straps cross the band's
+  bottom (one track in release 1.0, 13 in Route 4). Detailed routing is
   clean, and the item concerns the layout's margin for later changes, not
   the delivered block.
 - Metal fill. Sign-off judges no density, and the kit's density deck has not
   been run on the block. The kit's other rules, its extra rules included,
-  found no marker in the block's GDS (run record Route 5).
-- The ``VSS`` feed. The ``VSS`` taps lie inside the ``VDD`` ring on
-  TopMetal2, and the abstract blocks every layer over the die, so the chip
-  can reach a ``VSS`` tap only by crossing the ``VDD`` ring. The way the chip
-  brings ``VSS`` to them is not yet agreed.
+  found no marker in the block's GDS (run record Release 1.1).
+- Wide-metal spacing of the ring. The ring's ``VDD`` and ``VSS`` sides on
+  the north and south, each 10 um wide, run 2 um apart on TopMetal2 along
+  the whole die. As the kit states TM2.bR, a recommended rule, it would ask
+  5 um there; sign-off's DRC runs the kit's recommended rules and reports no
+  marker on them. The ring is older than release 1.1 and was not changed.
 - The testbench lists no open item.

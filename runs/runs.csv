@@ -61,3 +61,8 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 10,2026-12-23,pbuf_slice,6_final,0.910,0.0,0.061,0,0,395115,18488,sign-off PASS
 10,2026-12-23,pbuf,5_1_grt,0.65,0.0,-,1,-,-,-,Route 5: clean clone of ea5d561
 10,2026-12-23,pbuf,6_final,0.707,0.0,0.093,1,0,712949,39194,sign-off PASS
+11,2026-12-24,pbuf,6_final,-,-,-,-,-,-,-,supply taps drawn on the routed top of Route 5 on either side of the RLDRAM PHY; sign-off drop 0.676% west and 0.670% east at 1.0 times; east taken
+12,2026-12-24,pbuf_slice,5_1_grt,0.72,0.0,-,0,-,-,-,Release 1.1: clean clone of 929c1ae; slice unchanged
+12,2026-12-24,pbuf_slice,6_final,0.910,0.0,0.061,0,0,395115,18488,sign-off PASS
+12,2026-12-24,pbuf,5_1_grt,0.73,0.0,-,2,-,-,-,Release 1.1: clean clone of 929c1ae
+12,2026-12-24,pbuf,6_final,0.727,0.0,0.064,2,0,714035,39632,sign-off PASS

@@ -4,19 +4,19 @@ pbuf,bench_power_from_ns,20115.9
 pbuf,bench_power_to_ns,24115.9
 pbuf,bench_read_bits_per_cycle,128
 pbuf,bench_write_bits_per_cycle,128
-pbuf,cell_area_um2,712949
+pbuf,cell_area_um2,714035
 pbuf,core_area_um2,7.65259e+06
 pbuf,die_area_um2,8.088e+06
 pbuf,excepted_endpoints,4634
 pbuf,exceptions,16
-pbuf,hold_slack_ns,0.092896
+pbuf,hold_slack_ns,0.06413
 pbuf,max_delays_ns,47.407
 pbuf,period_ns,7.407
-pbuf,power_mw,133.994
-pbuf,setup_slack_ns,0.706982
+pbuf,power_mw,133.983
+pbuf,setup_slack_ns,0.726786
 pbuf,synth_cells,29186
 pbuf,timed_endpoints,33120
-pbuf,wire_length_um,3.54622e+06
+pbuf,wire_length_um,3.55757e+06
 pbuf_slice,bench_cycles,12325
 pbuf_slice,bench_power_from_ns,20115.9
 pbuf_slice,bench_power_to_ns,24115.9
