@@ -172,8 +172,7 @@ class Index:
         found = {}
         for key in self.keys(window):
             for item in self.buckets.get(key, []):
-                box = item.box
-                if box[0] <= window[2] and window[0] <= box[2] and box[1] <= window[3] and window[1] <= box[3]:
+                if touching(item.box, window):
                     found[id(item)] = item
         return list(found.values())
 
@@ -646,7 +645,8 @@ class Level:
                                "use": f"{use:.3f}", "drop_pct": f"{percent:.3f}"})
         if len(layers) != 1:
             stop(f"{name} is fed on {len(layers)} layers, one expected with taps")
-        below = self.block.getTech().findLayer(layers.pop()).getLowerLayer().getLowerLayer().getName()
+        cut = self.block.getTech().findLayer(layers.pop()).getLowerLayer()
+        below = cut.getLowerLayer().getName()
         bridges = [shape for shape in grid.shapes if shape.layer == below and not shape.pad
                    and (shape.box[3] <= core.yMin() or shape.box[1] >= core.yMax())]
         for shape in bridges:
@@ -656,7 +656,7 @@ class Level:
                 continue
             use, milliamperes = shape_use[id(shape)]
             vias = [via for via in grid.all_vias if via.box[0] < shape.box[2] and shape.box[0] < via.box[2]
-                    and via.box[1] < shape.box[3] and shape.box[1] < via.box[3] and via.cut != below]
+                    and via.box[1] < shape.box[3] and shape.box[1] < via.box[3] and via.cut == cut.getName()]
             via_use = max((via.milliamperes / via.count / (SHARE * self.rating(via.cut).limit(via.area)) for via in vias),
                           default=None)
             self.bridges.append({"level": self.block.getName(), "net": name, "layer": below,
