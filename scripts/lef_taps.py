@@ -11,6 +11,7 @@ check: every supply pin touches the die boundary, lies clear of obstruction
 Coordinates are taken in nanometres, as integers.
 """
 import argparse
+import functools
 import re
 import sys
 from pathlib import Path
@@ -29,6 +30,7 @@ def nm(text, path, line):
         stop(f"{path} line {line}: unparsed number '{text}'")
 
 
+@functools.lru_cache(maxsize=None)
 def spacing(tech_lef, layer):
     """The layer's minimum spacing in the technology LEF, in nm."""
     try:
