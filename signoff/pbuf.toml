@@ -22,8 +22,8 @@ sdc = ["constraints/pbuf.sdc"]
 workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 1026.00, 5.00], ["TopMetal2", 1026.00, 1997.14], ["TopMetal2", 2025.84, 5.00], ["TopMetal2", 2315.04, 1997.14], ["TopMetal2", 3025.68, 5.00], ["TopMetal2", 3025.68, 1997.14]]
-sources.VSS = [["TopMetal2", 1014.00, 5.00], ["TopMetal2", 1014.00, 1997.14], ["TopMetal2", 2013.84, 5.00], ["TopMetal2", 2285.04, 1997.14], ["TopMetal2", 3013.68, 5.00], ["TopMetal2", 3013.68, 1997.14]]
+sources.VDD = [["TopMetal2", 1027.50, 5.00], ["TopMetal2", 1027.50, 1997.14], ["TopMetal2", 2027.34, 5.00], ["TopMetal2", 2315.04, 1997.14], ["TopMetal2", 3027.18, 5.00], ["TopMetal2", 3027.18, 1997.14]]
+sources.VSS = [["TopMetal2", 1012.50, 5.00], ["TopMetal2", 1012.50, 1997.14], ["TopMetal2", 2012.34, 5.00], ["TopMetal2", 2285.04, 1997.14], ["TopMetal2", 3012.18, 5.00], ["TopMetal2", 3012.18, 1997.14]]
 
 # the main rules only, as a release of over 10,000 cells has them
 [decks]

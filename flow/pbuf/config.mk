@@ -32,7 +32,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_TCL)/layer_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 # TopMetal2 holds the ring and straps of 6 um. Signal wires beside them
 # break the kit's wide-metal spacing (TM2.bR, 5 um over a parallel run of
-# 50 um), which the technology LEF does not state, so signals stop below.
+# 50 um). The kit's own technology LEF states it as a spacing table, but
+# the flow's copy, which the router reads, does not, so signals stop below.
 export MAX_ROUTING_LAYER = TopMetal1
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
@@ -49,6 +50,11 @@ export POST_PDN_TCL = $(FLOW_TCL)/top_taps.tcl
 # (run record Release 1.1), so it stands east.
 export TAP_PHY_CLEARANCE = 50.0
 export TAP_MIDDLE_SIDE = east
+# The ring's TopMetal2 sides run side by side for 4 mm and keep TM2.bR's
+# 5 um. A pair of taps at a channel parts to 5 um as well, so that the
+# chip's wires may leave both at full width.
+export RING_SIDE_SPACE = 5.0
+export TAP_PAIR_SPACE = 5.0
 
 # placement
 # At 0.62 the band under the map SRAMs, which also carries the die-wide

@@ -5,7 +5,8 @@
 # outer one, so a VSS stub crosses it through a gap, and VDD is carried
 # across the gap on TopMetal1 with a TopVia2 array at each end, so that its
 # ring stays closed. The south taps and the outer north pairs stand where
-# the channel straps meet the ring. The middle north pair stands where the
+# the channel straps meet the ring, each pair parted to TAP_PAIR_SPACE
+# about its straps. The middle north pair stands where the
 # band straps meet the ring, clear of the RLDRAM PHY that abuts the middle of
 # the north edge (TAP_PHY_CLEARANCE, on the side TAP_MIDDLE_SIDE). The
 # specification's Power grid section states the geometry.
@@ -78,6 +79,76 @@ foreach net_name {VDD VSS} {
   set channels($net_name) [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $channels($net_name)]
 }
 
+# the outer ring side of each edge
+foreach side {south north} {
+  set edge [expr {$side eq "south" ? [$die yMin] : [$die yMax]}]
+  set distance {}
+  foreach net_name {VDD VSS} {
+    lassign $extent($net_name,$side) -> y0 -> y1
+    lappend distance [list [expr {min(abs($y0 - $edge), abs($y1 - $edge))}] $net_name]
+  }
+  lassign [lsort -integer -index 0 $distance] outer_entry inner_entry
+  set outer($side) [lindex $outer_entry 1]
+  set inner($side) [lindex $inner_entry 1]
+}
+
+# The grid generator spaces both ring layers alike, but TopMetal2's sides
+# run side by side over the whole die and need its wide-metal spacing
+# (RING_SIDE_SPACE). The inner side moves toward the core, with the TopVia2
+# arrays on it, since moving the outer one would shorten its stubs below
+# the square over which the rail is fed.
+set side_space [expr {round($::env(RING_SIDE_SPACE) * $dbu)}]
+foreach side {south north} {
+  set net_name $inner($side)
+  set box $ring($net_name,$side)
+  lassign $extent($outer($side),$side) -> outer_y0 -> outer_y1
+  if {$side eq "south"} {
+    set shift [expr {max(0, $outer_y1 + $side_space - [$box yMin])}]
+  } else {
+    set shift [expr {min(0, $outer_y0 - $side_space - [$box yMax])}]
+  }
+  if {$shift == 0} continue
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  set swire [$box getSWire]
+  set moved [odb::dbSBox_create $swire $ring_layer [$box xMin] [expr {[$box yMin] + $shift}] \
+    [$box xMax] [expr {[$box yMax] + $shift}] [$box getWireShapeType]]
+  odb::dbSBox_destroy $box
+  set ring($net_name,$side) $moved
+  set extent($net_name,$side) [tap_box $moved]
+  set vias 0
+  foreach other [[$block findNet $net_name] getSWires] {
+    foreach shape [$other getWires] {
+      if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
+      lassign [$shape getViaXY] x y
+      if {$y != $centre || [[$shape getBlockVia] getTopLayer] ne $ring_layer} continue
+      odb::dbSBox_create $other [$shape getBlockVia] $x [expr {$y + $shift}] [$shape getWireShapeType]
+      odb::dbSBox_destroy $shape
+      incr vias
+    }
+  }
+  # the west and east sides end where the moved side does
+  foreach shape [$swire getWires] {
+    if {[$shape isVia] || [$shape getTechLayer] ne $bridge_layer || [$shape dx] > [$shape dy]} continue
+    if {[$shape xMin] > [$core xMin] && [$shape xMax] < [$core xMax]} continue
+    set y0 [$shape yMin]
+    set y1 [$shape yMax]
+    if {$side eq "south" && $y0 < [$moved yMin]} { set y0 [$moved yMin] }
+    if {$side eq "north" && $y1 > [$moved yMax]} { set y1 [$moved yMax] }
+    if {$y0 == [$shape yMin] && $y1 == [$shape yMax]} continue
+    odb::dbSBox_create $swire $bridge_layer [$shape xMin] $y0 [$shape xMax] $y1 [$shape getWireShapeType]
+    odb::dbSBox_destroy $shape
+  }
+  puts "top_taps.tcl: $net_name ring side on the $side moved [tap_um $shift] um with $vias TopVia2 arrays"
+}
+foreach side {south north} {
+  lassign $extent(VDD,$side) -> vdd_y0 -> vdd_y1
+  lassign $extent(VSS,$side) -> vss_y0 -> vss_y1
+  set space [expr {max($vdd_y0 - $vss_y1, $vss_y0 - $vdd_y1)}]
+  if {$space < $side_space} {
+    utl::error FLW 939 "top_taps.tcl: the ring sides on the $side stand [tap_um $space] um apart, [tap_um $side_space] um needed"
+  }
+}
+
 # the span of the RLDRAM PHY's pins on the north edge
 set phy_x0 {}
 set phy_x1 {}
@@ -136,20 +207,24 @@ foreach side {south north} {
   }
 }
 
-# The outer ring side of each edge, and the gaps that the inner rail's
-# stubs need in it.
-foreach side {south north} {
-  set edge [expr {$side eq "south" ? [$die yMin] : [$die yMax]}]
-  set distance {}
-  foreach net_name {VDD VSS} {
-    lassign $extent($net_name,$side) -> y0 -> y1
-    lappend distance [list [expr {min(abs($y0 - $edge), abs($y1 - $edge))}] $net_name]
-  }
-  lassign [lsort -integer -index 0 $distance] outer_entry inner_entry
-  set outer($side) [lindex $outer_entry 1]
-  set inner($side) [lindex $inner_entry 1]
-  set gaps($side) {}
+# A pair's taps part to TAP_PAIR_SPACE, each moving away from the other by
+# half the shortfall, so that the chip's wires can leave them at full
+# width. The channel straps stay where they are.
+set pair_space [expr {round($::env(TAP_PAIR_SPACE) * $dbu)}]
+set parted {}
+foreach {first second} $taps {
+  lassign $first side first_net a0 a1
+  lassign $second -> second_net b0 b1
+  set space [expr {max($b0 - $a1, $a0 - $b1)}]
+  set shift [expr {max(0, ($pair_space - $space + 1) / 2)}]
+  if {$b0 < $a0} { set shift [expr {-$shift}] }
+  lappend parted [list $side $first_net [expr {$a0 - $shift}] [expr {$a1 - $shift}]] \
+    [list $side $second_net [expr {$b0 + $shift}] [expr {$b1 + $shift}]]
 }
+set taps $parted
+
+# gaps that the inner rail's stubs need in the outer ring side
+foreach side {south north} { set gaps($side) {} }
 foreach tap $taps {
   lassign $tap side net_name x0 x1
   if {$net_name eq $inner($side)} {
@@ -206,6 +281,34 @@ proc tap_cuts {via x y} {
 set cut_layer [[$ring_layer getLowerLayer] getName]
 set cut_space [[$tech findLayer $cut_layer] getSpacing]
 
+# An array's place, moved away from a gap (direction -1 west, 1 east)
+# until its cuts keep the cut spacing to every cut of other arrays on the
+# ring, such as those of a band strap.
+proc tap_clear {via x y existing space direction} {
+  for {set round 0} {$round < 10} {incr round} {
+    set cuts [tap_cuts $via $x $y]
+    set clash {}
+    foreach cut $cuts {
+      foreach other $existing {
+        if {[tap_near $cut $other $space]} { lappend clash $other }
+      }
+    }
+    if {$clash eq {}} {
+      return $x
+    }
+    set left [expr {$x - [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 0}]]}]
+    set right [expr {[tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 2}]] - $x}]
+    if {$direction < 0} {
+      set edge [tcl::mathfunc::min {*}[lmap cut $clash {lindex $cut 0}]]
+      set x [expr {($edge - $space - $right - 10) / 10 * 10}]
+    } else {
+      set edge [tcl::mathfunc::max {*}[lmap cut $clash {lindex $cut 2}]]
+      set x [expr {($edge + $space + $left + 19) / 10 * 10}]
+    }
+  }
+  return $x
+}
+
 # the cuts of the existing TopVia2 arrays of a net
 proc tap_net_cuts {net_name cut_layer} {
   set cuts {}
@@ -241,13 +344,34 @@ foreach side {south north} {
   }
   odb::dbSBox_create $swire $ring_layer $start $ring_y0 $ring_x1 $ring_y1 $shape
 
-  # bridges over the gaps, a via array's length beyond each end, widened
-  # to swallow the rail's own TopMetal1 within spacing of an end
+  # Bridges over the gaps, with a via array beyond each end. An end whose
+  # array would overlap one of the rail's own arrays on the ring (a channel
+  # strap's, once its tap is parted from the strap's centre) takes that
+  # array instead, since two arrays side by side break the cut spacing.
+  # Each bridge is widened to swallow the rail's own TopMetal1 within
+  # spacing of an end.
   set existing [tap_net_cuts $net_name $cut_layer]
+  set y [expr {($ring_y0 + $ring_y1) / 2}]
+  set arrays {}
+  foreach own [$swire getWires] {
+    if {[$own isVia] && [$own getBlockVia] eq $bridge_via && [lindex [$own getViaXY] 1] == $y} {
+      lappend arrays [lindex [$own getViaXY] 0]
+    }
+  }
   foreach gap $gaps($side) {
     lassign $gap g0 g1
-    set b0 [expr {$g0 - $tap_width}]
-    set b1 [expr {$g1 + $tap_width}]
+    set ends {}
+    foreach x [list [expr {$g0 - $tap_width / 2}] [expr {$g1 + $tap_width / 2}]] direction {-1 1} {
+      foreach array_x $arrays {
+        if {abs($array_x - $x) < $tap_width} { set x $array_x }
+      }
+      if {$x ni $arrays} {
+        set x [tap_clear $bridge_via $x $y $existing $cut_space $direction]
+      }
+      lappend ends $x
+    }
+    set b0 [expr {min($g0 - $tap_width, [lindex $ends 0] - $tap_width / 2)}]
+    set b1 [expr {max($g1 + $tap_width, [lindex $ends 1] + $tap_width / 2)}]
     foreach own [$swire getWires] {
       if {[$own isVia] || [$own getTechLayer] ne $bridge_layer} continue
       if {[$own yMin] > $ring_y1 || [$own yMax] < $ring_y0} continue
@@ -260,8 +384,7 @@ foreach side {south north} {
       utl::error FLW 936 "top_taps.tcl: the $side bridge at x [tap_um $b0] to [tap_um $b1] comes within spacing of the other rail's TopMetal1 at [lmap v $clash {tap_um $v}]"
     }
     odb::dbSBox_create $swire $bridge_layer {*}$bridge STRIPE
-    foreach x [list [expr {$g0 - $tap_width / 2}] [expr {$g1 + $tap_width / 2}]] {
-      set y [expr {($ring_y0 + $ring_y1) / 2}]
+    foreach x $ends {
       set cuts [tap_cuts $bridge_via $x $y]
       # an end that already has the same array needs none; any other cut
       # must keep the cut spacing
