@@ -1,0 +1,41 @@
+# metal and active fill of both levels, its density, and the fault test
+
+FILL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PYTHON_EXE ?= python3
+FILL_LEVEL = $(FILL_ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
+FILL_CHECKS ?= $(FILL_ROOT)/build/checks
+
+# filler spacing to the drawing: MFIL_SPACE on Metal1 to Metal5, from timing,
+# at least 0.42; TOPMETAL1_SPACE at least 3.05
+MFIL_SPACE ?= 0.6
+TOPMETAL1_SPACE ?= 3.05
+FILL_JOBS ?= 6
+FILL_OPTIONS = --mfil-space $(MFIL_SPACE) --tm1-space $(TOPMETAL1_SPACE) --jobs $(FILL_JOBS)
+
+.PHONY: fill-slice fill-top density test-fill
+
+fill-slice:
+	$(PYTHON_EXE) $(FILL_ROOT)/scripts/fill.py $(call FILL_LEVEL,pbuf_slice)/6_final.gds pbuf_slice \
+	  $(call FILL_LEVEL,pbuf_slice)/6_filled.gds --level slice $(FILL_OPTIONS)
+
+# the top's slices take the slice's fill before the top is filled round them
+fill-top:
+	$(PYTHON_EXE) $(FILL_ROOT)/scripts/fill.py $(call FILL_LEVEL,pbuf)/6_final.gds pbuf \
+	  $(call FILL_LEVEL,pbuf)/6_filled.gds --level top \
+	  --child-fill pbuf_slice=$(call FILL_LEVEL,pbuf_slice)/6_filled.gds $(FILL_OPTIONS)
+
+# the slice alone is also measured where the top's windows fall across it
+DENSITY_SLICE_LAYERS = Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+DENSITY_PARENT ?= 4039.68x2002.14
+DENSITY_SLICES ?= 35.04,68.04 1034.88,68.04 2034.72,68.04 3034.56,68.04
+density:
+	mkdir -p $(FILL_CHECKS)/density
+	$(PYTHON_EXE) $(FILL_ROOT)/scripts/density.py $(call FILL_LEVEL,pbuf_slice)/6_filled.gds pbuf_slice \
+	  --layers $(DENSITY_SLICE_LAYERS) --parent $(DENSITY_PARENT) $(addprefix --at ,$(DENSITY_SLICES)) \
+	  > $(FILL_CHECKS)/density/pbuf_slice.txt || { cat $(FILL_CHECKS)/density/pbuf_slice.txt; exit 1; }
+	$(PYTHON_EXE) $(FILL_ROOT)/scripts/density.py $(call FILL_LEVEL,pbuf)/6_filled.gds pbuf \
+	  > $(FILL_CHECKS)/density/pbuf.txt || { cat $(FILL_CHECKS)/density/pbuf.txt; exit 1; }
+	cat $(FILL_CHECKS)/density/pbuf_slice.txt $(FILL_CHECKS)/density/pbuf.txt
+
+test-fill:
+	env PYTHON_EXE=$(PYTHON_EXE) $(FILL_ROOT)/tests/fill_faults.sh $(FILL_CHECKS)/tests/fill
