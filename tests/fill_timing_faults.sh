@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+set -u
+if [ $# -ne 4 ]; then
+  echo "usage: fill_timing_faults.sh OUT ODB NETLIST PARASITICS" >&2
+  exit 2
+fi
+out=$1 odb=$2 netlist=$3 parasitics=$4
+here=$(cd "$(dirname "$0")" && pwd)
+root=$here/..
+: "${PNR_EXE:?PNR_EXE is not set}"
+: "${FLOW_HOME:?FLOW_HOME is not set}"
+python=${PYTHON_EXE:-python3}
+export RCX_RULES=${RCX_RULES:-$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules}
+export TECH_LEF=${TECH_LEF:-$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef}
+status=0
+source "$here/judge.sh"
+for file in "$odb" "$netlist" "$parasitics/slow_1p08V_125C.spef" "$parasitics/fast_1p32V_m40C.spef"; do
+  [ -f "$file" ] || { echo "FAIL missing $file"; exit 1; }
+done
+rm -rf "$out"
+mkdir -p "$out"
+
+extract() {
+  local name=$1 rects=$2 message=$3
+  env FILL_ODB="$odb" FILL_RECTS="$rects" FILL_OUT="$out/$name" \
+    "$PNR_EXE" -no_splash -no_init -exit "$root/flow/tcl/fill_extract.tcl" > "$out/$name.log" 2>&1
+  judge "$name" "$message" $?
+}
+
+# converter
+"$python" - "$out/unfilled.gds" <<'EOF'
+import sys
+import klayout.db as db
+layout = db.Layout()
+top = layout.create_cell("pbuf_slice")
+top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 1000, 1000))
+layout.write(sys.argv[1])
+EOF
+"$python" "$root/scripts/fill_rects.py" "$out/unfilled.gds" "$out/unfilled.rects" > "$out/no_fill_in_gds.log" 2>&1
+judge no_fill_in_gds "FAIL .* holds no shape on datatype 22" $?
+
+# extraction
+extract missing_rects "$out/none.rects" "no file $out/none.rects"
+: > "$out/empty.rects"
+extract empty_rects "$out/empty.rects" "does not begin with its units"
+echo "units 1000" > "$out/header.rects"
+extract no_metal "$out/header.rects" "no metal fill in"
+printf 'units 1000\nActiv 0 0 2000 2000\n' > "$out/front.rects"
+extract front_end_only "$out/front.rects" "no metal fill in"
+printf 'units 1000\nMetal9 0 0 2000 2000\n' > "$out/unknown.rects"
+extract unknown_layer "$out/unknown.rects" "fill on Metal9, which is no metal layer"
+
+# timing
+timing() {
+  local name=$1 message=$2
+  shift 2
+  "$@" > "$out/$name.log" 2>&1
+  judge "$name" "$message" $?
+}
+mkdir -p "$out/half"
+cp "$parasitics/slow_1p08V_125C.spef" "$out/half/"
+timing missing_spef "fill_timing: FAIL missing $out/half/fast_1p32V_m40C.spef" \
+  "$root/scripts/fill_timing.sh" "$out/missing_spef" pbuf_slice "$netlist" "$parasitics" "$out/half"
+mkdir -p "$out/bare"
+for corner in slow_1p08V_125C fast_1p32V_m40C; do
+  awk '{ print } /^\*END/ && ++nets == 50 { exit }' "$parasitics/$corner.spef" > "$out/bare/$corner.spef"
+done
+timing bare_spef "loaded nets have no parasitics" \
+  "$root/scripts/fill_timing.sh" "$out/bare_spef" pbuf_slice "$netlist" "$parasitics" "$out/bare"
+printf '#!/bin/sh\nexit 0\n' > "$out/silent_sta"
+chmod +x "$out/silent_sta"
+timing no_report_line "fill_timing: FAIL func slow_1p08V_125C plain has no result" \
+  env STA_EXE="$out/silent_sta" "$root/scripts/fill_timing.sh" "$out/no_report_line" pbuf_slice "$netlist" "$parasitics" "$parasitics"
+exit $status
