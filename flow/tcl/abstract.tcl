@@ -17,9 +17,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # parasitics
 # A routed level is extracted as sign-off extracts it, with the kit's rules
 # and their capacitance scaled by 1.12 at the slow corner and 0.88 at the
-# fast one. A placed level has estimates only.
+# fast one. A placed level has estimates only. With ABSTRACT_FILL_SPEF, a
+# folder of fill_extract.tcl, the routed level takes that folder's SPEF of
+# the corner instead, extracted with the GDS's metal fill grounded.
 set routed [string match 6_* $stage]
-if {$routed} {
+set filled [expr {$routed && [info exists ::env(ABSTRACT_FILL_SPEF)] && $::env(ABSTRACT_FILL_SPEF) ne ""}]
+if {$filled} {
+  set spef $::env(ABSTRACT_FILL_SPEF)/[dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner].spef
+  if {![file isfile $spef]} {
+    utl::error FLW 961 "abstract.tcl: no fill-extracted SPEF $spef"
+  }
+  read_spef $spef
+  set ::clock_tree_built 1
+} elseif {$routed} {
   set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(OBJECTS_DIR)/abstract_$corner.spef
