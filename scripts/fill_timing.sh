@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 set -u
-if [ $# -lt 5 ] || [ $# -gt 6 ]; then
-  echo "usage: fill_timing.sh OUT LEVEL NETLIST PLAIN_PARASITICS FILLED_PARASITICS [SLICE_VIEWS]" >&2
+if [ $# -lt 5 ] || [ $# -gt 7 ]; then
+  echo "usage: fill_timing.sh OUT LEVEL NETLIST PLAIN_PARASITICS FILLED_PARASITICS [SLICE_VIEWS [FILLED_SLICE_VIEWS]]" >&2
   exit 2
 fi
-out=$1 level=$2 netlist=$3 plain=$4 filled=$5 views=${6:-}
+out=$1 level=$2 netlist=$3 plain=$4 filled=$5 views=${6:-} filled_views=${7:-${6:-}}
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 sta=${STA_EXE:-sta}
@@ -24,6 +24,8 @@ declare -A sram_corner=([slow_1p08V_125C]=slow_1p08V_125C [fast_1p32V_m40C]=fast
 declare -A view_corner=([slow_1p08V_125C]=slow [fast_1p32V_m40C]=fast)
 
 # cases: name, corner, early SPEF, late SPEF
+# The top's grounded and floating cases take the slice's views from the
+# filled ones, since a Liberty view has no early and late parasitics.
 slow=slow_1p08V_125C fast=fast_1p32V_m40C
 # Floating fill is bounded, not extracted. Under grounded coupling a net's
 # capacitance with a floating conductor lies between none and that of the
@@ -40,7 +42,9 @@ cases=(
 run() {
   local mode=$1 name=$2 corner=$3 early=$4 late=$5
   local libs="$cells/sg13g2_stdcell_$corner.lib $srams/${sram}_${sram_corner[$corner]}.lib"
-  [ -n "$views" ] && libs="$libs $views/pbuf_slice_${view_corner[$corner]}.lib"
+  local folder=$views
+  [ $name != plain ] && folder=$filled_views
+  [ -n "$folder" ] && libs="$libs $folder/pbuf_slice_${view_corner[$corner]}.lib"
   env FILL_MODE=$mode FILL_CORNER=$corner FILL_CASE=$name FILL_DESIGN=$level \
     FILL_SDC="$root/constraints/$level.sdc" FILL_LIBS="$libs" FILL_NETLIST="$netlist" \
     FILL_EARLY_SPEF="$early" FILL_LATE_SPEF="$late" FILL_REPORTS="$out/${mode}_${corner}_$name" \
