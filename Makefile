@@ -10,6 +10,7 @@ include scripts/checks.mk
 include flow/views.mk
 include scripts/cells.mk
 include scripts/drc.mk
+include scripts/fill.mk
 include scripts/power.mk
 -include tools/bench.mk
 -include model/model.mk
@@ -61,7 +62,7 @@ signoff:
 	signoff run signoff/pbuf.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
-own-checks: check-outputs check-scan check-scan-top check-flat check-ir check-floorplan-figures
+own-checks: check-outputs check-scan check-scan-top check-flat check-fill-timing density check-ir check-floorplan-figures
 
 clean:
 	rm -rf build/*

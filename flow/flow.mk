@@ -76,11 +76,13 @@ place-slice: $(SLICE_NETLIST)
 	$(call place_level,pbuf_slice,$(PLACE_STAGE))
 	$(call slice_views,$(PLACE_STAGE))
 
-# views of the slice for the top from stage $(1), one session per corner
+# views of the slice for the top from stage $(1), one session per corner,
+# with $(2) the folder of its fill-extracted SPEFs once routed and filled
 define slice_views
 	for corner in slow fast typ; do \
 	  $(call ORFS,pbuf_slice,run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(1)) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(1) \
+	    ABSTRACT_FILL_SPEF=$(2)) \
 	    > /dev/null || exit 1; \
 	done
 	ls $(call RESULTS,pbuf_slice)/pbuf_slice.lef $(call RESULTS,pbuf_slice)/pbuf_slice_*.lib
@@ -90,7 +92,7 @@ endef
 # a shorter run ends at.
 ABSTRACT_STAGE ?= $(if $(filter 3_5_place_dp,$(PLACE_STAGE)),6_final,$(PLACE_STAGE))
 abstract-slice:
-	$(call slice_views,$(ABSTRACT_STAGE))
+	$(call slice_views,$(ABSTRACT_STAGE),$(if $(filter 6_final,$(ABSTRACT_STAGE)),$(call RESULTS,pbuf_slice)/fill))
 
 # the whole layout of a level, from its netlist to GDS, with a repair of
 # the routed level on its extracted wires before the final steps; the SDC
@@ -104,9 +106,31 @@ define route_level
 	grep -h -A3 "report_tns\|report_wns\|report_worst_slack" $(call REPORTS,$(1))/6_finish.rpt
 endef
 
+# Fill is drawn into a copy of the routed level's GDS, which sign-off and
+# the top take. Sign-off extracts the database, which holds no fill, so the
+# level is extracted again as sign-off extracts it, with the fill's metal
+# added as wires of the ground net: $(1) level, $(2) slice or top
+PYTHON_EXE ?= python3
+define fill_level
+	$(MAKE) --no-print-directory -f $(PBUF_ROOT)/scripts/fill.mk fill-$(2) \
+	  FILL_BUILD=$(PBUF_BUILD) PYTHON_EXE=$(PYTHON_EXE)
+	mkdir -p $(call RESULTS,$(1))/fill
+	$(PYTHON_EXE) $(PBUF_ROOT)/scripts/fill_rects.py $(call RESULTS,$(1))/6_filled.gds \
+	  $(call RESULTS,$(1))/fill/rects.txt
+	env FILL_DEF=$(call RESULTS,$(1))/6_final.def FILL_LEFS="$(FILL_LEFS_$(1))" RCX_RULES=$(FILL_RULES) \
+	  FILL_RECTS=$(call RESULTS,$(1))/fill/rects.txt FILL_OUT=$(call RESULTS,$(1))/fill \
+	  $(OPEN_EXE) -no_splash -no_init -threads 1 -exit $(PBUF_ROOT)/flow/tcl/fill_extract.tcl \
+	  > $(call RESULTS,$(1))/fill/extract.log 2>&1 || { tail -n 3 $(call RESULTS,$(1))/fill/extract.log; exit 1; }
+	grep -h "^fill_extract.tcl:" $(call RESULTS,$(1))/fill/extract.log
+endef
+FILL_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_LEFS_pbuf_slice = $(LEFS)
+FILL_LEFS_pbuf = $(LEFS) $(call RESULTS,pbuf_slice)/pbuf_slice.lef
+
 route-slice: $(SLICE_NETLIST)
 	$(call route_level,pbuf_slice)
-	$(call slice_views,6_final)
+	$(call fill_level,pbuf_slice,slice)
+	$(call slice_views,6_final,$(call RESULTS,pbuf_slice)/fill)
 
 # a level to global route, where floorplans are judged
 grt-slice: $(SLICE_NETLIST)
@@ -126,6 +150,7 @@ place-top: $(TOP_NETLIST)
 
 route-top: $(TOP_NETLIST)
 	$(call route_level,pbuf)
+	$(call fill_level,pbuf,top)
 
 # horizontal demand across cut lines of a level's global route, and the
 # units that the nets crossing one of them join: the defaults are the

@@ -43,7 +43,9 @@ VIEWS_FILES = $(addprefix $(1)/$(1),.gds .lef .v .pg.v \
 
 VIEWS_SLICE_RESULTS = $(call RESULTS,pbuf_slice)
 VIEWS_TOP_RESULTS = $(call RESULTS,pbuf)
-VIEWS_SOURCES = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(call RESULTS,$(level))/6_final.,odb def gds))
+VIEWS_SOURCES = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(call RESULTS,$(level))/6_final.,odb def) \
+  $(call RESULTS,$(level))/6_filled.gds $(addprefix $(call RESULTS,$(level))/fill/,$(VIEWS_FILL_SPEFS)))
+VIEWS_FILL_SPEFS = slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef
 VIEWS_INPUTS = $(VIEWS_SOURCES) $(addprefix $(VIEWS_SLICE_RESULTS)/pbuf_slice,.lef _slow.lib _typ.lib _fast.lib) \
   $(SDC_pbuf_slice) $(SDC_pbuf)
 
@@ -88,15 +90,17 @@ views:
 	mkdir -p $(addprefix $(VIEWS_DIR)/,$(VIEWS_LEVELS)) $(VIEWS_WORK)
 
 # the slice's abstract and timing views from the flow, and both layouts
+# with their fill
 	cp $(addprefix $(VIEWS_SLICE_RESULTS)/pbuf_slice,.lef _slow.lib _typ.lib _fast.lib) $(VIEWS_DIR)/pbuf_slice/
-	cp $(VIEWS_SLICE_RESULTS)/6_final.gds $(VIEWS_DIR)/pbuf_slice/pbuf_slice.gds
-	cp $(VIEWS_TOP_RESULTS)/6_final.gds $(VIEWS_DIR)/pbuf/pbuf.gds
+	cp $(VIEWS_SLICE_RESULTS)/6_filled.gds $(VIEWS_DIR)/pbuf_slice/pbuf_slice.gds
+	cp $(VIEWS_TOP_RESULTS)/6_filled.gds $(VIEWS_DIR)/pbuf/pbuf.gds
 	$(PYTHON_EXE) $(VIEWS_SCRIPTS)/check_views.py gds $(VIEWS_DIR)/pbuf_slice/pbuf_slice.gds \
 	  $(VIEWS_SLICE_RESULTS)/6_final.def
 	$(PYTHON_EXE) $(VIEWS_SCRIPTS)/check_views.py gds $(VIEWS_DIR)/pbuf/pbuf.gds \
 	  $(VIEWS_TOP_RESULTS)/6_final.def $(VIEWS_SLICE_RESULTS)/6_final.def
 
-# parasitics, then the top's abstract and timing views, one session a corner
+# parasitics with the fill grounded, then the top's abstract and timing
+# views, one session a corner
 	@$(call VIEWS_STEP,pbuf_slice,views_extract.tcl,views_extract)
 	@$(call VIEWS_STEP,pbuf,views_extract.tcl,views_extract)
 	@for corner in $(VIEWS_CORNERS); do \

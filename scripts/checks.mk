@@ -21,7 +21,7 @@ CHECK_SLICE_LEF ?= $(call FLOW_RESULTS,pbuf_slice)/pbuf_slice.lef
 CHECKS = $(CHECKS_ROOT)/scripts
 TESTS = $(CHECKS_ROOT)/tests
 
-.PHONY: check-scan check-scan-top check-outputs check-flat check-flat-placed check-ir \
+.PHONY: check-scan check-scan-top check-outputs check-flat check-flat-placed check-ir check-fill-timing test-fill-timing \
   check-floorplan-figures test-checks test-scan test-outputs test-flat test-ir test-floorplan-figures test-cut
 
 # scan shift: each level's routed netlist, or its placed one before routing
@@ -47,12 +47,25 @@ check-outputs:
 	$(SIMULATE) $(CHECKS_BUILD)/outputs/pbuf_known.log pbuf_known_tb 600 \
 	  $(OUTPUTS_RTL)/*.sv $(TESTS)/pbuf_known_tb.sv
 
-# flat timing of the routed levels, from the sign-off runs
+# flat timing of the routed levels, from the sign-off runs' netlists and
+# each level's SPEFs extracted with its metal fill grounded
 FLAT_TOP_NETLIST ?= $(SIGNOFF_RUNS)/pbuf/layout/final.v
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_RUNS)/pbuf_slice/layout/final.v
+FILL_PARASITICS = $(call FLOW_RESULTS,$(1))/fill
 check-flat:
 	$(CHECKS)/flat_timing.sh $(CHECKS_BUILD)/flat/final $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) \
-	  $(SIGNOFF_RUNS)/pbuf/parasitics $(SIGNOFF_RUNS)/pbuf_slice/parasitics
+	  $(call FILL_PARASITICS,pbuf) $(call FILL_PARASITICS,pbuf_slice)
+
+# each level without fill (sign-off's SPEFs), with its fill grounded, and
+# hold with it floating; the top with the slice's views, which the flow
+# writes from the slice's filled SPEFs
+check-fill-timing:
+	status=0; \
+	$(CHECKS)/fill_timing.sh $(CHECKS_BUILD)/fill_timing/pbuf_slice pbuf_slice $(FLAT_SLICE_NETLIST) \
+	  $(SIGNOFF_RUNS)/pbuf_slice/parasitics $(call FILL_PARASITICS,pbuf_slice) || status=1; \
+	$(CHECKS)/fill_timing.sh $(CHECKS_BUILD)/fill_timing/pbuf pbuf $(FLAT_TOP_NETLIST) \
+	  $(SIGNOFF_RUNS)/pbuf/parasitics $(call FILL_PARASITICS,pbuf) $(call FLOW_RESULTS,pbuf_slice) || status=1; \
+	exit $$status
 
 # the same on the placed levels, with parasitics estimated from placement and
 # ideal clocks; a trial, not a judgement
@@ -96,7 +109,8 @@ check-floorplan-figures:
 	exit $$status
 
 # each check seen to stop on a bad input
-test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures test-views test-cell-kinds test-cut test-antenna
+test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures test-views test-cell-kinds test-cut test-antenna \
+  test-fill test-fill-timing
 
 test-scan:
 	$(TESTS)/scan_faults.sh $(CHECKS_BUILD)/tests/scan $(SCAN_SLICE_NETLIST)
@@ -113,6 +127,10 @@ test-cut:
 
 test-ir:
 	$(TESTS)/ir_faults.sh $(CHECKS_BUILD)/tests/ir
+
+test-fill-timing:
+	$(TESTS)/fill_timing_faults.sh $(CHECKS_BUILD)/tests/fill_timing $(call FLOW_RESULTS,pbuf_slice)/6_final.def \
+	  $(FLAT_SLICE_NETLIST) $(SIGNOFF_RUNS)/pbuf_slice/parasitics
 
 test-floorplan-figures:
 	$(TESTS)/measure_faults.sh $(CHECKS_BUILD)/tests/floorplan $(call FLOW_RESULTS,pbuf_slice)/3_5_place_dp.def \

@@ -16,7 +16,7 @@ drc-extra: $(DRC_EXTRA)/pbuf.toml
 # the stricter antenna deck of the flow notes on the top's merged GDS, which
 # counts a diode only from the metal layer on which it joins a net, and its
 # test on small layouts; about half an hour at the top
-ANTENNA_GDS ?= build/flow/pbuf/results/ihp-sg13g2/pbuf/base/6_final.gds
+ANTENNA_GDS ?= build/flow/pbuf/results/ihp-sg13g2/pbuf/base/6_filled.gds
 .PHONY: antenna-strict test-antenna
 antenna-strict:
 	scripts/antenna_strict.sh build/antenna_strict $(ANTENNA_GDS) pbuf

@@ -2,7 +2,8 @@
 
 FILL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PYTHON_EXE ?= python3
-FILL_LEVEL = $(FILL_ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
+FILL_BUILD ?= $(FILL_ROOT)/build/flow
+FILL_LEVEL = $(FILL_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 FILL_CHECKS ?= $(FILL_ROOT)/build/checks
 
 # filler spacing to the drawing: MFIL_SPACE on Metal1 to Metal5, from timing,
@@ -18,11 +19,10 @@ fill-slice:
 	$(PYTHON_EXE) $(FILL_ROOT)/scripts/fill.py $(call FILL_LEVEL,pbuf_slice)/6_final.gds pbuf_slice \
 	  $(call FILL_LEVEL,pbuf_slice)/6_filled.gds --level slice $(FILL_OPTIONS)
 
-# the top's slices take the slice's fill before the top is filled round them
+# the slices' fill comes with their GDS, which the flow merges into the top
 fill-top:
 	$(PYTHON_EXE) $(FILL_ROOT)/scripts/fill.py $(call FILL_LEVEL,pbuf)/6_final.gds pbuf \
-	  $(call FILL_LEVEL,pbuf)/6_filled.gds --level top \
-	  --child-fill pbuf_slice=$(call FILL_LEVEL,pbuf_slice)/6_filled.gds $(FILL_OPTIONS)
+	  $(call FILL_LEVEL,pbuf)/6_filled.gds --level top $(FILL_OPTIONS)
 
 # the slice alone is also measured where the top's windows fall across it
 DENSITY_SLICE_LAYERS = Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1

@@ -8,7 +8,7 @@ slice = "build/flow/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base"
 [files]
 synth = "build/flow/pbuf/synth/pbuf.v"
 def = "build/flow/pbuf/results/ihp-sg13g2/pbuf/base/6_final.def"
-gds = "build/flow/pbuf/results/ihp-sg13g2/pbuf/base/6_final.gds"
+gds = "build/flow/pbuf/results/ihp-sg13g2/pbuf/base/6_filled.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +25,12 @@ to_ns = "power_to_ns"
 sources.VDD = [["TopMetal2", 1027.50, 5.00], ["TopMetal2", 1027.50, 1997.14], ["TopMetal2", 2027.34, 5.00], ["TopMetal2", 2315.04, 1997.14], ["TopMetal2", 3027.18, 5.00], ["TopMetal2", 3027.18, 1997.14]]
 sources.VSS = [["TopMetal2", 1012.50, 5.00], ["TopMetal2", 1012.50, 1997.14], ["TopMetal2", 2012.34, 5.00], ["TopMetal2", 2285.04, 1997.14], ["TopMetal2", 3012.18, 5.00], ["TopMetal2", 3012.18, 1997.14]]
 
-# the main rules only, as a release of over 10,000 cells has them
+# the main rules only, as a release of over 10,000 cells has them, and the
+# kit's density rules, judged here on the GDS that holds every slice with
+# its fill
 [decks]
 extra_rules = false
+density = true
 
 [[mode]]
 name = "shift"
@@ -85,7 +88,7 @@ model = ["tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 [[macro]]
 name = "pbuf_slice"
 lef = "$slice/pbuf_slice.lef"
-gds = "$slice/6_final.gds"
+gds = "$slice/6_filled.gds"
 lib = { slow = "$slice/pbuf_slice_slow.lib", typical = "$slice/pbuf_slice_typ.lib", fast = "$slice/pbuf_slice_fast.lib" }
 
 # resets

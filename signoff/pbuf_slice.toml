@@ -4,7 +4,7 @@ design = "designs/pbuf_slice.json"
 [files]
 synth = "build/flow/pbuf_slice/synth/pbuf_slice.v"
 def = "build/flow/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base/6_final.def"
-gds = "build/flow/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base/6_final.gds"
+gds = "build/flow/pbuf_slice/results/ihp-sg13g2/pbuf_slice/base/6_filled.gds"
 
 [[mode]]
 name = "func"
@@ -15,6 +15,13 @@ sdc = ["constraints/pbuf_slice.sdc"]
 workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# The kit's density rules are judged at the top. The slice has no
+# TopMetal2 of its own (the top's straps run over it), so the whole-chip
+# minimums would fail here; the project's density measure gives the slice's
+# windows at each place where the top's fall across it.
+[decks]
+density = false
 
 [[mode]]
 name = "shift"

@@ -1,20 +1,21 @@
 #!/usr/bin/env bash
 set -u
 if [ $# -ne 4 ]; then
-  echo "usage: fill_timing_faults.sh OUT ODB NETLIST PARASITICS" >&2
+  echo "usage: fill_timing_faults.sh OUT DEF NETLIST PARASITICS" >&2
   exit 2
 fi
-out=$1 odb=$2 netlist=$3 parasitics=$4
+out=$1 def=$2 netlist=$3 parasitics=$4
 here=$(cd "$(dirname "$0")" && pwd)
 root=$here/..
-: "${PNR_EXE:?PNR_EXE is not set}"
+: "${PDK_ROOT:?PDK_ROOT is not set}"
+open=${OPEN_EXE:-openroad}
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 python=${PYTHON_EXE:-python3}
-export RCX_RULES=${RCX_RULES:-$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules}
-export TECH_LEF=${TECH_LEF:-$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef}
+export RCX_RULES=${RCX_RULES:-$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules}
+export FILL_LEFS="$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
 status=0
 source "$here/judge.sh"
-for file in "$odb" "$netlist" "$parasitics/slow_1p08V_125C.spef" "$parasitics/fast_1p32V_m40C.spef"; do
+for file in "$def" "$netlist" "$parasitics/slow_1p08V_125C.spef" "$parasitics/fast_1p32V_m40C.spef"; do
   [ -f "$file" ] || { echo "FAIL missing $file"; exit 1; }
 done
 rm -rf "$out"
@@ -22,8 +23,8 @@ mkdir -p "$out"
 
 extract() {
   local name=$1 rects=$2 message=$3
-  env FILL_ODB="$odb" FILL_RECTS="$rects" FILL_OUT="$out/$name" \
-    "$PNR_EXE" -no_splash -no_init -exit "$root/flow/tcl/fill_extract.tcl" > "$out/$name.log" 2>&1
+  env FILL_DEF="$def" FILL_RECTS="$rects" FILL_OUT="$out/$name" \
+    "$open" -no_splash -no_init -exit "$root/flow/tcl/fill_extract.tcl" > "$out/$name.log" 2>&1
   judge "$name" "$message" $?
 }
 

@@ -12,10 +12,11 @@ export SYNTH_NETLIST_FILES = $(PBUF_BUILD)/pbuf/synth/pbuf.v
 export SDC_FILE = $(PBUF_ROOT)/constraints/pbuf.sdc
 export PBUF_SDC = $(SDC_FILE)
 
-# corners, SRAM views and the slice's abstract and GDS
+# corners, SRAM views and the slice's abstract and GDS, the latter with
+# the slice's fill
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(SLICE_DIR)/pbuf_slice.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(SLICE_DIR)/6_final.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(SLICE_DIR)/6_filled.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(SLICE_DIR)/pbuf_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_DIR)/pbuf_slice_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(SLICE_DIR)/pbuf_slice_typ.lib

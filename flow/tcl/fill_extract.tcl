@@ -1,10 +1,11 @@
 # Metal fill drawn only into the GDS is unseen by sign-off's extraction, so
-# this script adds it to the routed database as special wires of the ground
-# net and extracts there. The extraction sees such wires as grounded metal:
-# it grounds the couplings to them and they shield neighbours from each
-# other. Fill added with dbFill_create adds less capacitance and shields
-# nothing, so it does not stand for grounded fill.
-foreach name {FILL_ODB FILL_RECTS FILL_OUT RCX_RULES TECH_LEF} {
+# this script adds it to the routed level as special wires of the ground
+# net and extracts there, with sign-off's extractor, rules and cut
+# resistances, from the same DEF. The extraction sees such wires as
+# grounded metal: it grounds the couplings to them and they shield
+# neighbours from each other. Fill added with dbFill_create adds less
+# capacitance and shields nothing, so it does not stand for grounded fill.
+foreach name {FILL_DEF FILL_LEFS FILL_RECTS FILL_OUT RCX_RULES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 941 "fill_extract.tcl: $name is not set"
   }
@@ -12,7 +13,8 @@ foreach name {FILL_ODB FILL_RECTS FILL_OUT RCX_RULES TECH_LEF} {
 # FILL_RECTS of "none" extracts the level without fill, as the reference
 # that the filled SPEFs are compared with.
 set filled [expr {$::env(FILL_RECTS) ne "none"}]
-set files [list $::env(FILL_ODB) $::env(RCX_RULES) $::env(TECH_LEF)]
+set tech_lef [lindex $::env(FILL_LEFS) 0]
+set files [concat $::env(FILL_DEF) $::env(FILL_LEFS) $::env(RCX_RULES)]
 if {$filled} { lappend files $::env(FILL_RECTS) }
 foreach file $files {
   if {![file isfile $file]} {
@@ -22,14 +24,15 @@ foreach file $files {
 set out $::env(FILL_OUT)
 file mkdir $out
 
-read_db $::env(FILL_ODB)
+foreach lef $::env(FILL_LEFS) { read_lef $lef }
+read_def $::env(FILL_DEF)
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 
 # cut resistances
 # The database holds no via resistance, so each cut takes the technology
 # LEF's value, as sign-off sets them.
-set lef [open $::env(TECH_LEF)]
+set lef [open $tech_lef]
 set layer ""
 set cuts {}
 while {[gets $lef line] >= 0} {
@@ -47,7 +50,7 @@ while {[gets $lef line] >= 0} {
 }
 close $lef
 if {[dict size $cuts] == 0} {
-  utl::error FLW 943 "fill_extract.tcl: $::env(TECH_LEF) gives no cut resistance"
+  utl::error FLW 943 "fill_extract.tcl: $tech_lef gives no cut resistance"
 }
 dict for {layer ohms} $cuts { [$tech findLayer $layer] setResistance $ohms }
 
@@ -91,10 +94,6 @@ if {$filled} {
     utl::error FLW 948 "fill_extract.tcl: no metal fill in $::env(FILL_RECTS)"
   }
   puts "fill_extract.tcl: [join [lmap {name count} $added {list $name $count}] {, }] on $ground_name, $skipped front-end shapes left out"
-}
-
-if {[info exists ::env(FILL_DB)] && $::env(FILL_DB) ne ""} {
-  write_db $::env(FILL_DB)
 }
 
 # extraction

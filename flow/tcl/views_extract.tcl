@@ -1,32 +1,23 @@
-# One extraction of the routed level gives the SPEF of every corner. The
-# kit's rules have one model, so the corners differ only in the capacitance
-# unit, scaled by 1.12 at the slow corner and 0.88 at the fast one, as
-# sign-off extracts them.
+# The SPEF of every corner is the level's extraction with its metal fill
+# grounded, as the flow's fill step writes it (fill_extract.tcl): the
+# kit's rules have one model, so the corners differ only in the
+# capacitance unit, scaled by 1.12 at the slow corner and 0.88 at the fast
+# one, as sign-off extracts them.
 set design $::env(DESIGN_NAME)
-set database $::env(VIEWS_RESULTS)/6_final.odb
+set fill $::env(VIEWS_RESULTS)/fill
 set out $::env(VIEWS_LEVEL_DIR)
-if {![file exists $database]} {
-  utl::error FLW 990 "views_extract.tcl: no routed database $database"
-}
 
-foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
-read_db $database
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set raw $::env(OBJECTS_DIR)/views_extracted.spef
-write_spef $raw
-
-set file [open $raw]
-set text [read $file]
-close $file
-foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
-  set scaled $text
-  if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled]} {
-    utl::error FLW 991 "views_extract.tcl: $raw has no capacitance unit of 1 PF"
+foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
+  set spef $fill/$name.spef
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    utl::error FLW 990 "views_extract.tcl: no fill-extracted SPEF $spef"
   }
-  set file [open $out/${design}_$corner.spef w]
-  puts -nonewline $file $scaled
+  set file [open $spef]
+  set text [read $file]
   close $file
+  if {![regexp -line {^\*C_UNIT [0-9.]+ PF$} $text unit]} {
+    utl::error FLW 991 "views_extract.tcl: $spef has no capacitance unit"
+  }
+  file copy -force $spef $out/${design}_$corner.spef
 }
-file delete $raw
-puts "views_extract.tcl: $design, SPEF at slow, typ and fast in $out"
+puts "views_extract.tcl: $design, SPEF with grounded fill at slow, typ and fast in $out"
