@@ -14,7 +14,8 @@ GRID = 5
 
 # layer, passes as (square, pitch, grid offset), width range, space between
 # fillers, and the gap a pass keeps from the squares of those before it
-METAL = [(3.0, 4.0, 0), (1.6, 2.1, 0), (1.0, 1.45, 0), (1.0, 1.45, 0.725)]
+METAL = [(3.0, 4.0, 0)]
+SQUARES = [(3.0, 4.0, 0), (1.6, 2.1, 0), (1.0, 1.45, 0), (1.0, 1.45, 0.725)]
 LAYERS = {
     "Activ": (1, [(3.4, 5.0, 0), (1.4, 1.9, 0), (1.0, 1.45, 0.725)], (1.0, 5.0), 0.42, 0.5),
     "GatPoly": (5, [(2.0, 2.8, 0), (1.0, 1.8, 0)], (0.7, 5.0), 0.8, 0.8),
@@ -22,13 +23,18 @@ LAYERS = {
     "Metal2": (10, METAL, (1.0, 5.0), 0.42, 0.5),
     "Metal3": (30, METAL, (1.0, 5.0), 0.42, 0.5),
     "Metal4": (50, METAL, (1.0, 5.0), 0.42, 0.5),
-    "Metal5": (67, METAL, (1.0, 5.0), 0.42, 0.5),
+    "Metal5": (67, SQUARES, (1.0, 5.0), 0.42, 0.5),
     "TopMetal1": (126, [(8.0, 11.1, 0), (5.0, 8.1, 0)], (5.0, 10.0), 3.0, 3.1),
 }
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 MACRO_METALS = ["Metal1", "Metal2", "Metal3", "Metal4"]
 TRANS = [(26, 0)]
 NWELL = [(31, 0), (32, 0)]
+
+# preferred direction of the metals that take strips after the squares;
+# Metal5 keeps squares only, as strips would take it near the 60% ceiling
+VERTICAL = {"Metal1": False, "Metal2": True, "Metal3": False, "Metal4": True}
+SWAP = db.Trans(db.Trans.M45)
 
 # the margin round a tile holds every square and keep-out that can reach its core
 MARGIN = 25.0
@@ -209,6 +215,60 @@ def squares(area, size, pitch, offset):
     return result.inside(area)
 
 
+def split(low, high, longest, space):
+    """cut a span into the fewest pieces no longer than longest, space apart"""
+    count = -(-(high - low + space) // (longest + space))
+    length = (high - low - (count - 1) * space) // count // GRID * GRID
+    return [(low + i * (length + space), low + i * (length + space) + length) for i in range(count)]
+
+
+def strips(area, vertical, widths, space):
+    """rectangles at least the least width across, laid along the direction"""
+    width, longest = to_dbu(widths[0]), to_dbu(widths[1])
+    space = to_dbu(space)
+    half = width // 2
+    if vertical:
+        area = area.transformed(SWAP)
+
+    # candidates
+    # a point of the area shrunk by half a width in y centres a full-width
+    # rectangle, so each piece of it grown back in y lies inside the area
+    found = []
+    centres = area.sized(0, -half, 2)
+    for piece in centres.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids).each():
+        if not piece.is_box():
+            continue
+        box = piece.bbox()
+        left = -(-box.left // GRID) * GRID
+        right = box.right // GRID * GRID
+        bottom = -(-(box.bottom - half) // GRID) * GRID
+        top = (box.top + half) // GRID * GRID
+        if right - left < width or top - bottom < width:
+            continue
+        for y0, y1 in split(bottom, top, longest, space):
+            for x0, x1 in split(left, right, longest, space):
+                found.append((x0, y0, x1, y1))
+
+    # greedy choice, largest first
+    bucket = longest + space
+    taken = {}
+    chosen = db.Region()
+    found.sort(key=lambda r: (r[2] - r[0]) * (r[3] - r[1]), reverse=True)
+    for x0, y0, x1, y1 in found:
+        if x1 - x0 < width or y1 - y0 < width:
+            continue
+        keys = [(i, j) for i in range((x0 - space) // bucket, (x1 + space) // bucket + 1)
+                for j in range((y0 - space) // bucket, (y1 + space) // bucket + 1)]
+        if any(a < x1 + space and x0 - space < c and b < y1 + space and y0 - space < d
+               for key in keys for a, b, c, d in taken.get(key, ())):
+            continue
+        for key in keys:
+            taken.setdefault(key, []).append((x0, y0, x1, y1))
+        chosen.insert(db.Box(x0, y0, x1, y1))
+    chosen = chosen.inside(area)
+    return chosen.transformed(SWAP) if vertical else chosen
+
+
 def allowed(design, name, window, activ_fill):
     options = design.options
     band = to_dbu(design.band(name))
@@ -250,6 +310,16 @@ def fill_tile(design, core):
             new = squares(area, size, pitch, offset)
             placed += new
             area -= new.sized(to_dbu(gap))
+
+        # strips within the core
+        # strips stay half a space inside the core, so that two tiles never
+        # place them closer than a space across the boundary
+        if name in VERTICAL and not area.is_empty():
+            area &= db.Region(core.enlarged(-to_dbu(space) // 2, -to_dbu(space) // 2))
+            for vertical in (VERTICAL[name], VERTICAL[name], not VERTICAL[name]):
+                new = strips(area, vertical, widths, space)
+                placed += new
+                area -= new.sized(to_dbu(space))
         if name == "Activ":
             activ_fill = placed
         mine = []

@@ -83,6 +83,8 @@ elif fault == "cell":
     top.shapes(layout.layer(1, 22)).insert(db.Box(*um(45, 20.5, 47, 22.5)))
 elif fault == "child":
     layout.cell("inv").shapes(layout.layer(8, 22)).insert(db.Box(*um(2, 1, 4, 3)))
+elif fault == "long":
+    top.shapes(layout.layer(10, 22)).insert(db.Box(*um(60, 150, 61, 155.5)))
 elif fault == "grid":
     top.shapes(layout.layer(50, 22)).insert(db.Box(*um(80.002, 180, 82.002, 182)))
 layout.write(target)
@@ -96,7 +98,7 @@ expect() {
   judge "$name" "$message" $?
 }
 
-for fault in band wire cell child grid; do
+for fault in band wire cell child long grid; do
   plant $fault
 done
 check() {
@@ -106,6 +108,7 @@ expect band "Metal3 filler in the 1.0 um band" check band
 expect wire "Metal2 filler closer than 0.6 um to 10/0" check wire
 expect cell "Activ filler over a placed cell" check cell
 expect child "cell inv layer 8/22 holds 1 shapes, was 0" check child
+expect long "Metal2 filler off its width range" check long
 expect grid "Metal4 filler off its width range or off the grid" check grid
 expect no_top "fill: FAIL $out/chip.gds has no cell nochip" \
   "$python" "$scripts/fill.py" "$out/chip.gds" nochip "$out/x.gds"
