@@ -122,7 +122,33 @@ define fill_level
 	  $(OPEN_EXE) -no_splash -no_init -threads 1 -exit $(PBUF_ROOT)/flow/tcl/fill_extract.tcl \
 	  > $(call RESULTS,$(1))/fill/extract.log 2>&1 || { tail -n 3 $(call RESULTS,$(1))/fill/extract.log; exit 1; }
 	grep -h "^fill_extract.tcl:" $(call RESULTS,$(1))/fill/extract.log
+	env FILL_DEF=$(call RESULTS,$(1))/6_final.def FILL_LEFS="$(FILL_LEFS_$(1))" RCX_RULES=$(FILL_RULES) \
+	  FILL_RECTS=none FILL_OUT=$(call RESULTS,$(1))/fill/plain \
+	  $(OPEN_EXE) -no_splash -no_init -threads 1 -exit $(PBUF_ROOT)/flow/tcl/fill_extract.tcl \
+	  > $(call RESULTS,$(1))/fill/plain.log 2>&1 || { tail -n 3 $(call RESULTS,$(1))/fill/plain.log; exit 1; }
 endef
+
+# Where the filled level misses, on the fill's parasitics (hold with the
+# fill floating included), the routed level is repaired, routed again where
+# it changed, and filled again: $(1) level, $(2) slice or top
+define fill_eco
+	rm -f $(call RESULTS,$(1))/fill/repaired
+	$(call ORFS,$(1),run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_fill_eco \
+	  ECO_FILL=$(call RESULTS,$(1))/fill) > /dev/null
+	grep -h "^eco.tcl:" $(call LOGS,$(1))/6_fill_eco.log
+	if [ -f $(call RESULTS,$(1))/fill/repaired ]; then \
+	  $(MAKE) --no-print-directory -f $(PBUF_ROOT)/flow/flow.mk refill-$(2); \
+	fi
+endef
+
+.PHONY: refill-slice refill-top
+refill-slice:
+	$(call ORFS,pbuf_slice,finish)
+	$(call fill_level,pbuf_slice,slice)
+
+refill-top:
+	$(call ORFS,pbuf,finish)
+	$(call fill_level,pbuf,top)
 FILL_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_LEFS_pbuf_slice = $(LEFS)
 FILL_LEFS_pbuf = $(LEFS) $(call RESULTS,pbuf_slice)/pbuf_slice.lef
@@ -130,6 +156,7 @@ FILL_LEFS_pbuf = $(LEFS) $(call RESULTS,pbuf_slice)/pbuf_slice.lef
 route-slice: $(SLICE_NETLIST)
 	$(call route_level,pbuf_slice)
 	$(call fill_level,pbuf_slice,slice)
+	$(call fill_eco,pbuf_slice,slice)
 	$(call slice_views,6_final,$(call RESULTS,pbuf_slice)/fill)
 
 # a level to global route, where floorplans are judged
@@ -151,6 +178,7 @@ place-top: $(TOP_NETLIST)
 route-top: $(TOP_NETLIST)
 	$(call route_level,pbuf)
 	$(call fill_level,pbuf,top)
+	$(call fill_eco,pbuf,top)
 
 # horizontal demand across cut lines of a level's global route, and the
 # units that the nets crossing one of them join: the defaults are the

@@ -1,5 +1,6 @@
 # repair of the routed level on its extracted wires
-# Run between routing and the final steps. Repair at global routing sees
+# Run between routing and the final steps, and again once the level is
+# filled. Repair at global routing sees
 # estimates only, and a routed wire can come out over a pin's limit. The
 # level is extracted as sign-off extracts it, repaired where the extraction
 # shows a miss, and routed again where cells changed. The routed database
@@ -12,7 +13,18 @@ set_propagated_clock [all_clocks]
 # parasitics by corner
 # the kit's rules, capacitance scaled by 1.12 at the slow corner and 0.88
 # at the fast one
+# After fill (ECO_FILL, a folder of fill_extract.tcl with the fill-free
+# extraction in plain/), setup takes the SPEFs with the fill grounded, and
+# hold at the fast corner the fill-free SPEF for early paths and the
+# grounded one for late ones, which bounds fill left floating.
+set ::fill [expr {[info exists ::env(ECO_FILL)] ? $::env(ECO_FILL) : ""}]
 proc ::read_extraction {} {
+  if {$::fill ne ""} {
+    read_spef -corner slow $::fill/slow_1p08V_125C.spef
+    read_spef -corner fast -min $::fill/plain/fast_1p32V_m40C.spef
+    read_spef -corner fast -max $::fill/fast_1p32V_m40C.spef
+    return
+  }
   set spef $::env(OBJECTS_DIR)/eco.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -39,11 +51,11 @@ proc ::misses {} {
     setup [expr {[sta::worst_slack_cmd max] < 0}] hold [expr {[sta::worst_slack_cmd min] < 0}]
 }
 set before [::misses]
-puts "eco.tcl: misses on the extracted wires: $before"
+puts "eco.tcl: misses on the extracted wires[expr {$::fill ne {} ? { with the fill} : {}}]: $before"
 if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   puts "eco.tcl: nothing to repair"
 } else {
-  file copy -force $results/5_route.odb $results/5_route_unrepaired.odb
+  file copy -force $results/5_route.odb $results/5_route_[expr {$::fill ne {} ? {unfilled} : {unrepaired}}].odb
 
   # repair
   # Only what misses is repaired, without the flow's margins, so that the
@@ -69,12 +81,19 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   global_connect
   check_placement
 
-  ::read_extraction
-  set after [::misses]
-  puts "eco.tcl: misses left after the repair: $after"
-  if {[tcl::mathop::+ {*}[dict values $after]] > 0} {
-    report_check_types -max_slew -max_capacitance -violators
-    report_checks -path_delay min_max -digits 3
+  # The fill's parasitics no longer match the wires, so a filled level is
+  # judged again once its fill is drawn anew.
+  if {$::fill ne ""} {
+    close [open $::fill/repaired w]
+    puts "eco.tcl: repaired on the fill's parasitics, the fill is drawn again"
+  } else {
+    ::read_extraction
+    set after [::misses]
+    puts "eco.tcl: misses left after the repair: $after"
+    if {[tcl::mathop::+ {*}[dict values $after]] > 0} {
+      report_check_types -max_slew -max_capacitance -violators
+      report_checks -path_delay min_max -digits 3
+    }
   }
   orfs_write_db $results/5_route.odb
   orfs_write_sdc $results/5_route.sdc
