@@ -12,7 +12,8 @@ slits) over the die and the deck's windows, the base grid and the strips
 that end on the top and right edges, beside the kit's limits. With --parent
 and --at, the block is measured alone over each window of the parent that
 falls across one of its placements, each share taken over the window's
-overlap with the block.
+overlap with the block; windows that overlap the block over less than a
+quarter of their area are counted and left out.
 usage: density.py GDS TOPCELL [--layers A,B] [--parent WxH --at X,Y ...] [--jobs N]"""
 import argparse
 import multiprocessing
@@ -208,12 +209,21 @@ def main():
         origin = db.Point(round(x / dbu), round(y / dbu))
         parent = db.DBox(0, 0, *options.parent).to_itype(dbu)
         overlaps = []
+        slivers = 0
         for window in deck_windows(parent.to_dtype(dbu)):
-            cut = window.to_itype(dbu).moved(-origin.x, -origin.y) & box
-            if not cut.empty() and cut.area() > 0:
-                overlaps.append(cut)
-        placed.append(((x, y), overlaps))
-    cells = cut_grid(box, windows + deck + [w for _, overlaps in placed for w in overlaps])
+            whole_window = window.to_itype(dbu)
+            cut = whole_window.moved(-origin.x, -origin.y) & box
+            if cut.empty() or cut.area() == 0:
+                continue
+            # A window that takes only a strip of the block is decided by
+            # what lies beside the block, and a share over the strip alone
+            # would judge the block's clear band.
+            if cut.area() < whole_window.area() / 4:
+                slivers += 1
+                continue
+            overlaps.append(cut)
+        placed.append(((x, y), overlaps, slivers))
+    cells = cut_grid(box, windows + deck + [w for _, overlaps, _ in placed for w in overlaps])
 
     jobs = [(kind, name, (c.left, c.bottom, c.right, c.top))
             for kind in ("drawing", "deck") for name in options.layers for c in cells]
@@ -254,9 +264,9 @@ def main():
             line += f"\t{min(shares):.1f}%\t{max(shares):.1f}%\tnone"
         print(line)
 
-    for (x, y), overlaps in placed:
+    for (x, y), overlaps, slivers in placed:
         print(f"density: placed at {x:.2f},{y:.2f} in the parent's {options.parent[0]:.2f} x {options.parent[1]:.2f} um, "
-              f"{len(overlaps)} parent windows across the block")
+              f"{len(overlaps)} parent windows across the block, {slivers} more over under a quarter of their area left out")
         for name in options.layers:
             own = table("deck", name)
             shares = [100 * share(own, cells, w) for w in overlaps]

@@ -8,7 +8,11 @@ FILL_CHECKS ?= $(FILL_ROOT)/build/checks
 
 # filler spacing to the drawing: MFIL_SPACE on Metal1 to Metal5, from timing,
 # at least 0.42; TOPMETAL1_SPACE at least 3.05
-MFIL_SPACE ?= 0.6
+# At 0.8 um each level keeps every metal about 3 points or more above the
+# kit's 35% over the die, and the fill costs the top 0.140 ns of setup and
+# 0.038 ns of hold with floating fill, against 0.162 and 0.046 ns at 0.6 um.
+# At 1.0 um Metal5, which takes squares only, falls under 35% on the slice.
+MFIL_SPACE ?= 0.8
 TOPMETAL1_SPACE ?= 3.05
 FILL_JOBS ?= 6
 FILL_OPTIONS = --mfil-space $(MFIL_SPACE) --tm1-space $(TOPMETAL1_SPACE) --jobs $(FILL_JOBS)
