@@ -4,8 +4,9 @@ Agama-PBUF project checks
 Agama-PBUF is laid out as a top ``pbuf`` holding four copies of the hardened
 slice ``pbuf_slice``. The sign-off command judges each level on its own, so
 what spans both levels, and a few properties of one level that it does not
-measure, are checked by the project's own scripts. Each runs from a make
-target of ``scripts/checks.mk``, stops with a line containing ``FAIL`` and a
+measure, are checked by the project's own scripts. They run from make
+targets of ``scripts/checks.mk``, and those of the fill and density from
+``scripts/fill.mk``. Each check stops with a line containing ``FAIL`` and a
 non-zero exit when it finds a fault or cannot run (a missing tool, file or
 report section, an unparsed line, a crash or a time-out), and is seen to stop
 on a planted fault by a test under ``tests/``. The simulator is named only in
@@ -98,14 +99,17 @@ fails on any instance without a Liberty cell (a slice left as a black box
 among them), reads the top's SPEF and the slice's SPEF once for each of
 ``u_slice0`` to ``u_slice3`` (``read_spef -path``), fails on any loaded net
 without parasitics, and reads ``constraints/pbuf.sdc`` with
-``SIGNOFF_MODE`` set, with clocks propagated. It reads the files that the
-sign-off runs of both levels leave behind:
+``SIGNOFF_MODE`` set, with clocks propagated. It reads the netlists that the
+sign-off runs of both levels leave behind, and the SPEFs that the layout
+flow extracts with each level's metal fill grounded (Layout flow, section
+Fill):
 
 =================================  ===========================================
 input                              file
 =================================  ===========================================
 netlists                           ``build/signoff/LEVEL/layout/final.v``
-parasitics                         ``build/signoff/LEVEL/parasitics/CORNER.spef``
+parasitics                         ``fill/CORNER.spef`` in the level's results
+                                   folder under ``build/flow``
 slow corner                        ``slow_1p08V_125C``, SRAMs at the same
 fast corner                        ``fast_1p32V_m40C``, SRAMs at
                                    ``fast_1p32V_m55C``, the kit's nearest
@@ -113,11 +117,82 @@ fast corner                        ``fast_1p32V_m40C``, SRAMs at
 
 Setup and hold slack must not be negative in ``func`` or ``shift`` at either
 corner. Without parasitics the slack is printed and the check fails as not
-judged. ``make check-flat`` runs it on the sign-off results. ``make
-check-flat-placed`` runs it on the placed netlists with parasitics estimated
-from placement and ideal clocks, as a trial of the script. Recovery and
-removal are counted with setup and hold. Slew, capacitance, pulse width and
-the slices' views against their netlists are not judged.
+judged. ``make check-flat`` runs it on the sign-off netlists and the
+fill-extracted SPEFs. ``make check-flat-placed`` runs it on the placed
+netlists with parasitics estimated from placement and ideal clocks, as a
+trial of the script. Recovery and removal are counted with setup and hold.
+Slew, capacitance, pulse width and the slices' views against their
+netlists are not judged, nor is fill left floating, which the fill timing
+check bounds at each level.
+
+Timing with fill
+----------------
+
+Sign-off times each level from its database, which holds no metal fill.
+``scripts/fill_timing.sh`` times one level in sta with the SPEFs of the
+layout flow's fill step beside sign-off's own, one session for each mode,
+corner and case. A session reads the kit's cell Liberty and the SRAM's at
+the corner (at -55 C for the fast corner), at the top also the slice's
+timing views, then the level's sign-off netlist and the case's SPEFs, with
+separate early and late files where the case has them. It fails on any
+loaded net without parasitics, then reads the level's SDC with
+``SIGNOFF_MODE`` set and clocks propagated, as sign-off applies it, and
+times with on-chip variation and with recovery, removal and clock-gating
+checks. It fails when no path is constrained.
+
+=========  =======  =====  =======================  =======================
+case       corner   check  early paths              late paths
+=========  =======  =====  =======================  =======================
+plain      slow     setup  sign-off's SPEF          sign-off's SPEF
+grounded   slow     setup  fill grounded            fill grounded
+plain      fast     hold   sign-off's SPEF          sign-off's SPEF
+grounded   fast     hold   fill grounded            fill grounded
+floating   fast     hold   sign-off's SPEF          fill grounded
+=========  =======  =====  =======================  =======================
+
+The floating case bounds fill that is left floating, as the layout flow's
+notes explain (Layout flow, section Fill). Each case runs in ``func`` and
+``shift``, the five cases of a mode in parallel, each session with a
+time-out of 30 minutes.
+
+The script writes one table, ``table.txt`` in its output folder, with the
+worst and total negative slack of each mode and case and the change of the
+worst slack against the plain case (``dWNS``). The reports of each session
+(``setup.rpt``, ``hold.rpt`` and ``annotation.rpt``) stand in a folder of
+their own beside it. The check fails on a session that fails or prints no
+result line, on a loaded net without parasitics, on negative slack in any
+row, on a missing file or timer, on an unknown level and on a top without
+the slice's views.
+
+At the top the slices are read by their timing views. A sixth argument
+names the folder of the views for the plain case and a seventh that for the
+filled cases, which defaults to the sixth. A view holds no separate early
+and late parasitics, so the slice's floating bound is judged in the slice's
+own run. ``make check-fill-timing`` times the slice from
+``build/signoff/pbuf_slice/parasitics`` and the flow's ``fill`` folder, and
+then the top in the same way, with the flow's slice views, which are written
+from the slice's fill-extracted SPEFs, in every case. It fails when either
+level fails, and writes under ``build/checks/fill_timing/LEVEL``.
+
+``make test-fill-timing`` runs ``tests/fill_timing_faults.sh`` on the
+routed slice's DEF, the slice's sign-off netlist and sign-off's SPEFs. It
+plants nine faults in the converter, the extraction and the timing:
+
+======================================  ======================================
+fault                                   where the check stops
+======================================  ======================================
+GDS without fill                        ``fill_rects.py`` finds no shape
+                                        on datatype 22
+fill list missing                       ``fill_extract.tcl`` finds no file
+fill list empty                         the missing units header
+fill list with its header alone         no metal fill in the list
+fill list with Activ alone              no metal fill in the list
+fill on an unknown layer (Metal9)       no metal layer of the database
+fast SPEF missing                       ``fill_timing.sh`` names the
+                                        missing file
+SPEF cut after 50 nets                  loaded nets without parasitics
+timer that prints no result             no result for the first session
+======================================  ======================================
 
 Drop and current density
 ------------------------
@@ -312,6 +387,114 @@ rail to have the number of pins given (six). It stops on a polygon or via in
 a pin or obstruction, which it does not read, on an unparsed rectangle and
 on a missing file or layer.
 
+Metal and active fill
+---------------------
+
+``scripts/fill.py`` checks every GDS that it fills against the GDS that it
+read, and the layout flow's fill step stops on any finding. With
+``--check-only`` it checks an existing output without filling. The check
+has two parts.
+
+The first compares the cells. No cell may be added or removed, each cell
+must hold the same number of instances and of shapes on every layer, and
+only the top cell may gain shapes, on datatype 22 of a filled layer.
+Fill in a child cell therefore fails, as does any change to the drawing.
+
+The second works on the top cell's fillers in tiles of 300 um, in parallel,
+each filler judged in the tile that holds its centre. A filler fails when:
+
+- its sides fall outside its layer's range or its corners off the 5 nm grid,
+- it touches or overlaps another filler, or comes closer to one than the
+  layer's space,
+- it lies in the clear band inside the outline, over a block or the band
+  round it, over a placed cell (Activ and GatPoly) or over a macro (Metal1
+  to Metal4),
+- it overlaps a layer that it must keep clear of or comes closer to one
+  than the clearance, or, on Activ, crosses a well's edge or lies inside a
+  well closer than 1.0 um to its edge,
+- it is GatPoly fill within 1.1 um of Activ fill.
+
+The ranges, spaces and clearances are those of the layout flow's notes
+(Layout flow, section Fill). The check also fails when the top cell holds
+no filler at all. Each finding is printed as a ``fill: FAIL`` line with its
+count, and a pass prints the number of fillers and the metal and TopMetal1
+spaces used. ``fill.py`` stops before filling on a missing file or top
+cell, an unknown layer, a metal space under the kit's 0.42 um and a
+TopMetal1 space under 3.05 um.
+
+``make test-fill`` runs ``tests/fill_faults.sh``. It builds a small top
+(``chip``, 200 x 200 um) with three placed cells, a block of 60 um, a
+Metal2 and a Metal3 wire and a TopMetal1 stripe, and fills it as a top in
+tiles of 100 um at ``fill.py``'s default metal space of 0.6 um. That fill
+must pass the check, or the test stops. Each fault is then planted in a
+copy of the filled top and checked with ``--check-only``:
+
+=====================================  ========================================
+fault                                  where the check stops
+=====================================  ========================================
+Metal3 filler in the band              Metal3 filler in the 1.0 um band
+Metal2 filler 0.3 um beside a wire     Metal2 filler closer than 0.6 um to
+                                       ``10/0``
+Activ filler over a placed cell        Activ filler over a placed cell
+Metal1 filler in a child cell (inv)    ``inv``'s layer ``8/22`` holds a shape
+Metal2 filler 1.0 x 5.5 um             off its width range
+Metal4 filler 2 nm off the grid        off its width range or off the grid
+top cell not in the GDS                no such cell
+GDS missing                            no file
+metal fill space of 0.3 um             under the kit's 0.42 um
+=====================================  ========================================
+
+The same test measures a bare die of 820 um with every layer but
+TopMetal2 and Activ fill over half of it, placed twice in a parent of
+1,700 x 900 um, and expects the density measure to give the placed
+figures. It then expects the measure to stop on the missing TopMetal2 when
+all layers are asked for, and on a missing GDS.
+
+Density
+-------
+
+``scripts/density.py`` measures the layer density of a GDS's top cell,
+with every shape under it, and prints two tables. The first takes each
+layer's drawing (datatype 0) over the outline, the top cell's bounding box,
+and gives its least and greatest share over the windows of 800 x 800 um,
+stepped by 400 um from the lower left corner, that lie wholly inside the
+outline. The second counts as the kit's density deck does, Activ with its
+fill and mask, GatPoly with its fill and each metal with its fill less its
+slits. It takes the share over the die and over the windows as the deck
+places them, the same grid of windows with the strips of windows that end
+on the top and right edges, keeping those that lie inside the die. Each
+figure stands beside the kit's limit with ``pass`` or ``FAIL``:
+
+=====================  ===============  ===============
+layer                  die              window
+=====================  ===============  ===============
+Activ                  35% to 55%       25% to 65%
+GatPoly                at least 15%     none
+Metal1 to Metal5       35% to 60%       25% to 75%
+TopMetal1, TopMetal2   25% to 70%       none
+=====================  ===============  ===============
+
+With ``--parent WIDTHxHEIGHT`` and one ``--at X,Y`` for each placement, a
+block is measured alone over each window of the parent, as the deck places
+them, that falls across one of its placements. Each share is taken over the
+window's overlap with the block and held to the window limits. Windows that
+overlap the block over less than a quarter of their area are counted and
+left out, because their density is decided by what lies beside the block,
+and a share over the strip alone would judge the block's clear band. The
+areas are taken once for each cell of a grid cut at every window edge, in
+six parallel jobs.
+
+The last line gives the number of figures outside the kit's limits. The
+measure does not fail on such a figure, since the kit's deck judges density
+in the top's sign-off. It stops on a missing file or top cell, an unknown
+layer, a layer that is missing or holds no shape, an outline without a
+whole window, and ``--parent`` or ``--at`` given without the other.
+
+``make density`` measures the slice's ``6_filled.gds`` on every layer but
+TopMetal2, which the slice does not have, over the top's die at the four
+slices' places, and then the top's ``6_filled.gds`` on all layers. It writes ``pbuf_slice.txt`` and ``pbuf.txt`` under
+``build/checks/density`` and prints both.
+
 Strict antenna deck
 -------------------
 
@@ -326,8 +509,8 @@ and a layer's area counts as 0 from the layer on which a diode of more than
 layers' area. The script checks that each edit took, runs the copy on a
 GDS, and ends 1 on any marker and 2 when it cannot run (a missing file, a
 deck that stops or writes no report, a report without the Ant.b rules).
-``make antenna-strict`` runs it on the top's merged GDS, in about half an
-hour.
+``make antenna-strict`` runs it on the top's filled GDS (``6_filled.gds``,
+with the slices merged in), in about half an hour.
 
 Cut-line demand
 ---------------
@@ -357,7 +540,11 @@ target                          what it does
                                 placed, on the routed netlists once routed
 ``check-scan-top``              scan shift of the top
 ``check-outputs``               control outputs after reset, on the RTL
-``check-flat``                  flat timing from the sign-off results
+``check-flat``                  flat timing from the sign-off netlists and
+                                the fill-extracted SPEFs
+``check-fill-timing``           timing of each level without fill, with the
+                                fill grounded and with it floating
+``density``                     density tables of both filled levels
 ``check-flat-placed``           flat timing of the placed levels, a trial
 ``check-ir``                    drop and current density from the sign-off
                                 results
@@ -370,6 +557,12 @@ target                          what it does
                                 top's global route, and their units
 ``test-checks``                 every test below
 ==============================  ==============================================
+
+``make own-checks`` runs ``check-outputs``, ``check-scan``,
+``check-scan-top``, ``check-flat``, ``check-fill-timing``, ``density``,
+``check-ir`` and ``check-floorplan-figures``, and ``make signoff`` runs it
+after the sign-off runs of both levels. The fill check itself runs inside
+the layout flow's fill step (``fill-slice``, ``fill-top``).
 
 Tests of the checks
 -------------------
@@ -421,4 +614,14 @@ target                      faults
                             diode (both flag Ant.b_Metal1), the kit's deck on
                             the Metal2 case (passes, so the case shows the
                             difference) and a missing layout
+``test-fill``               on a small filled top (passes): a filler in the
+                            band, by a wire, over a cell, in a child cell,
+                            off the grid and 5.5 um long, a missing top cell
+                            and file, and a metal space under 0.42 um. The
+                            density measure on a bare die (passes), with a
+                            missing layer and a missing file
+``test-fill-timing``        on the routed slice: a GDS without fill, a fill
+                            list missing, empty, without metal, with front-end
+                            fill alone or on an unknown layer, a missing SPEF,
+                            a cut SPEF and a timer that prints no result
 ==========================  ==================================================
