@@ -43,3 +43,12 @@ density:
 
 test-fill:
 	env PYTHON_EXE=$(PYTHON_EXE) $(FILL_ROOT)/tests/fill_faults.sh $(FILL_CHECKS)/tests/fill
+
+# close-ups of the filled top: Metal2 at the north-east corner of the first
+# slice and the top of the channel beside it, Metal4 in that channel
+FILL_IMAGE = $(PYTHON_EXE) $(FILL_ROOT)/scripts/fill_images.py $(call FILL_LEVEL,pbuf)/6_filled.gds pbuf \
+  $(FILL_BUILD)/fill_$(1).png --area $(2) --layer $(3)
+.PHONY: fill-images
+fill-images:
+	$(call FILL_IMAGE,corner,955 1565 1055 1650,10)
+	$(call FILL_IMAGE,channel,990 700 1050 750,50)
