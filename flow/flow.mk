@@ -130,11 +130,15 @@ endef
 
 # Where the filled level misses, on the fill's parasitics (hold with the
 # fill floating included), the routed level is repaired, routed again where
-# it changed, and filled again: $(1) level, $(2) slice or top
+# it changed, and filled again: $(1) level, $(2) slice or top. The margins
+# keep setup and hold with fill clear of zero in the flat top too.
+FILL_SETUP_MARGIN ?= 0.3
+FILL_HOLD_MARGIN ?= 0.02
 define fill_eco
 	rm -f $(call RESULTS,$(1))/fill/repaired
 	$(call ORFS,$(1),run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_fill_eco \
-	  ECO_FILL=$(call RESULTS,$(1))/fill) > /dev/null
+	  ECO_FILL=$(call RESULTS,$(1))/fill ECO_SETUP_MARGIN=$(FILL_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(FILL_HOLD_MARGIN)) > /dev/null
 	grep -h "^eco.tcl:" $(call LOGS,$(1))/6_fill_eco.log
 	if [ -f $(call RESULTS,$(1))/fill/repaired ]; then \
 	  $(MAKE) --no-print-directory -f $(PBUF_ROOT)/flow/flow.mk refill-$(2); \

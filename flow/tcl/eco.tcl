@@ -46,9 +46,14 @@ proc ::read_extraction {} {
 
 # misses as sign-off counts them: slew and capacitance over their limits,
 # negative setup or hold slack
+# After fill the margins are ECO_SETUP_MARGIN and ECO_HOLD_MARGIN, since
+# sign-off times the level without its fill, and the flat top adds paths
+# across the slices' edges.
+set ::setup_margin [expr {$::fill ne "" && [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set ::hold_margin [expr {$::fill ne "" && [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 proc ::misses {} {
   dict create electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
-    setup [expr {[sta::worst_slack_cmd max] < 0}] hold [expr {[sta::worst_slack_cmd min] < 0}]
+    setup [expr {[sta::worst_slack_cmd max] < $::setup_margin}] hold [expr {[sta::worst_slack_cmd min] < $::hold_margin}]
 }
 set before [::misses]
 puts "eco.tcl: misses on the extracted wires[expr {$::fill ne {} ? { with the fill} : {}}]: $before"
@@ -63,8 +68,11 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   remove_fillers
   global_route -start_incremental
   if {[dict get $before electrical]} { repair_design -match_cell_footprint -verbose }
-  if {[dict get $before setup]} { repair_timing -setup -setup_margin 0 -match_cell_footprint -verbose }
-  if {[dict get $before hold]} { repair_timing -hold -hold_margin 0 -match_cell_footprint -verbose }
+  # Once filled, cells may change size too, since a weak driver on a long
+  # wire gains most from it.
+  set footprint [expr {$::fill eq "" ? "-match_cell_footprint" : ""}]
+  if {[dict get $before setup]} { repair_timing -setup -setup_margin $::setup_margin {*}$footprint -verbose }
+  if {[dict get $before hold]} { repair_timing -hold -hold_margin $::hold_margin {*}$footprint -verbose }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
