@@ -279,6 +279,8 @@ def main():
             else:
                 print(f"density: at {x:.2f},{y:.2f} {name}\t{min(shares):.1f}%\t{max(shares):.1f}%\tnone")
     print(f"density: {outside} figures outside the kit's limits")
+    if outside:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

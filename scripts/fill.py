@@ -456,8 +456,24 @@ def check_tile(design, core):
     return faults
 
 
+def digest(shapes):
+    """an order-free digest of a cell's shapes on one layer: count and hash sum"""
+    total = 0
+    count = 0
+    for shape in shapes.each():
+        total = (total + hash(shape.to_s())) & 0xFFFFFFFFFFFFFFFF
+        count += 1
+    return count, total
+
+
+def placements(cell):
+    """a cell's instances by master and placement, in a fixed order"""
+    return sorted(f"{i.cell.name} {i.dcplx_trans} {i.na} {i.nb} {i.da} {i.db}" for i in cell.each_inst())
+
+
 def structure(before, after, options):
-    """every cell as it was, with filler added only to the top cell's filler layers"""
+    """every cell's instances and shapes as they were, with filler added only
+    to the top cell's filler layers"""
     faults = []
     new_cells = {cell.name for cell in after.each_cell()} - {cell.name for cell in before.each_cell()}
     if new_cells:
@@ -470,18 +486,21 @@ def structure(before, after, options):
             continue
         if cell.child_instances() != other.child_instances():
             faults.append(f"cell {cell.name} holds {other.child_instances()} instances, was {cell.child_instances()}")
+        if placements(cell) != placements(other):
+            faults.append(f"cell {cell.name} has instances moved or changed")
         counts = {}
         for info in before.layer_infos():
-            counts[(info.layer, info.datatype)] = [cell.shapes(before.layer(info)).size(), 0]
+            counts[(info.layer, info.datatype)] = [digest(cell.shapes(before.layer(info))), (0, 0)]
         for info in after.layer_infos():
-            counts.setdefault((info.layer, info.datatype), [0, 0])[1] = other.shapes(after.layer(info)).size()
+            counts.setdefault((info.layer, info.datatype), [(0, 0), (0, 0)])[1] = digest(other.shapes(after.layer(info)))
         for pair, (was, now) in sorted(counts.items()):
             if was == now:
                 continue
-            if cell.name == options.top and pair in fill_layers and now > was:
+            if cell.name == options.top and pair in fill_layers and was[0] == 0:
                 continue
             where = "the top cell" if cell.name == options.top else f"cell {cell.name}"
-            faults.append(f"{where} layer {pair[0]}/{pair[1]} holds {now} shapes, was {was}")
+            change = f"holds {now[0]} shapes, was {was[0]}" if now[0] != was[0] else f"has its {now[0]} shapes changed"
+            faults.append(f"{where} layer {pair[0]}/{pair[1]} {change}")
     return faults
 
 
@@ -509,8 +528,9 @@ def check(options):
         print(f"fill: FAIL {text}")
     if faults:
         sys.exit(1)
-    print(f"fill: pass {options.output}: {shapes} fillers, each layer's rules, band, footprints and spacings "
-          f"(metal {options.mfil_space} um, TopMetal1 {options.tm1_space} um) hold, cells unchanged "
+    print(f"fill: pass {getattr(options, 'shown', options.output)}: {shapes} fillers, each layer's rules, band, "
+          f"footprints and spacings (metal {options.mfil_space} um, TopMetal1 {options.tm1_space} um) hold, "
+          f"every cell's shapes and instances unchanged "
           f"({time.time() - started:.0f} s)")
 
 
@@ -540,11 +560,23 @@ def fill(options):
 
 def main():
     options = arguments()
-    if not options.check_only:
-        fill(options)
-    elif not os.path.isfile(options.output):
-        stop(f"no file {options.output}")
+    if options.check_only:
+        if not os.path.isfile(options.output):
+            stop(f"no file {options.output}")
+        check(options)
+        return
+
+    # The output appears only once checked, so that a fill that fails its
+    # check leaves no GDS for later steps to take.
+    final = options.output
+    if os.path.exists(final):
+        os.remove(final)
+    root, extension = os.path.splitext(final)
+    options.output = root + ".part" + extension
+    options.shown = final
+    fill(options)
     check(options)
+    os.replace(options.output, final)
 
 
 if __name__ == "__main__":

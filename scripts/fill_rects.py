@@ -46,7 +46,7 @@ def main():
                 boxes = [shape.box]
             else:
                 polygon = shape.polygon
-                if not polygon.is_manhattan():
+                if not polygon.is_rectilinear():
                     fail(f"{name} fill shape at {polygon.bbox()} is not rectilinear")
                 boxes = [piece.bbox() for piece in db.Region(polygon).decompose_trapezoids(db.Polygon.TD_htrapezoids)]
             for box in boxes:

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] annotation.tcl]
 proc need {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "flat_timing: FAIL $name is not set"
@@ -66,25 +67,7 @@ if {$top_spef eq "none" || $slice_spef eq "none"} {
   set judged 1
   read_spef $top_spef
   foreach slice $slices { read_spef -path $slice $slice_spef }
-  report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
-  set bare {}
-  foreach line [split [read [open $reports/annotation.rpt]] "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    if {[set pin [get_pins -quiet $name]] ne ""} {
-      set net [get_nets -quiet -of_objects $pin]
-    } elseif {[get_ports -quiet $name] ne ""} {
-      set net [get_nets -quiet $name]
-    } else {
-      error "flat_timing: FAIL unparsed line in the annotation report: $line"
-    }
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-      lappend bare $name
-    }
-  }
-  if {[llength $bare]} {
-    error "flat_timing: FAIL [llength $bare] loaded nets have no parasitics, such as the one driven by [lindex $bare 0]"
-  }
+  check_annotation flat_timing $reports/annotation.rpt
 }
 
 # constraints of the mode

@@ -87,6 +87,13 @@ elif fault == "long":
     top.shapes(layout.layer(10, 22)).insert(db.Box(*um(60, 150, 61, 155.5)))
 elif fault == "grid":
     top.shapes(layout.layer(50, 22)).insert(db.Box(*um(80.002, 180, 82.002, 182)))
+elif fault == "moved":
+    wires = top.shapes(layout.layer(30, 0))
+    wire = next(iter(wires.each()))
+    wires.replace(wire, db.Box(*um(5, 101, 195, 101.3)))
+elif fault == "placed":
+    instance = next(i for i in top.each_inst() if i.cell.name == "inv")
+    instance.transform(db.Trans(db.Vector(*um(0, 3.78))))
 layout.write(target)
 EOF
 }
@@ -98,7 +105,7 @@ expect() {
   judge "$name" "$message" $?
 }
 
-for fault in band wire cell child long grid; do
+for fault in band wire cell child long grid moved placed; do
   plant $fault
 done
 check() {
@@ -110,22 +117,27 @@ expect cell "Activ filler over a placed cell" check cell
 expect child "cell inv layer 8/22 holds 1 shapes, was 0" check child
 expect long "Metal2 filler off its width range" check long
 expect grid "Metal4 filler off its width range or off the grid" check grid
+expect moved "the top cell layer 30/0 has its 1 shapes changed" check moved
+expect placed "cell chip has instances moved or changed" check placed
 expect no_top "fill: FAIL $out/chip.gds has no cell nochip" \
   "$python" "$scripts/fill.py" "$out/chip.gds" nochip "$out/x.gds"
 expect no_file "fill: FAIL no file $out/none.gds" \
   "$python" "$scripts/fill.py" "$out/none.gds" chip "$out/x.gds"
 expect small_space "fill: FAIL metal fill space 0.3" fill "$out/chip.gds" chip "$out/x.gds" --mfil-space 0.3
 
-# density: the bare die is measured, a missing layer or file stops
+# density: the bare die is measured and fails the kit's limits, a missing
+# layer or file stops
 density() {
   "$python" "$scripts/density.py" "$out/die.gds" die "$@" --jobs 2
 }
-if density --layers Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 \
-  --parent 1700x900 --at 10,40 --at 850,40 > "$out/density.log" 2>&1 &&
-  grep -q "density: at 850.00,40.00 Metal2" "$out/density.log"; then
+density --layers Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1 \
+  --parent 1700x900 --at 10,40 --at 850,40 > "$out/density.log" 2>&1
+result=$?
+if [ $result -ne 0 ] && grep -q "density: at 850.00,40.00 Metal2" "$out/density.log" &&
+  grep -q "figures outside the kit's limits" "$out/density.log"; then
   echo "pass density: $(grep -m 1 'figures outside' "$out/density.log")"
 else
-  echo "FAIL density: the bare die was not measured (see $out/density.log)"
+  echo "FAIL density: the bare die was not measured, or passed (exit $result, see $out/density.log)"
   status=1
 fi
 expect no_layer "density: FAIL $out/die.gds has no layer TopMetal2 (134/0)" density

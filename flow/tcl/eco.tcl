@@ -4,7 +4,8 @@
 # estimates only, and a routed wire can come out over a pin's limit. The
 # level is extracted as sign-off extracts it, repaired where the extraction
 # shows a miss, and routed again where cells changed. The routed database
-# before the repair is kept as 5_route_unrepaired.odb.
+# before the repair is kept as 5_route_unrepaired.odb, and before the
+# repair with fill as 5_route_fill_unrepaired.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set results $::env(RESULTS_DIR)
@@ -60,7 +61,7 @@ puts "eco.tcl: misses on the extracted wires[expr {$::fill ne {} ? { with the fi
 if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   puts "eco.tcl: nothing to repair"
 } else {
-  file copy -force $results/5_route.odb $results/5_route_[expr {$::fill ne {} ? {unfilled} : {unrepaired}}].odb
+  file copy -force $results/5_route.odb $results/5_route_[expr {$::fill ne {} ? {fill_unrepaired} : {unrepaired}}].odb
 
   # repair
   # Only what misses is repaired, without the flow's margins, so that the
@@ -89,8 +90,9 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   global_connect
   check_placement
 
-  # The fill's parasitics no longer match the wires, so a filled level is
-  # judged again once its fill is drawn anew.
+  # The fill's parasitics no longer match the wires, so the level is
+  # filled and extracted again, and the project's timing with fill judges
+  # it; the repair does not run a second time.
   if {$::fill ne ""} {
     close [open $::fill/repaired w]
     puts "eco.tcl: repaired on the fill's parasitics, the fill is drawn again"

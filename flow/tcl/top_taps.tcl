@@ -222,6 +222,12 @@ foreach {first second} $taps {
     [list $side $second_net [expr {$b0 + $shift}] [expr {$b1 + $shift}]]
 }
 set taps $parted
+foreach tap $taps {
+  lassign $tap side net_name x0 x1
+  if {$side eq "north" && $x1 > $phy_x0 - $clearance && $x0 < $phy_x1 + $clearance} {
+    utl::error FLW 940 "top_taps.tcl: the $net_name tap at x [tap_um $x0] to [tap_um $x1] comes within [tap_um $clearance] um of the PHY's pins"
+  }
+}
 
 # gaps that the inner rail's stubs need in the outer ring side
 foreach side {south north} { set gaps($side) {} }
