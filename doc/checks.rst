@@ -396,9 +396,12 @@ read, and the layout flow's fill step stops on any finding. With
 has two parts.
 
 The first compares the cells. No cell may be added or removed, each cell
-must hold the same number of instances and of shapes on every layer, and
-only the top cell may gain shapes, on datatype 22 of a filled layer.
-Fill in a child cell therefore fails, as does any change to the drawing.
+must hold the same instances in the same places and the same shapes on
+every layer (compared by count and by a digest of every shape), and only
+the top cell may gain shapes, on datatype 22 of a filled layer that held
+none. Fill in a child cell therefore fails, as does any change to the
+drawing. The output GDS is written under a temporary name and moved into
+place only once the check passes, so a failed fill leaves no output.
 
 The second works on the top cell's fillers in tiles of 300 um, in parallel,
 each filler judged in the tile that holds its centre. A filler fails when:
@@ -442,13 +445,18 @@ Metal4 filler 2 nm off the grid        off its width range or off the grid
 top cell not in the GDS                no such cell
 GDS missing                            no file
 metal fill space of 0.3 um             under the kit's 0.42 um
+a top cell's wire moved, its count     the top cell's layer has its shapes
+kept                                   changed
+a placed cell moved                    the cell has instances moved or
+                                       changed
 =====================================  ========================================
 
-The same test measures a bare die of 820 um with every layer but
-TopMetal2 and Activ fill over half of it, placed twice in a parent of
-1,700 x 900 um, and expects the density measure to give the placed
-figures. It then expects the measure to stop on the missing TopMetal2 when
-all layers are asked for, and on a missing GDS.
+The same test measures a bare die of 820 um covered on every layer but
+TopMetal2, with Activ fill over half of it, placed twice in a parent of
+1,700 x 900 um, and expects the density measure to give the placed figures
+and to fail on the layers over their maximum. It then expects the measure
+to stop on the missing TopMetal2 when all layers are asked for, and on a
+missing GDS.
 
 Density
 -------
@@ -484,15 +492,17 @@ and a share over the strip alone would judge the block's clear band. The
 areas are taken once for each cell of a grid cut at every window edge, in
 six parallel jobs.
 
-The last line gives the number of figures outside the kit's limits. The
-measure does not fail on such a figure, since the kit's deck judges density
-in the top's sign-off. It stops on a missing file or top cell, an unknown
+The last line gives the number of figures outside the kit's limits, and
+the measure fails when there is any, so that ``make own-checks`` fails
+with it; the kit's deck in the top's sign-off is the judge of the whole
+chip. It also stops on a missing file or top cell, an unknown
 layer, a layer that is missing or holds no shape, an outline without a
 whole window, and ``--parent`` or ``--at`` given without the other.
 
 ``make density`` measures the slice's ``6_filled.gds`` on every layer but
 TopMetal2, which the slice does not have, over the top's die at the four
-slices' places, and then the top's ``6_filled.gds`` on all layers. It writes ``pbuf_slice.txt`` and ``pbuf.txt`` under
+slices' places, and then the top's ``6_filled.gds`` on all layers. It
+writes ``pbuf_slice.txt`` and ``pbuf.txt`` under
 ``build/checks/density`` and prints both.
 
 Strict antenna deck
@@ -616,10 +626,11 @@ target                      faults
                             difference) and a missing layout
 ``test-fill``               on a small filled top (passes): a filler in the
                             band, by a wire, over a cell, in a child cell,
-                            off the grid and 5.5 um long, a missing top cell
-                            and file, and a metal space under 0.42 um. The
-                            density measure on a bare die (passes), with a
-                            missing layer and a missing file
+                            off the grid and 5.5 um long, a moved wire and
+                            a moved cell, a missing top cell and file, and a
+                            metal space under 0.42 um. The density measure on
+                            a bare die over the limits, with a missing layer
+                            and a missing file
 ``test-fill-timing``        on the routed slice: a GDS without fill, a fill
                             list missing, empty, without metal, with front-end
                             fill alone or on an unknown layer, a missing SPEF,
