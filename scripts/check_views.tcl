@@ -99,12 +99,14 @@ set missing 0
 foreach line [split $report \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports -quiet $name] }
-  if {$pin eq ""} {
+  # an input port names its own net
+  if {[set pin [get_pins -quiet $name]] ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
     error "check_views: FAIL unannotated driver '$name' not found"
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     incr missing
   }
