@@ -301,6 +301,144 @@ and T6 came from building and checking the change.
        sign-off DRC, which runs the kit's recommended rules, reports no
        marker there.
      - minor
-     - Not changed in this release; it is older than the taps, and the
-       sign-off DRC is the judge. Listed as open in the integration notes.
-     - none
+     - Not changed in release 1.1, which listed it as open. Closed in
+       release 1.2: the inner ``VSS`` sides move 3 um toward the core, so
+       the sides stand 5 um apart, and each pair of taps at a channel parts
+       to 5 um (F8, F9).
+     - Run record Release 1.2; the taps script stops when the sides stand
+       closer than ``RING_SIDE_SPACE``.
+
+Fill, density and TopMetal2 spacing (release 1.2)
+-------------------------------------------------
+
+The change that fills both levels, turns the kit's density rules on at the
+top and parts the ring's TopMetal2 sides (Agama-PBUF specification, section
+Fill and density) was read against the requirements, the integration notes,
+the grid and taps scripts, the sign-off configurations, the kit's rule list,
+density deck and fill scripts, the flow's fill rules, both technology LEFs
+and the sign-off command's help. No layout or density figure was measured
+in that reading; the Activ figures in F4 were estimates, which the run
+record replaces with measured ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With the density rules on in the slice's configuration, the kit's
+       whole-chip rules judge the slice alone. Its TopMetal2 is empty and
+       may not be filled, since the top's straps run over it, so TM2.c reads
+       0% on every slice run, and the top's levels check fails with it.
+     - serious
+     - The density rules are on at the top only, whose GDS holds every
+       slice with its fill. The slice's configuration says why they are off,
+       and the density measure gives the slice's coverage in each of the
+       top's windows that falls across it.
+     - Sign-off of both levels in run Release 1.2, the density rules on at
+       the top; ``make density``.
+   * - F2
+     - The kit's fill script fills only inside a seal ring, which a block
+       has none of, so it ends with no fill; its Activ step also ran for
+       over 27 minutes on a 3 mm die. The flow's own fill rules fit neither
+       the slice's 16 um gaps between TopMetal1 stripes nor the top's 14 um
+       gaps between TopMetal2 straps.
+     - serious
+     - The project draws its own fill in tiles, in parallel
+       (``scripts/fill.py``), with the kit's filler rules and 3.05 um from
+       TopMetal1.
+     - The fill step's run time in run Release 1.2 (about 2.5 minutes for
+       the slice, 7 for the top); the density rules at the top's sign-off;
+       ``make test-fill``.
+   * - F3
+     - The flow's fill rules put fill up to the outline. A top wire may pass
+       0.21 um outside a slice's obstruction on Metal2 to Metal5, 0.21 um
+       from slice fill against the 0.42 um of M2Fil.c to M5Fil.c; the same
+       holds for the chip's wires beside the die edge, and on TopMetal1 for
+       1.64 um against TM1Fil.c's 3 um.
+     - serious
+     - Fill keeps a band of 1 um inside each level's outline on Activ,
+       GatPoly and Metal1 to Metal5 and of 5 um on TopMetal1, and the top's
+       fill the same distance outside each slice.
+     - The fill check of both levels; ``make test-fill`` plants a filler in
+       the band; the top's DRC on the merged GDS in the release run.
+   * - F4
+     - The plan filled Activ only at the top, but 16 of the 18 SRAMs stand
+       in the slices. The top's own free area gives at most about 35.1%
+       against AFil.g's 35%, before the NWell spacing and edge losses.
+     - serious
+     - The slice fills Activ and GatPoly in its own halos and margins.
+     - The density measure and the density rules at the top's sign-off in
+       run Release 1.2.
+   * - F5
+     - Decap cells are of the filler class, so the repair stage's filler
+       removal takes them out, and its refill after routing either drops
+       their Activ or places them after routing, where they break M1.b.
+     - serious
+     - No decap cells are used, since Activ passes with fill alone. Were
+       they needed, they would be inserted before every detailed route.
+     - DRC and density at both levels in run Release 1.2.
+   * - F6
+     - Fill taken as grounded is the worse case for setup but not for hold.
+       At the top the slices are timed from views written without fill, and
+       the top's tree is balanced to their fill-free insertion delay. The
+       hold margins were +0.061 ns (slice) and +0.064 ns (top).
+     - serious
+     - Each level is extracted with its fill grounded, with sign-off's own
+       extractor; hold is also bounded for floating fill (fill-free early
+       paths against grounded late ones). The slice's timing views come
+       from its filled extraction. Where a level misses with fill, the
+       routed level is repaired on the fill's parasitics, filled and
+       extracted again.
+     - ``make check-fill-timing`` and ``make check-flat`` in run Release
+       1.2; ``make test-fill-timing``.
+   * - F7
+     - The ring and taps are drawn in the grid stage, so the top is rebuilt
+       from the floorplan; in release 1.1 the same kind of change added 259
+       hold buffers and took 29 ps of hold margin. The plan said nothing
+       moves and that the drop need not be rerun.
+     - serious
+     - Every figure is measured again on the release 1.2 build: timing,
+       overflow, placed cells, drop and current density with the new stubs
+       and bridges, the tap table and the integration notes.
+     - Run record Release 1.2.
+   * - F8
+     - The taps of a pair cannot both stay centred on channel straps 2 um
+       apart and stand 5 um apart. Moving the straps apart leaves 2.38 um to
+       a slice's outline, under TM1Fil.c against slice fill; shifted taps
+       can put a bridge's array beside the strap's own and break TV2.b.
+     - minor
+     - Straps kept; each tap parts 1.5 um outward from its strap's centre.
+       A bridge end that would overlap the strap's own array takes that
+       array, and one that would come within the cut spacing of a band
+       strap's array moves clear of it.
+     - The taps script's spacing stops; the top's DRC in run Release 1.2.
+   * - F9
+     - Moving the outer ``VDD`` side 3 um toward the die edge makes its stubs
+       8.80 um (south) and 7.54 um (north) long, shorter than the 10 um
+       square over which sign-off feeds each rail.
+     - minor
+     - The inner ``VSS`` sides move 3 um toward the core instead; the
+       ``VDD`` stubs stay 11.80 and 10.54 um long.
+     - Sign-off's sources and the drop check's feed squares in run Release
+       1.2.
+   * - F10
+     - TopMetal2 fill is not needed (30.6% over the die against 25%, with no
+       window rule), does not fit between the top's straps, and the kit's
+       rule list and deck disagree on its width (TM2Fil.a1).
+     - minor
+     - No TopMetal2 fill.
+     - The density rules at the top's sign-off.
+   * - F11
+     - The documents said that the technology LEF does not state TM2.bR.
+       The kit's own technology LEF states it as a spacing table (5 um at a
+       width of 5 um and a parallel run of 50 um); the flow's copy lacks it,
+       so the router never saw it.
+     - minor
+     - The flow notes, the flow's settings and the integration notes name
+       which LEF each statement refers to.
+     - Integration notes, sections Routing layers and Supply.

@@ -137,7 +137,9 @@ to Metal5 under their own TopMetal1 supply pins. TopMetal2 carries only the
 ring, its straps and the taps. No signal of the block uses it, since signal
 wires beside the 6 um straps would break the kit's wide-metal spacing TM2.bR
 (5 um where one line is wider than 5 um over a parallel run of more than
-50 um), which the technology LEF does not state.
+50 um). The kit's own technology LEF states that rule as a spacing table,
+but the copy that the flow's router reads does not, so the router cannot
+keep it.
 
 =============  ===============================================  ===============
 layer          use in the block                                 over the block
@@ -169,8 +171,10 @@ The block has one supply domain, with the rails ``VDD`` and ``VSS``. The
 SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!``
 to ``VSS`` inside the block. A core ring runs on all four sides, on
 TopMetal2 along the north and south edges and on TopMetal1 along the west
-and east. Each side is 10 um wide per rail with 2 um between the rails,
-``VDD`` outside and ``VSS`` inside. TopMetal1 straps of 10 um per rail run
+and east. Each side is 10 um wide per rail, ``VDD`` outside and ``VSS``
+inside, 5 um apart on the north and south, which keeps the kit's wide-metal
+rule TM2.bR over their run of about 4 mm, and 2 um apart on TopMetal1, which
+has no such rule. TopMetal1 straps of 10 um per rail run
 north to south through each of the three channels from ring to ring, and
 TopMetal2 straps of 6 um every 40 um per rail cross the whole die from west
 to east.
@@ -188,13 +192,14 @@ VDD    west      TopMetal1  x = 14.04                           y = 11.80 to
 VDD    east      TopMetal1  x = 4,025.64                        as west
 VDD    channels  TopMetal1  x = 1,026.00, 2,025.84, 3,025.68    as west
 VDD    straps    TopMetal2  y = 67.80 + 40 k, k = 0 to 47       as south
-VSS    south     TopMetal2  y = 28.80                           x = 21.04 to
+VSS    south     TopMetal2  y = 31.80                           x = 21.04 to
                                                                 4,018.64
-VSS    north     TopMetal2  y = 1,974.60                        as south
-VSS    west      TopMetal1  x = 26.04                           y = 23.80 to
-                                                                1,979.60
+VSS    north     TopMetal2  y = 1,971.60                        as south
+VSS    west      TopMetal1  x = 26.04                           y = 26.80 to
+                                                                1,976.60
 VSS    east      TopMetal1  x = 4,013.64                        as west
-VSS    channels  TopMetal1  x = 1,014.00, 2,013.84, 3,013.68    as west
+VSS    channels  TopMetal1  x = 1,014.00, 2,013.84, 3,013.68    y = 23.80 to
+                                                                1,979.60
 VSS    straps    TopMetal2  y = 47.80 + 40 k, k = 0 to 47       as south
 =====  ========  =========  ==================================  ===============
 
@@ -211,7 +216,7 @@ spans; the middle north pair stands at the band straps east of the RLDRAM
 PHY (Agama-PBUF specification, section Power grid). Sign-off feeds each
 rail over a square of the tap's width at the die edge, and the currents are
 those of the static solution at 1.25 times the peak workload's power (run
-record Release 1.1). The last column is the width of TopMetal2 that the
+record Release 1.2). The last column is the width of TopMetal2 that the
 chip's wire to the tap needs to carry that current at 60% of the technology
 LEF's rating (16 mA/um, so 9.6 mA/um), and at least TopMetal2's minimum width
 of 2 um:
@@ -219,39 +224,35 @@ of 2 um:
 ====  =====  ====================  ====================  ===========  =========
 rail  edge   x (um)                y (um)                mA at 1.25x  wire (um)
 ====  =====  ====================  ====================  ===========  =========
-VDD   south  1,021.00 to 1,031.00  0 to 11.80            17.94        2.00
-VSS   south  1,009.00 to 1,019.00  0 to 23.80            18.64        2.00
-VDD   south  2,020.84 to 2,030.84  0 to 11.80            14.88        2.00
-VSS   south  2,008.84 to 2,018.84  0 to 23.80            15.61        2.00
-VDD   south  3,020.68 to 3,030.68  0 to 11.80            17.52        2.00
-VSS   south  3,008.68 to 3,018.68  0 to 23.80            18.40        2.00
-VDD   north  1,021.00 to 1,031.00  1,991.60 to 2,002.14  37.98        3.96
-VSS   north  1,009.00 to 1,019.00  1,979.60 to 2,002.14  35.76        3.73
-VDD   north  2,310.04 to 2,320.04  1,991.60 to 2,002.14  24.17        2.52
-VSS   north  2,280.04 to 2,290.04  1,979.60 to 2,002.14  23.16        2.42
-VDD   north  3,020.68 to 3,030.68  1,991.60 to 2,002.14  27.07        2.82
-VSS   north  3,008.68 to 3,018.68  1,979.60 to 2,002.14  28.00        2.92
+VDD   south  1,022.50 to 1,032.50  0 to 11.80            17.90        2.00
+VSS   south  1,007.50 to 1,017.50  0 to 26.80            19.06        2.00
+VDD   south  2,022.34 to 2,032.34  0 to 11.80            14.83        2.00
+VSS   south  2,007.34 to 2,017.34  0 to 26.80            15.93        2.00
+VDD   south  3,022.18 to 3,032.18  0 to 11.80            17.46        2.00
+VSS   south  3,007.18 to 3,017.18  0 to 26.80            18.80        2.00
+VDD   north  1,022.50 to 1,032.50  1,991.60 to 2,002.14  38.94        4.06
+VSS   north  1,007.50 to 1,017.50  1,976.60 to 2,002.14  35.71        3.72
+VDD   north  2,310.04 to 2,320.04  1,991.60 to 2,002.14  24.04        2.50
+VSS   north  2,280.04 to 2,290.04  1,976.60 to 2,002.14  23.35        2.43
+VDD   north  3,022.18 to 3,032.18  1,991.60 to 2,002.14  27.72        2.89
+VSS   north  3,007.18 to 3,017.18  1,976.60 to 2,002.14  28.05        2.92
 ====  =====  ====================  ====================  ===========  =========
 
-Each rail draws 139.6 mA at 1.25 times peak, ``VDD`` 64% and ``VSS`` 62% of
-it through the north taps, which lie nearer the band of the top's logic. The widest wire the chip
-needs is 3.96 um, to the ``VDD`` tap at x = 1,021 um on the north edge.
+Each rail draws 140.9 mA at 1.25 times peak, ``VDD`` 64% and ``VSS`` 62% of
+it through the north taps, which lie nearer the band of the top's logic. The
+widest wire the chip needs is 4.06 um, to the ``VDD`` tap at x = 1,022.50 um
+on the north edge.
 
 The abstract leaves TopMetal2 free of obstruction over each tap, from the
 die edge to the tap's inner end, and 2 um to each side of it, so the chip's
 wire may overlap the whole tap. Elsewhere TopMetal2 is obstructed.
 
-At each channel the ``VSS`` and ``VDD`` taps of a pair face each other 2 um
-apart (``VSS`` west), and inside the block the two rails' metal runs side by
-side for 21.80 um on the south edge and 20.54 um on the north (the ``VDD``
-tap and the end of the ``VDD`` ring piece beside the ``VSS`` tap). The kit's
-wide-metal rule TM2.bR asks for 5 um between TopMetal2 lines where one of
-them is wider than 5 um and they run side by side for more than 50 um. Chip
-wires as wide as the taps (10 um), continued straight out of them, must
-therefore part to 5 um within 28.2 um of the south edge and 29.4 um of the
-north edge. Wires of at most 5 um, centred on their taps, stand at least
-7 um apart and may run out together. The middle north pair stands 20 um
-apart.
+At each channel the ``VSS`` and ``VDD`` taps of a pair stand 5 um apart
+(``VSS`` west), each 1.5 um outward from the centre of its channel strap.
+The kit's wide-metal rule TM2.bR asks for 5 um between TopMetal2 lines where
+one of them is wider than 5 um and they run side by side for more than
+50 um, so the chip's wires may leave every pair straight at the taps' full
+width of 10 um, for any length. The middle north pair stands 20 um apart.
 
 The RLDRAM PHY abuts the north edge over its pins (x = 1,820.64 to
 2,219.52 um). Its footprint must leave TopMetal2 free for the chip's wires to
@@ -267,19 +268,33 @@ workload's power, of which the top has 1.375% (1.1% at 1.0 times, as
 sign-off measures), and every grid wire and via, the taps, bridges and their
 vias included, must carry at most 60% of the technology LEF's
 ``DCCURRENTDENSITY`` for the 125 C, 20-year rating (Agama-PBUF
-specification, section Power grid). The top drops 0.974% at 1.25 times peak
-(``VDD``; ``VSS`` 0.967%), 0.051% of it across a tap's square at the edge,
-and 0.664% at 1.0 times by sign-off; the worst use is 0.654 on a wire, 0.249
-on a via, 0.396 on a tap's square, 0.118 on a bridge and 0.146 on a
-bridge's via (run record Release 1.1). The chip's own drop up to the taps
+specification, section Power grid). The top drops 0.994% at 1.25 times peak
+(``VDD``; ``VSS`` 0.910%), 0.052% of it across a tap's square at the edge,
+and 0.678% at 1.0 times by sign-off; the worst use is 0.648 on a wire, 0.247
+on a via, 0.406 on a tap's square, 0.119 on a bridge and 0.149 on a
+bridge's via (run record Release 1.2). The chip's own drop up to the taps
 comes on top of these figures.
 
 Metal fill and density
 ----------------------
 
-The block's GDS holds no fill on any layer and no fill exclusion. Its rows
-are filled with the kit's fill cells, which count as cells, not as density
-fill. The kit's density rules, from its main rule set, are:
+The block is filled. Each level's fill is drawn flat in its own top cell on
+the kit's filler datatypes (x/22): the slice's over its whole die, its SRAM
+halos included, and the top's outside the slices' footprints. Both fill
+Activ, GatPoly and Metal1 to TopMetal1. TopMetal2 has no fill. The rows are
+also filled with the kit's fill cells, which count as cells. The chip must
+add no fill over the block: its outline is the chip's fill exclusion on
+every layer, as the abstract's obstructions already say.
+
+Fill keeps a clear band inside the outline of 1 um on Activ, GatPoly and
+Metal1 to Metal5 and of 5 um on TopMetal1, so a chip wire or chip fill
+beside the die edge meets no block fill closer than that. With the kit's
+filler spacing to metal (0.42 um on Metal1 to Metal5, 3 um on TopMetal1),
+chip fill of its own may come up to the die edge. Inside the block, metal
+fill stands 0.8 um from the drawn metal of its layer on Metal1 to Metal5 and
+3.05 um on TopMetal1.
+
+The kit's density rules, from its main rule set:
 
 ==========================  =================  ============  =======  =======
 rules                       layer              window        minimum  maximum
@@ -294,41 +309,64 @@ TM1.c, TM1.d                TopMetal1          whole chip    25%      70%
 TM2.c, TM2.d                TopMetal2          whole chip    25%      70%
 ==========================  =================  ============  =======  =======
 
-The kit's density deck steps the 800 um window by 400 um from the chip's lower
-left corner and adds windows that end on its top and right edges. Because the
-block spans several whole windows, its own coverage decides the local rules
-over it. Measured on the block's GDS at this outline, as the share of the
-die and of the 800 um windows, stepped by 400 um, that lie wholly inside it
-(36 windows; ``scripts/density.py`` on the merged GDS of run Release 1.1):
+The top's sign-off runs the kit's density deck on the block's GDS, with
+every slice and its fill, and it passes. The kit's deck steps the 800 um
+window by 400 um from the chip's lower left corner and adds windows that end
+on its top and right edges, 50 over the block. Measured on the filled GDS
+of run Release 1.2 as the deck counts (each layer with its filler, Activ with
+its mask, metals less their slits; ``scripts/density.py``), with the
+drawing alone for comparison:
 
-==========  =========  ====================  ===================================
-layer       whole die  800 x 800 um windows  against the rules
-==========  =========  ====================  ===================================
-Activ       31.5%      29.8% to 35.2%        under AFil.g
-GatPoly     21.6%      20.7% to 23.3%        within
-Metal1      24.6%      22.4% to 27.9%        under M1.j, some windows under
-                                             M1Fil.h
-Metal2      14.0%      12.9% to 18.1%        under M2.j and M2Fil.h
-Metal3      16.5%      13.7% to 24.4%        under M3.j and, in every window,
-                                             M3Fil.h
-Metal4      14.7%      12.6% to 19.4%        under M4.j and M4Fil.h
-Metal5      16.6%      12.5% to 24.7%        under M5.j and, in every window,
-                                             M5Fil.h
-TopMetal1   19.9%      16.6% to 21.5%        under TM1.c
-TopMetal2   30.6%      29.4% to 31.0%        within
-==========  =========  ====================  ===================================
+==========  ==================  ===========  =====================
+layer       drawing, whole die  whole die    800 um windows
+==========  ==================  ===========  =====================
+Activ       31.5%               36.4%        35.4% to 37.6%
+GatPoly     21.6%               21.6%        20.6% to 23.3%
+Metal1      24.6%               46.2%        44.6% to 47.5%
+Metal2      14.0%               38.7%        35.8% to 42.0%
+Metal3      16.5%               40.2%        37.2% to 44.3%
+Metal4      14.7%               43.5%        38.8% to 47.1%
+Metal5      16.6%               36.4%        33.3% to 40.3%
+TopMetal1   20.0%               32.3%        30.7% to 33.7%
+TopMetal2   30.6%               30.6%        29.4% to 31.0%
+==========  ==================  ===========  =====================
 
-The rules over the whole chip are met or missed by the chip as a whole, but
-the windows inside the block miss the local minimum on Metal2 to Metal5 in
-every window and on Metal1 in some of them. The chip's fill must
-therefore add metal over the block. It may add filler shapes on every layer
-over the whole block, within the kit's filler rules (for example 0.42 um from
-Metal1 to Metal5 by M1Fil.c to M5Fil.c, and 3 um from TopMetal1 and TopMetal2
-by TM1Fil.c and TM2Fil.c). Fill must be computed on the block as a whole, with
-the slices merged in, and never inside the slice's own cell. The slice's
-TopMetal2 is empty, and the top's straps run over it, so fill placed in the
-slice's cell would meet them in every instance. Timing was signed off without
-fill, and the chip's extraction with fill gives the slack that counts.
+Every figure lies within the rules. A chip whose own area, outside the
+block, stays within the same rules keeps the whole-chip figures within
+them. The slice alone, where the top's windows fall across it, covers 33.2%
+to 47.3% on Metal1 to Metal5 and 34.8% to 36.8% on Activ. Sign-off's
+density deck read the same whole-die figures to 0.1 point (Metal2 38.65%,
+Metal5 36.42%).
+
+Fill adds capacitance to the block's wires, and the sign-off command
+extracts the database, which holds no fill. Each level was therefore also
+extracted with its metal fill tied to ground, with the sign-off command's
+extractor and rules, and timed (Agama-PBUF project checks, section Timing
+with fill). The block's timing views and SPEF files come from that
+extraction. Hold was also bounded for fill left floating. The margins with
+fill, from run Release 1.2:
+
+=========  ==============  ==============  ===================
+level      check           without fill    with fill
+=========  ==============  ==============  ===================
+slice      setup, slow     +0.910 ns       +0.880 ns grounded
+slice      hold, fast      +0.084 ns       +0.098 ns grounded,
+                                           +0.080 ns floating
+top        setup, slow     +0.654 ns       +0.456 ns grounded
+top        hold, fast      +0.096 ns       +0.094 ns grounded,
+                                           +0.056 ns floating
+flat top   setup, slow     --              +0.456 ns grounded
+flat top   hold, fast      --              +0.098 ns grounded
+=========  ==============  ==============  ===================
+
+The columns without fill are those of the sign-off command, at the top with
+the slices read by their views, which hold the slices' fill. The flat
+timing reads both levels' SPEFs with the fill grounded; it does not bound
+floating fill.
+
+The chip's own timing with the block's views therefore includes the
+block's fill, grounded. A chip that leaves fill floating gets hold margins
+between the two columns and no worse than the floating bound.
 
 Clocks
 ------
@@ -523,18 +561,9 @@ Open items
 
 These items are open at the time of writing:
 
-- Global-route overflow. The top's global routing ends two tracks over the
-  router's adjusted capacity, within the raw capacity, on two horizontal
-  gcell edges on Metal5 where the east channel's straps cross the band's
-  bottom (one track in release 1.0, 13 in Route 4). Detailed routing is
-  clean, and the item concerns the layout's margin for later changes, not
-  the delivered block.
-- Metal fill. Sign-off judges no density, and the kit's density deck has not
-  been run on the block. The kit's other rules, its extra rules included,
-  found no marker in the block's GDS (run record Release 1.1).
-- Wide-metal spacing of the ring. The ring's ``VDD`` and ``VSS`` sides on
-  the north and south, each 10 um wide, run 2 um apart on TopMetal2 along
-  the whole die. As the kit states TM2.bR, a recommended rule, it would ask
-  5 um there; sign-off's DRC runs the kit's recommended rules and reports no
-  marker on them. The ring is older than release 1.1 and was not changed.
+- Global-route overflow. The top's global routing ends one track over the
+  router's adjusted capacity, within the raw capacity, on one gcell edge in the band east of the east
+  map SRAM (two tracks in release 1.1, one in release 1.0). Detailed routing is clean, and the
+  item concerns the layout's margin for later changes, not the delivered
+  block.
 - The testbench lists no open item.

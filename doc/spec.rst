@@ -676,35 +676,42 @@ TopMetal2, three on the north edge and three on the south.
 
 Each tap is a stub of TopMetal2, 10 um wide, from its own rail's ring side
 straight to the die edge, and the stub is the rail's pin. On the north and
-south the ring's sides are TopMetal2, 10 um wide with 2 um between them,
-``VDD`` outside (its outer edge 11.80 um inside the die on the south and
-10.54 um on the north) and ``VSS`` inside. A ``VDD`` stub runs from the
-outer ring to the edge (11.80 um long on the south, 10.54 um on the north).
-A ``VSS`` stub runs from the inner ring through a gap in the ``VDD`` ring to
-the edge (23.80 and 22.54 um); the gap leaves TopMetal2's spacing of 2 um on
-each side of the stub, so it is 14 um wide. ``VDD`` crosses each gap on a
-TopMetal1 bridge as high as the ring side (10 um) that reaches 10 um past each
-end of the gap, with a TopVia2 array of 5 x 5 cuts (the arrays of the ring's
-crossings with the channel straps) where it overlaps each ring piece, so the
-``VDD`` ring stays closed. Where a ``VDD`` strap already meets the ring at a
-bridge's end, its own array serves that end, and a bridge that ends within
-TopMetal1's spacing (1.64 um) of a ``VDD`` strap takes the strap in. A bridge
-stands 2 um from the end of the ``VSS`` strap that meets the inner ring
-below it, above TopMetal1's spacing of 1.64 um. The stubs of a pair at a
-channel face each other 2 um apart over their length (at most about 22 um),
-under the 50 um of parallel run beyond which the wide-metal rule TM2.bR asks
-for 5 um. No signal routes on TopMetal2, and signals on TopMetal1 are routed
-after the bridges are drawn.
+south the ring's sides are TopMetal2, 10 um wide, ``VDD`` outside and
+``VSS`` inside, 5 um apart, the wide-metal spacing TM2.bR (5 um where a line
+is wider than 5 um over a parallel run of more than 50 um), since they run
+side by side over the whole die. The ``VDD`` sides' outer edges stand
+11.80 um inside the die on the south and 10.54 um on the north, so a ``VDD``
+stub is 11.80 or 10.54 um long, at least the 10 um square over which
+sign-off feeds the rail. The ``VSS`` sides run at y = 26.80 to 36.80 um and
+1,966.60 to 1,976.60 um, so a ``VSS`` stub runs 26.80 or 25.54 um from its
+ring side through a gap in the ``VDD`` ring to the edge; the gap leaves
+TopMetal2's spacing of 2 um on each side of the stub, so it is 14 um wide.
+The west and east sides are TopMetal1, which has no wide-metal rule, 2 um
+apart. ``VDD`` crosses each gap on a TopMetal1 bridge as high as the ring
+side (10 um) that reaches at least 10 um past each end of the gap, with a
+TopVia2 array of 5 x 5 cuts on each ring piece, so the ``VDD`` ring stays
+closed. Where a ``VDD`` strap's own array stands within a tap's width of a
+bridge's end, that array serves the end; an array that would come within
+TopVia2's cut spacing of another, such as a band strap's, moves away from
+the gap until it is clear, and the bridge reaches it. A bridge that ends
+within TopMetal1's spacing (1.64 um) of a ``VDD`` strap takes the strap in,
+and stands 2 um from the end of the ``VSS`` strap below it. No signal routes
+on TopMetal2, and signals on TopMetal1 are routed after the bridges are
+drawn.
 
-The south taps and the two outer north pairs stand where the channel straps
-meet the ring (x = 1,009 to 1,031, 2,008.84 to 2,030.84 and 3,008.68 to
-3,030.68 um, ``VSS`` west of ``VDD``), between the egress port spans. The
-middle north pair stands where band straps meet the ring east of the RLDRAM
-PHY, whose pins span x = 1,820.64 to 2,219.52 um: ``VSS`` at x = 2,280.04 to
-2,290.04 um and ``VDD`` at x = 2,310.04 to 2,320.04 um, 60.52 um clear of the
-PHY's last pin against the 50 um asked. West of the PHY the drop was about
-the same (run record Release 1.1). The flow's grid stage draws the stubs, gaps,
-bridges and pins (``flow/tcl/top_taps.tcl``), and the abstract keeps
+The south taps and the two outer north pairs stand at the channel straps,
+between the egress port spans, each pair parted to 5 um, ``VSS`` west of
+``VDD``, each tap 1.5 um outward from its strap's centre, so the chip's
+wires may leave a pair straight at full width: ``VSS`` at x = 1,007.50 to
+1,017.50, 2,007.34 to 2,017.34 and 3,007.18 to 3,017.18 um, ``VDD`` at
+x = 1,022.50 to 1,032.50, 2,022.34 to 2,032.34 and 3,022.18 to 3,032.18 um.
+The middle north pair stands where band straps meet the ring east of the
+RLDRAM PHY, whose pins span x = 1,820.64 to 2,219.52 um: ``VSS`` at
+x = 2,280.04 to 2,290.04 um and ``VDD`` at x = 2,310.04 to 2,320.04 um,
+60.52 um clear of the PHY's last pin against the 50 um asked, and 20 um
+apart. West of the PHY the drop was about the same (run record Release
+1.1). The flow's grid stage moves the ``VSS`` sides and draws the stubs,
+gaps, bridges and pins (``flow/tcl/top_taps.tcl``), and the abstract keeps
 TopMetal2 free of obstruction over each tap and 2 um to each side of it.
 
 At 1.25 times the peak workload's power the static drop must stay within 2%
@@ -713,3 +720,54 @@ per rail. Sign-off measures drop at 1.0 times, so the levels share 1.6%:
 most 60% of the technology LEF's ``DCCURRENTDENSITY`` at 1.25 times peak, for
 the 125 C, 20-year rating. Clock trunks from the root to each slice's clock
 pin use a rule of at least twice the default width.
+
+Fill and density
+----------------
+
+The block ships filled, so that the chip adds no fill over it and its
+timing is signed off with the fill in. Each level draws its own fill flat in
+its own top cell, on the kit's filler datatypes, after routing: the slice
+over its whole die, its SRAM halos included, and the top outside the
+slices' footprints. Both fill Activ, GatPoly and Metal1 to TopMetal1.
+TopMetal2 gets no fill, since the top's straps and ring cover 30.6% of the
+die against the 25% asked and it has no window rule. Activ and GatPoly fill
+go only where no cell stands, and Metal1 to Metal4 fill never lies inside an
+SRAM's footprint.
+
+Fill keeps clear of each level's outline by a band of 1 um on Activ,
+GatPoly and Metal1 to Metal5 and 5 um on TopMetal1, and the top's fill keeps
+the same distance outside each slice. A wire of the parent or of the chip
+beside the outline then stands at least as far from fill as the filler
+rules ask (0.42 um by M2Fil.c, 3 um by TM1Fil.c). Metal fill keeps 0.8 um
+from the drawn metal of its layer on Metal1 to Metal5, a spacing chosen from
+its effect on timing, and 3.05 um on TopMetal1.
+
+The kit's density rules are judged at the top, whose GDS holds every slice
+with its fill:
+
+==========================  =================  ============  =======  =======
+rules                       layer              window        minimum  maximum
+==========================  =================  ============  =======  =======
+AFil.g, AFil.g1             Activ              whole chip    35%      55%
+AFil.g2, AFil.g3            Activ              800 x 800 um  25%      65%
+GFil.g                      GatPoly            whole chip    15%      --
+M1.j, M1.k, M2.j to M5.k    Metal1 to Metal5   whole chip    35%      60%
+M1Fil.h to M5Fil.h,         Metal1 to Metal5   800 x 800 um  25%      75%
+M1Fil.k to M5Fil.k          with their filler
+TM1.c, TM1.d                TopMetal1          whole chip    25%      70%
+TM2.c, TM2.d                TopMetal2          whole chip    25%      70%
+==========================  =================  ============  =======  =======
+
+The slice cannot meet the whole-chip rules alone, since its TopMetal2
+belongs to the top, so its own sign-off leaves them off. Its coverage is
+measured over each of the top's windows that falls across one of its four
+places (x = 35.04 + 999.84 k um, y = 68.04 um).
+
+Fill adds capacitance to the wires beside it. Sign-off extracts the
+database, which holds no fill, so each level is also extracted with its fill
+tied to ground and timed: setup at the slow corner with the fill grounded,
+and hold at the fast corner with it grounded and with it floating, the worse
+taken. Floating fill is bounded by timing early paths without fill against
+late paths with it grounded. Every margin must stay positive at both levels
+in both modes, and the slice's timing views, which the top reads, are
+written from its filled extraction.
