@@ -244,6 +244,15 @@ agrees with its routed timing within 2.7 ps in the slice (132 arcs) and
 
   lef_taps: pbuf.lef: supply pins at the die edge and clear of obstruction (VDD 6, VSS 6)
 
+The fill check as commit 7304aff makes it (every cell's shapes and
+placements compared, not their counts) passed on both filled GDS of the
+release with ``fill.py --check-only``::
+
+  fill: pass .../pbuf_slice/base/6_filled.gds: 317492 fillers, ...
+  every cell's shapes and instances unchanged (67 s)
+  fill: pass .../pbuf/base/6_filled.gds: 457102 fillers, ...
+  every cell's shapes and instances unchanged (311 s)
+
 ``make antenna-strict`` on the filled top::
 
   antenna_strict: 31 rules, 0 markers
@@ -251,7 +260,35 @@ agrees with its routed timing within 2.7 ps in the slice (132 arcs) and
 Release
 -------
 
-@@RELEASE@@
+``signoff run --release`` ran on both levels of the same clone, each whole
+and one after the other, with their own output folders::
+
+  SIGNOFF PASS pbuf_slice: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults
+  SIGNOFF PASS pbuf: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check compared every figure with ``runs/signoff.csv`` of the
+make run and passed (19 and 20 items). The top's DRC ran the main rules and
+the density rules with no marker (1,937 s); its note says that the kit's
+extra rules were not run, as at a release of over 10,000 cells. The release
+carries the two open rows of ``signoff/pending`` (``grt_overflow`` at one
+track, ``slice_utilization``), both the project's own. This state is
+release 1.2.
+
+DRC with the kit's extra rules
+------------------------------
+
+``make drc-extra`` on the filled top of the same clone, beside the release
+runs (46 minutes)::
+
+  PASS  drc          3 of 3 items passed, 2762 s
+  deck: ran 862 KLayout rules, density
+
+All ten marker databases are empty (wells, front end, back end, density and
+the six parts of the extra rules), the fill, the moved ring sides, the
+parted taps and the bridges included. The slices were read as black boxes
+on their own sign-off run of the make run, whose DRC of the slice's filled
+GDS had no marker.
 
 Not checked
 -----------
