@@ -111,21 +111,28 @@ endef
 # level is extracted again as sign-off extracts it, with the fill's metal
 # added as wires of the ground net: $(1) level, $(2) slice or top
 PYTHON_EXE ?= python3
+FILL_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_LEFS_pbuf_slice = $(LEFS)
+FILL_LEFS_pbuf = $(LEFS) $(call RESULTS,pbuf_slice)/pbuf_slice.lef
+
+# one extraction of a level: $(1) level, $(2) fill list or none, $(3) SPEF
+# folder, $(4) log
+define fill_extract
+	env FILL_DEF=$(call RESULTS,$(1))/6_final.def FILL_LEFS="$(FILL_LEFS_$(1))" RCX_RULES=$(FILL_RULES) \
+	  FILL_RECTS=$(2) FILL_OUT=$(3) \
+	  $(OPEN_EXE) -no_splash -no_init -threads 1 -exit $(PBUF_ROOT)/flow/tcl/fill_extract.tcl \
+	  > $(4) 2>&1 || { tail -n 3 $(4); exit 1; }
+endef
+
 define fill_level
 	$(MAKE) --no-print-directory -f $(PBUF_ROOT)/scripts/fill.mk fill-$(2) \
 	  FILL_BUILD=$(PBUF_BUILD) PYTHON_EXE=$(PYTHON_EXE)
 	mkdir -p $(call RESULTS,$(1))/fill
 	$(PYTHON_EXE) $(PBUF_ROOT)/scripts/fill_rects.py $(call RESULTS,$(1))/6_filled.gds \
 	  $(call RESULTS,$(1))/fill/rects.txt
-	env FILL_DEF=$(call RESULTS,$(1))/6_final.def FILL_LEFS="$(FILL_LEFS_$(1))" RCX_RULES=$(FILL_RULES) \
-	  FILL_RECTS=$(call RESULTS,$(1))/fill/rects.txt FILL_OUT=$(call RESULTS,$(1))/fill \
-	  $(OPEN_EXE) -no_splash -no_init -threads 1 -exit $(PBUF_ROOT)/flow/tcl/fill_extract.tcl \
-	  > $(call RESULTS,$(1))/fill/extract.log 2>&1 || { tail -n 3 $(call RESULTS,$(1))/fill/extract.log; exit 1; }
+	$(call fill_extract,$(1),$(call RESULTS,$(1))/fill/rects.txt,$(call RESULTS,$(1))/fill,$(call RESULTS,$(1))/fill/extract.log)
 	grep -h "^fill_extract.tcl:" $(call RESULTS,$(1))/fill/extract.log
-	env FILL_DEF=$(call RESULTS,$(1))/6_final.def FILL_LEFS="$(FILL_LEFS_$(1))" RCX_RULES=$(FILL_RULES) \
-	  FILL_RECTS=none FILL_OUT=$(call RESULTS,$(1))/fill/plain \
-	  $(OPEN_EXE) -no_splash -no_init -threads 1 -exit $(PBUF_ROOT)/flow/tcl/fill_extract.tcl \
-	  > $(call RESULTS,$(1))/fill/plain.log 2>&1 || { tail -n 3 $(call RESULTS,$(1))/fill/plain.log; exit 1; }
+	$(call fill_extract,$(1),none,$(call RESULTS,$(1))/fill/plain,$(call RESULTS,$(1))/fill/plain.log)
 endef
 
 # Where the filled level misses, on the fill's parasitics (hold with the
@@ -153,9 +160,6 @@ refill-slice:
 refill-top:
 	$(call ORFS,pbuf,finish)
 	$(call fill_level,pbuf,top)
-FILL_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-FILL_LEFS_pbuf_slice = $(LEFS)
-FILL_LEFS_pbuf = $(LEFS) $(call RESULTS,pbuf_slice)/pbuf_slice.lef
 
 route-slice: $(SLICE_NETLIST)
 	$(call route_level,pbuf_slice)
