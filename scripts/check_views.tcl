@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] annotation.tcl]
 # Routed timing of a level at the ports that check_views.py asks for, in the
 # terms of a timing view: zero port delays against an ideal clock edge at the
 # clock port, no clock uncertainty or source latency, and inputs without
@@ -94,26 +95,7 @@ read_spef $spef
 
 # Nets that drive nothing (the SRAMs' unused read ports) may lack
 # parasitics, every other net must have them.
-with_output_to_variable report { report_parasitic_annotation -report_unannotated }
-set missing 0
-foreach line [split $report \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  # an input port names its own net
-  if {[set pin [get_pins -quiet $name]] ne ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } elseif {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-  } else {
-    error "check_views: FAIL unannotated driver '$name' not found"
-  }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    incr missing
-  }
-}
-if {$missing} {
-  error "check_views: FAIL $missing driven nets have no parasitics in $spef"
-}
+check_annotation check_views [file rootname $requests].annotation.rpt
 
 proc ns {seconds} { format %.5f [sta::time_sta_ui $seconds] }
 
