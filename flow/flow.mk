@@ -138,11 +138,19 @@ endef
 # Where the filled level misses, on the fill's parasitics (hold with the
 # fill floating included), the routed level is repaired, routed again where
 # it changed, and filled again: $(1) level, $(2) slice or top. The margins
-# keep setup and hold with fill clear of zero in the flat top too.
+# keep setup and hold with fill clear of zero in the flat top too. Setup and
+# hold are judged from the table of the project's timing with fill, in
+# sign-off's modes. That script fails on negative slack, which here calls
+# for the repair, so its exit status is ignored and its table is read.
 FILL_SETUP_MARGIN ?= 0.3
 FILL_HOLD_MARGIN ?= 0.02
+FILL_VIEWS_pbuf = $(call RESULTS,pbuf_slice)
 define fill_eco
-	rm -f $(call RESULTS,$(1))/fill/repaired
+	rm -rf $(call RESULTS,$(1))/fill/repaired $(call RESULTS,$(1))/fill/misses.txt $(call RESULTS,$(1))/fill/timing
+	-$(PBUF_ROOT)/scripts/fill_timing.sh $(call RESULTS,$(1))/fill/timing $(1) $(call RESULTS,$(1))/6_final.v \
+	  $(call RESULTS,$(1))/fill/plain $(call RESULTS,$(1))/fill $(FILL_VIEWS_$(1))
+	python3 $(PBUF_ROOT)/scripts/fill_misses.py $(call RESULTS,$(1))/fill/timing/table.txt \
+	  $(FILL_SETUP_MARGIN) $(FILL_HOLD_MARGIN) $(call RESULTS,$(1))/fill/misses.txt
 	$(call ORFS,$(1),run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=6_fill_eco \
 	  ECO_FILL=$(call RESULTS,$(1))/fill ECO_SETUP_MARGIN=$(FILL_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(FILL_HOLD_MARGIN)) > /dev/null

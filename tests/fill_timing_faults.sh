@@ -72,4 +72,38 @@ printf '#!/bin/sh\nexit 0\n' > "$out/silent_sta"
 chmod +x "$out/silent_sta"
 timing no_report_line "fill_timing: FAIL func slow_1p08V_125C plain has no result" \
   env STA_EXE="$out/silent_sta" "$root/scripts/fill_timing.sh" "$out/no_report_line" pbuf_slice "$netlist" "$parasitics" "$parasitics"
+
+# repair gate on the table
+cat > "$out/table.txt" <<'EOF2'
+mode   corner           check  case            WNS        TNS      dWNS
+func   slow_1p08V_125C  setup  plain         0.910      0.000    +0.000
+func   slow_1p08V_125C  setup  grounded      0.880      0.000    -0.030
+func   fast_1p32V_m40C  hold   plain         0.084      0.000    +0.000
+func   fast_1p32V_m40C  hold   grounded      0.098      0.000    +0.014
+func   fast_1p32V_m40C  hold   floating      0.080      0.000    -0.004
+shift  slow_1p08V_125C  setup  plain        28.064      0.000    +0.000
+shift  slow_1p08V_125C  setup  grounded     27.837      0.000    -0.227
+shift  fast_1p32V_m40C  hold   plain         0.084      0.000    +0.000
+shift  fast_1p32V_m40C  hold   grounded      0.098      0.000    +0.014
+shift  fast_1p32V_m40C  hold   floating      0.010      0.000    -0.074
+EOF2
+misses() {
+  local name=$1 message=$2 table=$3
+  python3 "$root/scripts/fill_misses.py" "$table" 0.3 0.02 "$out/$name.txt" > "$out/$name.log" 2>&1
+  judge "$name" "$message" $?
+}
+misses missing_table "cannot read $out/none.txt" "$out/none.txt"
+head -n 10 "$out/table.txt" > "$out/cut_table.txt"
+misses cut_row "has no row for shift hold floating" "$out/cut_table.txt"
+sed '3s/0.880/n\/a/' "$out/table.txt" > "$out/bad_slack.txt"
+misses unparsed_slack "line 3 has no slack" "$out/bad_slack.txt"
+sed 1d "$out/table.txt" > "$out/headless.txt"
+misses no_heading "does not begin with the table's heading" "$out/headless.txt"
+python3 "$root/scripts/fill_misses.py" "$out/table.txt" 0.3 0.02 "$out/hold_miss.txt" > "$out/hold_miss.log" 2>&1
+if [ "$(cat "$out/hold_miss.txt" 2> /dev/null)" = "setup 0 hold 1" ]; then
+  echo "pass hold_miss: $(cat "$out/hold_miss.log")"
+else
+  echo "FAIL hold_miss: a floating hold slack of 0.010 ns under a margin of 0.02 ns was not a miss (see $out/hold_miss.log)"
+  status=1
+fi
 exit $status

@@ -53,8 +53,25 @@ proc ::read_extraction {} {
 set ::setup_margin [expr {$::fill ne "" && [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set ::hold_margin [expr {$::fill ne "" && [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 proc ::misses {} {
-  dict create electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
-    setup [expr {[sta::worst_slack_cmd max] < $::setup_margin}] hold [expr {[sta::worst_slack_cmd min] < $::hold_margin}]
+  set misses [dict create electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
+    setup [expr {[worst_slack -max] < $::setup_margin}] hold [expr {[worst_slack -min] < $::hold_margin}]]
+  if {$::fill eq ""} { return $misses }
+
+  # Setup and hold after fill are judged by the project's timing with fill
+  # (misses.txt of scripts/fill_misses.py), in sign-off's modes and
+  # constraints, so that the repair answers to the figures that the level
+  # is held to. This session's own reading is printed beside it.
+  set name $::fill/misses.txt
+  if {[catch {open $name} file]} { utl::error FLW 983 "eco.tcl: no $name from the timing with fill" }
+  set text [string trim [read $file]]
+  close $file
+  if {![regexp {^setup ([01]) hold ([01])$} $text -> setup hold]} {
+    utl::error FLW 984 "eco.tcl: $name is not of the form setup N hold N: $text"
+  }
+  puts "eco.tcl: this session's timing with fill reads setup [dict get $misses setup] hold [dict get $misses hold]"
+  dict set misses setup $setup
+  dict set misses hold $hold
+  return $misses
 }
 set before [::misses]
 puts "eco.tcl: misses on the extracted wires[expr {$::fill ne {} ? { with the fill} : {}}]: $before"
