@@ -176,7 +176,10 @@ level fails, and writes under ``build/checks/fill_timing/LEVEL``.
 
 ``make test-fill-timing`` runs ``tests/fill_timing_faults.sh`` on the
 routed slice's DEF, the slice's sign-off netlist and sign-off's SPEFs. It
-plants nine faults in the converter, the extraction and the timing:
+plants fourteen faults in the converter, the extraction, the timing and the
+flow's repair gate (``scripts/fill_misses.py``, which reads the timing's
+table against the repair's margins, see Layout flow, section Repair with
+fill):
 
 ======================================  ======================================
 fault                                   where the check stops
@@ -192,6 +195,12 @@ fast SPEF missing                       ``fill_timing.sh`` names the
                                         missing file
 SPEF cut after 50 nets                  loaded nets without parasitics
 timer that prints no result             no result for the first session
+table missing                           ``fill_misses.py`` cannot read it
+table without its last row              no row for shift hold floating
+slack that is no number                 the line has no slack
+table without its heading               the missing heading
+floating hold of 0.010 ns               a hold miss against 0.02 ns
+                                        (``setup 0 hold 1``)
 ======================================  ======================================
 
 Drop and current density
@@ -634,5 +643,7 @@ target                      faults
 ``test-fill-timing``        on the routed slice: a GDS without fill, a fill
                             list missing, empty, without metal, with front-end
                             fill alone or on an unknown layer, a missing SPEF,
-                            a cut SPEF and a timer that prints no result
+                            a cut SPEF and a timer that prints no result; the
+                            repair gate on a missing, cut, unparsed or
+                            headless table and on a hold miss
 ==========================  ==================================================
