@@ -14,8 +14,9 @@ views.
 
 Limits are those of the specification and of the sign-off settings of the
 top. Measured figures are taken from the routed top of run record Release
-1.1 (the layouts of commit 929c1ae, release 1.1), and each
-table says which kind it gives. The layout is built at ``QUEUES`` = 32, so
+1.2 (the layouts of commit 0e24348, release 1.2), except the clock
+insertion delays, which were last measured on release 1.1, and each table
+says which kind it gives. The layout is built at ``QUEUES`` = 32, so
 ``in_queue`` has 7 bits and each ``egK_queue`` has 5.
 
 Outline
@@ -224,23 +225,23 @@ of 2 um:
 ====  =====  ====================  ====================  ===========  =========
 rail  edge   x (um)                y (um)                mA at 1.25x  wire (um)
 ====  =====  ====================  ====================  ===========  =========
-VDD   south  1,022.50 to 1,032.50  0 to 11.80            17.90        2.00
-VSS   south  1,007.50 to 1,017.50  0 to 26.80            19.06        2.00
-VDD   south  2,022.34 to 2,032.34  0 to 11.80            14.83        2.00
-VSS   south  2,007.34 to 2,017.34  0 to 26.80            15.93        2.00
-VDD   south  3,022.18 to 3,032.18  0 to 11.80            17.46        2.00
-VSS   south  3,007.18 to 3,017.18  0 to 26.80            18.80        2.00
-VDD   north  1,022.50 to 1,032.50  1,991.60 to 2,002.14  38.94        4.06
-VSS   north  1,007.50 to 1,017.50  1,976.60 to 2,002.14  35.71        3.72
-VDD   north  2,310.04 to 2,320.04  1,991.60 to 2,002.14  24.04        2.50
-VSS   north  2,280.04 to 2,290.04  1,976.60 to 2,002.14  23.35        2.43
-VDD   north  3,022.18 to 3,032.18  1,991.60 to 2,002.14  27.72        2.89
-VSS   north  3,007.18 to 3,017.18  1,976.60 to 2,002.14  28.05        2.92
+VDD   south  1,022.50 to 1,032.50  0 to 11.80            17.84        2.00
+VSS   south  1,007.50 to 1,017.50  0 to 26.80            19.00        2.00
+VDD   south  2,022.34 to 2,032.34  0 to 11.80            14.76        2.00
+VSS   south  2,007.34 to 2,017.34  0 to 26.80            15.86        2.00
+VDD   south  3,022.18 to 3,032.18  0 to 11.80            17.39        2.00
+VSS   south  3,007.18 to 3,017.18  0 to 26.80            18.73        2.00
+VDD   north  1,022.50 to 1,032.50  1,991.60 to 2,002.14  38.60        4.02
+VSS   north  1,007.50 to 1,017.50  1,976.60 to 2,002.14  35.41        3.69
+VDD   north  2,310.04 to 2,320.04  1,991.60 to 2,002.14  23.81        2.48
+VSS   north  2,280.04 to 2,290.04  1,976.60 to 2,002.14  23.11        2.41
+VDD   north  3,022.18 to 3,032.18  1,991.60 to 2,002.14  27.47        2.86
+VSS   north  3,007.18 to 3,017.18  1,976.60 to 2,002.14  27.76        2.89
 ====  =====  ====================  ====================  ===========  =========
 
-Each rail draws 140.9 mA at 1.25 times peak, ``VDD`` 64% and ``VSS`` 62% of
+Each rail draws 139.9 mA at 1.25 times peak, ``VDD`` 64% and ``VSS`` 62% of
 it through the north taps, which lie nearer the band of the top's logic. The
-widest wire the chip needs is 4.06 um, to the ``VDD`` tap at x = 1,022.50 um
+widest wire the chip needs is 4.02 um, to the ``VDD`` tap at x = 1,022.50 um
 on the north edge.
 
 The abstract leaves TopMetal2 free of obstruction over each tap, from the
@@ -268,10 +269,10 @@ workload's power, of which the top has 1.375% (1.1% at 1.0 times, as
 sign-off measures), and every grid wire and via, the taps, bridges and their
 vias included, must carry at most 60% of the technology LEF's
 ``DCCURRENTDENSITY`` for the 125 C, 20-year rating (Agama-PBUF
-specification, section Power grid). The top drops 0.994% at 1.25 times peak
-(``VDD``; ``VSS`` 0.910%), 0.052% of it across a tap's square at the edge,
-and 0.678% at 1.0 times by sign-off; the worst use is 0.648 on a wire, 0.247
-on a via, 0.406 on a tap's square, 0.119 on a bridge and 0.149 on a
+specification, section Power grid). The top drops 0.950% at 1.25 times peak
+(``VDD``, 0.052% of it across a tap's square at the edge; ``VSS`` 0.963%),
+and 0.659% at 1.0 times by sign-off; the worst use is 0.676 on a wire, 0.238
+on a via, 0.402 on a tap's square, 0.118 on a bridge and 0.148 on a
 bridge's via (run record Release 1.2). The chip's own drop up to the taps
 comes on top of these figures.
 
@@ -320,14 +321,14 @@ drawing alone for comparison:
 ==========  ==================  ===========  =====================
 layer       drawing, whole die  whole die    800 um windows
 ==========  ==================  ===========  =====================
-Activ       31.5%               36.4%        35.4% to 37.6%
+Activ       31.5%               36.4%        35.4% to 37.4%
 GatPoly     21.6%               21.6%        20.6% to 23.3%
 Metal1      24.6%               46.2%        44.6% to 47.5%
-Metal2      14.0%               38.7%        35.8% to 42.0%
-Metal3      16.5%               40.2%        37.2% to 44.3%
+Metal2      14.0%               38.7%        35.8% to 42.1%
+Metal3      16.5%               40.3%        37.3% to 44.3%
 Metal4      14.7%               43.5%        38.8% to 47.1%
-Metal5      16.6%               36.4%        33.3% to 40.3%
-TopMetal1   20.0%               32.3%        30.7% to 33.7%
+Metal5      16.6%               36.4%        33.4% to 40.3%
+TopMetal1   20.0%               32.3%        30.3% to 33.7%
 TopMetal2   30.6%               30.6%        29.4% to 31.0%
 ==========  ==================  ===========  =====================
 
@@ -336,7 +337,7 @@ block, stays within the same rules keeps the whole-chip figures within
 them. The slice alone, where the top's windows fall across it, covers 33.2%
 to 47.3% on Metal1 to Metal5 and 34.8% to 36.8% on Activ. Sign-off's
 density deck read the same whole-die figures to 0.1 point (Metal2 38.65%,
-Metal5 36.42%).
+Metal5 36.43%).
 
 Fill adds capacitance to the block's wires, and the sign-off command
 extracts the database, which holds no fill. Each level was therefore also
@@ -350,13 +351,13 @@ fill, from run Release 1.2:
 level      check           without fill    with fill
 =========  ==============  ==============  ===================
 slice      setup, slow     +0.910 ns       +0.880 ns grounded
-slice      hold, fast      +0.084 ns       +0.098 ns grounded,
-                                           +0.080 ns floating
-top        setup, slow     +0.654 ns       +0.456 ns grounded
-top        hold, fast      +0.096 ns       +0.094 ns grounded,
-                                           +0.056 ns floating
-flat top   setup, slow     --              +0.456 ns grounded
-flat top   hold, fast      --              +0.098 ns grounded
+slice      hold, fast      +0.061 ns       +0.077 ns grounded,
+                                           +0.045 ns floating
+top        setup, slow     +0.683 ns       +0.482 ns grounded
+top        hold, fast      +0.098 ns       +0.096 ns grounded,
+                                           +0.053 ns floating
+flat top   setup, slow     --              +0.482 ns grounded
+flat top   hold, fast      --              +0.077 ns grounded
 =========  ==============  ==============  ===================
 
 The columns without fill are those of the sign-off command, at the top with
@@ -561,9 +562,11 @@ Open items
 
 These items are open at the time of writing:
 
-- Global-route overflow. The top's global routing ends one track over the
-  router's adjusted capacity, within the raw capacity, on one gcell edge in the band east of the east
-  map SRAM (two tracks in release 1.1, one in release 1.0). Detailed routing is clean, and the
+- Global-route overflow. The top's global routing ends six tracks over the
+  router's adjusted capacity, within the raw capacity, one track on each of
+  six gcell edges in the band under the map SRAMs (one track in an earlier
+  build of release 1.2, two in release 1.1, one in release 1.0). Detailed
+  routing is clean, and the
   item concerns the layout's margin for later changes, not the delivered
   block.
 - The testbench lists no open item.

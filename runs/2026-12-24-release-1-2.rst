@@ -7,11 +7,14 @@ under the kit's minimums, and the ring's TopMetal2 sides ran 2 um apart for
 about 4 mm, under TM2.bR's 5 um (review finding T6). This release fills
 both levels, turns the kit's density rules on in the top's sign-off, times
 both levels with their fill, and parts the ring's sides and each channel's
-taps to 5 um (commits 7757f6e to 751f990; the specification's sections
-Power grid and Fill and density state the result). Two clean builds were
+taps to 5 um (commits 7757f6e to 0e24348; the specification's sections
+Power grid and Fill and density state the result). Three clean builds were
 run. The first, of commit 5840966, passed sign-off at both levels but left
 the top almost no setup margin with fill; the repair with fill then got
-margins, and the second, of commit 751f990, is release 1.2.
+margins. The second, of commit 751f990, passed sign-off again, but the
+repair with fill padded the slice for hold and put its utilization 0.002
+points over its target. The repair then took its misses from the project's
+timing with fill, and the third, of commit 0e24348, is release 1.2.
 
 Ring and taps
 -------------
@@ -102,8 +105,8 @@ and 0.02 ns of hold with it floating (``FILL_SETUP_MARGIN``,
 path's inverter and added 16 hold buffers, which took the two figures to
 +0.482 and +0.056 ns on the fill's parasitics.
 
-Release 1.2 build: commit 751f990
----------------------------------
+Second build: commit 751f990
+----------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 751f990 beside
 the locked limits, with ``build/`` empty, took 71 minutes. Sign-off's
@@ -118,43 +121,86 @@ The top's drc item reads ``ran 590 KLayout rules, density``, with no
 marker, and its density log gives the whole-die figures of the table below
 to 0.05 point. Every own check passed but the floorplan figures: the
 slice's utilization is 53.0% (781,268 of 1,474,029 um2), 0.002 points over
-its target of 51% to 53% (``signoff/pending``, ``slice_utilization``). The
-repair with fill ran at both levels. In the slice the layout tool's own
-timing on the fill's parasitics put setup and hold under the margins, which
-the project's timing with fill did not (setup +0.880 ns grounded, hold
-+0.045 ns floating before it); its setup repair found nothing to do, and its
-hold repair padded 228 narrow endpoints with 146 buffers and 71 resized
-cells, which is what moved the utilization. At the top it added 18 hold
-buffers and resized 18 cells.
+its target of 51% to 53%. The repair with fill ran at both levels, and its
+log said that setup and hold both missed their margins in the slice,
+although the project's timing with fill had the slice within them (setup
++0.880 ns grounded, hold +0.045 ns floating before it). Its setup repair
+found nothing to do, and its hold repair padded 228 narrow endpoints with
+146 buffers and 71 resized cells, which is what moved the utilization. At
+the top it added 18 hold buffers and resized 18 cells.
 
-=====================================  ==============  ==============
-figure                                 Release 1.1     Release 1.2
-=====================================  ==============  ==============
-slice: setup / hold (sign-off)         +0.910 /        +0.910 /
-                                       +0.061 ns       +0.084 ns
-slice: placed cells, utilization       18,488, 52.9%   18,634, 53.0%
-top: setup / hold (sign-off)           +0.727 /        +0.654 /
-                                       +0.064 ns       +0.096 ns
-top: global-route overflow             2 tracks        1 track
-top: detailed-route violations         0               0
-top: placed cells of its own           39,632          39,857
-whole design, placed cells             113,584         114,393
-top: wire length                       3,557,566 um    3,574,763 um
-power at the peak workload, all        133.98 mW       135.25 mW
+The cause was a unit. ``eco.tcl`` compared ``sta::worst_slack_cmd``, which
+returns seconds (8.65e-10 in the slice), with margins in ns (0.3 and 0.02),
+so every filled level read as missing both. After routing its margins are
+zero, where only the sign counts, so that repair was not affected. The fix
+(commit 0e24348) reads the slack in ns (``worst_slack -max``, ``-min``),
+and the repair with fill now takes its setup and hold misses from the
+project's own timing with fill, in sign-off's modes and constraints
+(``fill_timing.sh`` on the level's netlist, its table read against the
+margins by ``scripts/fill_misses.py``), and prints its own reading beside
+them. Five planted faults for that reader were added to ``make
+test-fill-timing``.
+
+Release 1.2 build: commit 0e24348
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 0e24348 beside
+the locked limits, with ``build/`` empty, took 90 minutes. Sign-off's verdicts, the density rules on at the top::
+
+  SIGNOFF PASS pbuf_slice: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record
+  SIGNOFF PASS pbuf: 30 passed; not applicable: frozen, rebuilt, faults,
+  record
+
+Every own check passed, the floorplan figures included: the slice covers
+52.9% of its core (780,181 of 1,474,029 um2) and the top 54.4% outside the
+slices. The repair gate read the slice within its margins and the top
+short of both, as in the first build::
+
+  fill_misses: worst setup 0.880 ns against 0.300, worst hold 0.045 ns against 0.020: setup 0 hold 0
+  eco.tcl: nothing to repair
+  fill_misses: worst setup 0.008 ns against 0.300, worst hold 0.013 ns against 0.020: setup 1 hold 1
+  eco.tcl: repaired on the fill's parasitics, the fill is drawn again
+
+The slice is therefore that of the first build, and of release 1.1, to the
+last digit, and the top, built on the same slice views, repeats the first
+build up to its repair with fill. That repair resized the worst path's
+inverter, resized 38 cells and added 16 hold buffers, as in the first build, and took the top
+to +0.482 ns of setup with the fill grounded and +0.053 ns of hold with it
+floating. The top's global routing ends 6 tracks over the adjusted
+capacity, as in the first build (one track in the second, whose slice views
+differed), on six horizontal gcell edges of one track each in the band
+under the map SRAMs, within the raw capacity; detailed routing is clean.
+The ``grt_overflow`` row states it, and the ``slice_utilization`` row is
+gone. Figures against release 1.1 and the second build:
+
+=====================================  ==============  ==============  ==============
+figure                                 Release 1.1     second build    Release 1.2
+=====================================  ==============  ==============  ==============
+slice: setup / hold (sign-off, ns)     +0.910 /        +0.910 /        +0.910 /
+                                       +0.061          +0.084          +0.061
+slice: placed cells, utilization       18,488,         18,634,         18,488,
+                                       52.9%           53.0%           52.9%
+top: setup / hold (sign-off, ns)       +0.727 /        +0.654 /        +0.683 /
+                                       +0.064          +0.096          +0.098
+top: global-route overflow             2 tracks        1 track         6 tracks
+top: detailed-route violations         0               0               0
+top: placed cells of its own           39,632          39,857          39,233
+whole design, placed cells             113,584         114,393         113,185
+top: wire length                       3,557,566 um    3,574,763 um    3,585,890 um
+power at the peak workload, all        133.98 mW       135.25 mW       134.28 mW
 levels
-static drop, 1.0 times (sign-off)      0.664%          0.678%
-drop at 1.25 times (own check),        0.974 /         0.994 /
-``VDD`` / ``VSS``                      0.967%          0.910%
-worst wire / via use                   0.654 / 0.249   0.648 / 0.247
-ring's TopMetal2 sides apart           2 um            5 um
-taps of a channel pair apart           2 um            5 um
-Metal2 / Metal5 over the die           14.0 / 16.6%    38.7 / 36.4%
-=====================================  ==============  ==============
+static drop, 1.0 times (sign-off)      0.664%          0.678%          0.659%
+drop at 1.25 times (own check),        0.974 /         0.994 /         0.950 /
+``VDD`` / ``VSS``                      0.967%          0.910%          0.963%
+worst wire / via use                   0.654 / 0.249   0.648 / 0.247   0.676 / 0.238
+ring's TopMetal2 sides apart           2 um            5 um            5 um
+taps of a channel pair apart           2 um            5 um            5 um
+Metal2 / Metal5 over the die           14.0 / 16.6%    38.7 / 36.4%    38.7 / 36.4%
+=====================================  ==============  ==============  ==============
 
 The top was rebuilt from its floorplan (F7), and its layout differs from
-the clock tree on, as in release 1.1. The remaining overflow is one track
-on one gcell edge in the band east of the east map SRAM (tightest area
-x = 3,124.8 to 3,153.6 um, y = 1,785.6 to 1,814.4 um).
+release 1.1's from the clock tree on.
 
 Timing with fill
 ----------------
@@ -169,15 +215,15 @@ level  mode   check   corner       no fill   grounded  floating (bound)
 =====  =====  ======  ===========  ========  ========  =================
 slice  func   setup   slow         +0.910    +0.880    --
 slice  shift  setup   slow         +28.064   +27.837   --
-slice  both   hold    fast         +0.084    +0.098    +0.080
-top    func   setup   slow         +0.654    +0.456    --
-top    shift  setup   slow         +19.429   +19.381   --
-top    both   hold    fast         +0.096    +0.094    +0.056
+slice  both   hold    fast         +0.061    +0.077    +0.045
+top    func   setup   slow         +0.683    +0.482    --
+top    shift  setup   slow         +19.915   +19.888   --
+top    both   hold    fast         +0.098    +0.096    +0.053
 =====  =====  ======  ===========  ========  ========  =================
 
 ``make check-flat`` with both levels' fill grounded: func slow setup
-+0.456 ns and hold +0.250 ns, fast setup +2.625 ns and hold +0.098 ns;
-shift slow setup +19.381 ns, fast hold +0.098 ns. Every margin is positive
++0.482 ns and hold +0.243 ns, fast setup +2.646 ns and hold +0.077 ns;
+shift slow setup +19.888 ns, fast hold +0.077 ns. Every margin is positive
 in both modes at both levels and flat. Sign-off's extraction reads the
 database (``signoff help layout``, the parasitics step reads
 ``layout/final.odb``), which holds no fill, so the sign-off figures are
@@ -194,14 +240,14 @@ of 800 um at the top:
 ==========  =======  =================  ===================  ==========
 layer       limit    top, whole die     top, windows         slice alone
 ==========  =======  =================  ===================  ==========
-Activ       35-55%   36.4%              35.4% to 37.6%       35.7%
+Activ       35-55%   36.4%              35.4% to 37.4%       35.7%
 GatPoly     >= 15%   21.6%              20.6% to 23.3%       23.8%
 Metal1      35-60%   46.2%              44.6% to 47.5%       45.7%
-Metal2      35-60%   38.7%              35.8% to 42.0%       38.2%
-Metal3      35-60%   40.2%              37.2% to 44.3%       40.9%
+Metal2      35-60%   38.7%              35.8% to 42.1%       38.2%
+Metal3      35-60%   40.3%              37.3% to 44.3%       41.0%
 Metal4      35-60%   43.5%              38.8% to 47.1%       42.8%
-Metal5      35-60%   36.4%              33.3% to 40.3%       37.7%
-TopMetal1   25-70%   32.3%              30.7% to 33.7%       31.1%
+Metal5      35-60%   36.4%              33.4% to 40.3%       37.7%
+TopMetal1   25-70%   32.3%              30.3% to 33.7%       31.1%
 TopMetal2   25-70%   30.6%              29.4% to 31.0%       --
 ==========  =======  =================  ===================  ==========
 
@@ -213,13 +259,13 @@ Metal1 to Metal5 and 34.8% to 36.8% on Activ.
 Drop, taps and bridges
 ----------------------
 
-``make check-ir`` at 1.25 times peak: ``VDD`` drops 0.994% (0.942% in the
-grid, 0.052% across the north-west tap's feed square), ``VSS`` 0.910%,
-against 1.375%. The taps' currents and the chip wires they need are in the
-integration notes (section Supply); the largest is 38.94 mA (use 0.406) at
-the north ``VDD`` tap of the west channel. The bridges carry at most
-10.73 mA (use 0.119), their vias 0.149 of their rating, on the north bridge
-of the west channel (47.83 um).
+``make check-ir`` at 1.25 times peak: ``VDD`` drops 0.950% (0.898% in the
+grid, 0.052% across the north-west tap's feed square), ``VSS`` 0.963%
+(0.916% and 0.048%), against 1.375%. The taps' currents and the chip wires
+they need are in the integration notes (section Supply); the largest is
+38.60 mA (use 0.402) at the north ``VDD`` tap of the west channel. The
+bridges carry at most 10.63 mA (use 0.118), their vias 0.148 of their
+rating, on the north bridge of the west channel (47.83 um).
 
 .. image:: 2026-12-24-release-1-2-taps-north.png
    :alt: the middle north pair east of the PHY, 20 um apart
@@ -233,25 +279,26 @@ Hand-off views
 --------------
 
 ``make views VIEWS_RUN=release-1-2`` on the same clone made the 25 views and
-their manifest, with both levels' filled GDS and the SPEFs extracted with
-the fill. The first attempt stopped in the top's Liberty check: the
-fill-extracted SPEF leaves out the unread ``cfg_addr[1:0]``, and the check
-looked a port up as the object of ``get_nets -of_objects``, which the timer
-refuses. Commit 40ff8b8 mends the check, and the clone took it before the
-run; the views were not made again otherwise. The Liberty of each level
-agrees with its routed timing within 2.7 ps in the slice (132 arcs) and
-8.0 ps at the top (300 arcs), against 20 ps. The abstract check passed::
+their manifest (commit ecc802d, which changes only the sign-off record and
+``signoff/pending`` after 0e24348), with both levels' filled GDS and the
+SPEFs extracted with the fill. In the second build the first attempt
+stopped in the top's Liberty check: the fill-extracted SPEF leaves out the
+unread ``cfg_addr[1:0]``, and the check looked a port up as the object of
+``get_nets -of_objects``, which the timer refuses; commit 40ff8b8 mends the
+check. The Liberty of each level agrees with its routed timing within
+2.7 ps in the slice (132 arcs) and 7.0 ps at the top (308 arcs), against
+20 ps. The abstract check passed::
 
   lef_taps: pbuf.lef: supply pins at the die edge and clear of obstruction (VDD 6, VSS 6)
 
-The fill check as commit 7304aff makes it (every cell's shapes and
-placements compared, not their counts) passed on both filled GDS of the
-release with ``fill.py --check-only``::
+The fill stage's own check (every cell's shapes and placements compared,
+not their counts) passed on both filled GDS of the release in the make run,
+the top's after its refill::
 
-  fill: pass .../pbuf_slice/base/6_filled.gds: 317492 fillers, ...
-  every cell's shapes and instances unchanged (67 s)
-  fill: pass .../pbuf/base/6_filled.gds: 457102 fillers, ...
-  every cell's shapes and instances unchanged (311 s)
+  fill: pass .../pbuf_slice/base/6_filled.gds: 317649 fillers, ...
+  every cell's shapes and instances unchanged
+  fill: pass .../pbuf/base/6_filled.gds: 454948 fillers, ...
+  every cell's shapes and instances unchanged (139 s)
 
 ``make antenna-strict`` on the filled top::
 
@@ -269,19 +316,18 @@ and one after the other, with their own output folders::
 
 The record check compared every figure with ``runs/signoff.csv`` of the
 make run and passed (19 and 20 items). The top's DRC ran the main rules and
-the density rules with no marker (1,937 s); its note says that the kit's
+the density rules with no marker (1,546 s); its note says that the kit's
 extra rules were not run, as at a release of over 10,000 cells. The release
-carries the two open rows of ``signoff/pending`` (``grt_overflow`` at one
-track, ``slice_utilization``), both the project's own. This state is
-release 1.2.
+carries the one open row of ``signoff/pending`` (``grt_overflow`` at six
+tracks), the project's own. This state is release 1.2.
 
 DRC with the kit's extra rules
 ------------------------------
 
 ``make drc-extra`` on the filled top of the same clone, beside the release
-runs (46 minutes)::
+runs (38 minutes)::
 
-  PASS  drc          3 of 3 items passed, 2762 s
+  PASS  drc          3 of 3 items passed, 2305 s
   deck: ran 862 KLayout rules, density
 
 All ten marker databases are empty (wells, front end, back end, density and
@@ -293,10 +339,12 @@ GDS had no marker.
 Not checked
 -----------
 
-The slice's utilization and the top's overflow stand in
-``signoff/pending``. Floating fill is bounded, not extracted, and at the
-top the slices' boundary arcs are read from views with their fill
-grounded. Activ and GatPoly fill are not extracted. No thermal solution was
-run. Commits after 751f990 (7304aff, 139277d, 40ff8b8 and the documents)
-change checks and documents only. The clone took them while the make run's
-own checks were running, and before the views and the top's release run.
+The top's overflow stands in ``signoff/pending``. Floating fill is bounded,
+not extracted, and at the top the slices' boundary arcs are read from views
+with their fill grounded. Activ and GatPoly fill are not extracted. No
+thermal solution was run. The clock insertion delays of the integration
+notes were not measured again. The pictures of this record were made again
+from the release 1.2 build; those of the second build are in the history of
+the repository. Commit ecc802d, which the clone took before the release
+runs and the views, changes only ``runs/signoff.csv`` (the make run's own
+record) and ``signoff/pending``.

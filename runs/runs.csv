@@ -69,6 +69,9 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 13,2026-12-24,pbuf_slice,6_final,0.910,0.0,0.061,0,0,395115,18488,clean clone of 5840966: sign-off PASS; with fill 0.8 um setup +0.880 and floating hold +0.045
 13,2026-12-24,pbuf,5_1_grt,-,-,-,6,-,-,-,ring sides 5 um apart and taps parted; top rebuilt from its floorplan
 13,2026-12-24,pbuf,6_final,0.207,0.0,0.057,6,0,714260,39217,sign-off PASS with density rules; with fill setup +0.008 and floating hold +0.013; repair margins added
-14,2026-12-24,pbuf_slice,6_final,0.910,0.0,0.084,0,0,396201,18634,Release 1.2: clean clone of 751f990; sign-off PASS; with fill setup +0.880 and floating hold +0.080; utilization 53.0% (open)
-14,2026-12-24,pbuf,5_1_grt,-,-,-,1,-,-,-,Release 1.2: top rebuilt from its floorplan
+14,2026-12-24,pbuf_slice,6_final,0.910,0.0,0.084,0,0,396201,18634,Release 1.2 second build: clean clone of 751f990; sign-off PASS; with fill setup +0.880 and floating hold +0.080; utilization 53.0% (open)
+14,2026-12-24,pbuf,5_1_grt,-,-,-,1,-,-,-,Release 1.2 second build: top rebuilt from its floorplan
 14,2026-12-24,pbuf,6_final,0.654,0.0,0.096,1,0,719166,39857,sign-off PASS with density rules; with fill setup +0.456 and floating hold +0.056; flat with fill +0.456 / +0.098
+15,2026-12-24,pbuf_slice,6_final,0.910,0.0,0.061,0,0,395115,18488,Release 1.2: clean clone of 0e24348; sign-off PASS; repair with fill gated on the project's timing with fill and not run; utilization 52.9%
+15,2026-12-24,pbuf,5_1_grt,-,-,-,6,-,-,-,Release 1.2: the top repeats the first build's global route on the same slice views
+15,2026-12-24,pbuf,6_final,0.683,0.0,0.098,6,0,714404,39233,sign-off PASS with density rules; with fill setup +0.482 and floating hold +0.053; flat with fill +0.482 / +0.077; every own check passes
