@@ -145,7 +145,7 @@ Release 1.2 build: commit 0e24348
 ---------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 0e24348 beside
-the locked limits, with ``build/`` empty, took 90 minutes. Sign-off's verdicts, the density rules on at the top::
+the locked limits, with ``build/`` empty, took 53 minutes. Sign-off's verdicts, the density rules on at the top::
 
   SIGNOFF PASS pbuf_slice: 29 passed; not applicable: frozen, rebuilt,
   levels, faults, record
