@@ -260,6 +260,7 @@ module pbuf #(
   pbuf_regfile u_regfile (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .reg_access           (reg_access),
     .reg_write            (reg_write),
     .reg_addr             (reg_addr),
@@ -289,6 +290,7 @@ module pbuf #(
   ) u_ingress (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
     .in_data         (in_data),
@@ -329,6 +331,7 @@ module pbuf #(
   pbuf_write_wheel u_write_wheel (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .read_next       (read_next),
     .free_next       (free_next),
     .protect         (protect),
@@ -371,6 +374,7 @@ module pbuf #(
   pbuf_map_store u_map_store (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .word_valid  (word_valid),
     .word_addr   (word_addr),
     .word_data   (word_data),
@@ -401,6 +405,7 @@ module pbuf #(
   pbuf_order_lists u_order_lists (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .pin_header     (pin_header),
     .pin_addr       (pin_addr),
     .pin_port       (pin_port),
@@ -433,6 +438,7 @@ module pbuf #(
   ) u_scheduler (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .read_next    (read_next),
     .head_valid   (list_head_valid),
     .head_word    (list_head_word),
@@ -500,6 +506,7 @@ module pbuf #(
   ) u_rld_pipe (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .read_next       (read_next),
     .write_valid     (write_valid),
     .write_bank      (write_bank),
@@ -545,6 +552,7 @@ module pbuf #(
   ) u_repeat0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .ret_valid       (ret_valid),
     .ret_slice       (ret_slice),
     .ret_first       (ret_first),
@@ -572,6 +580,7 @@ module pbuf #(
   ) u_repeat1 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .ret_valid       (ret_valid),
     .ret_slice       (ret_slice),
     .ret_first       (ret_first),
@@ -599,6 +608,7 @@ module pbuf #(
   ) u_repeat2 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .ret_valid       (ret_valid),
     .ret_slice       (ret_slice),
     .ret_first       (ret_first),
@@ -626,6 +636,7 @@ module pbuf #(
   ) u_repeat3 (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .ret_valid       (ret_valid),
     .ret_slice       (ret_slice),
     .ret_first       (ret_first),

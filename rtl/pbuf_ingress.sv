@@ -5,6 +5,7 @@ module pbuf_ingress #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,

@@ -1,6 +1,7 @@
 module pbuf_map_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // word writes from the write wheel
   input  logic        word_valid,

@@ -1,6 +1,7 @@
 module pbuf_order_lists (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // header writes on the map store's write port
   input  logic             pin_header,

@@ -1,6 +1,7 @@
 module pbuf_regfile (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_access,
   input  logic        reg_write,

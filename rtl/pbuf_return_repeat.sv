@@ -5,6 +5,7 @@ module pbuf_return_repeat #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // returned beat from the north edge register
   input  logic          ret_valid,

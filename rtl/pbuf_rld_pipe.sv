@@ -4,6 +4,7 @@ module pbuf_rld_pipe #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // slot phase: high when the next cycle is a read slot
   output logic          read_next,

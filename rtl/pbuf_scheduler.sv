@@ -4,6 +4,7 @@ module pbuf_scheduler #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             read_next,
 
   // head packets

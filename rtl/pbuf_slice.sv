@@ -67,6 +67,7 @@ module pbuf_slice #(
   ) u_cell_in (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .cell_valid (cell_valid),
     .cell_first (cell_first),
     .cell_data  (cell_data),

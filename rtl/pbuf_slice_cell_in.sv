@@ -4,6 +4,7 @@ module pbuf_slice_cell_in #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          cell_valid,
   input  logic          cell_first,

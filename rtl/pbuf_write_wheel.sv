@@ -1,6 +1,7 @@
 module pbuf_write_wheel (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            read_next,
   input  logic [7:0]      free_next,
   input  logic [7:0]      protect,
