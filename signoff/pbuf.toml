@@ -25,6 +25,12 @@ to_ns = "power_to_ns"
 sources.VDD = [["TopMetal2", 1027.50, 5.00], ["TopMetal2", 1027.50, 1997.14], ["TopMetal2", 2027.34, 5.00], ["TopMetal2", 2315.04, 1997.14], ["TopMetal2", 3027.18, 5.00], ["TopMetal2", 3027.18, 1997.14]]
 sources.VSS = [["TopMetal2", 1012.50, 5.00], ["TopMetal2", 1012.50, 1997.14], ["TopMetal2", 2012.34, 5.00], ["TopMetal2", 2285.04, 1997.14], ["TopMetal2", 3012.18, 5.00], ["TopMetal2", 3012.18, 1997.14]]
 
+# the clock gating aim, 30% below the peak workload's power, every level
+# counted (134.28 mW in run Release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 94.0
+
 # the main rules only, as a release of over 10,000 cells has them, and the
 # kit's density rules, judged here on the GDS that holds every slice with
 # its fill

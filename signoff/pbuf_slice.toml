@@ -16,6 +16,12 @@ workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
+# the clock gating aim, 30% below the peak workload's power (16.77 mW in
+# run Release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 11.7
+
 # The kit's density rules are judged at the top. The slice has no
 # TopMetal2 of its own (the top's straps run over it), so the whole-chip
 # minimums would fail here; the project's density measure gives the slice's
