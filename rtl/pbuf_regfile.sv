@@ -46,11 +46,23 @@ module pbuf_regfile (
   localparam logic [5:0] STATUS           = 6'h0F;
   localparam logic [5:0] OCCUPANCY        = 6'h10;
 
+  localparam int COUNTERS = 7;
+
   logic [5:0]  word;
   logic        write_now;
+  logic        ctrl_write;
+  logic        row_cycle_write;
+  logic        interval_write;
+  logic        ctrl_clk;
+  logic        row_cycle_clk;
+  logic        interval_clk;
   logic [2:0]  row_cycle_clamped;
   logic [15:0] refresh_clamped;
   logic [2:0]  cells_out_step;
+
+  logic [COUNTERS-1:0]       count_event;
+  logic [COUNTERS-1:0][2:0]  count_step;
+  logic [COUNTERS-1:0][31:0] count;
 
   logic [31:0] cells_in;
   logic [31:0] cells_out;
@@ -88,42 +100,83 @@ module pbuf_regfile (
     end
   end
 
-  // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate of the file is also open while the reset is low. The
+  // simulator can start with the core reset already low and never see it
+  // fall, and then it applies the reset values only at a clock edge.
+  assign ctrl_write      = write_now && word == CTRL;
+  assign row_cycle_write = write_now && word == ROW_CYCLE;
+  assign interval_write  = write_now && word == REFRESH_INTERVAL;
+
+  pbuf_clock_gate u_ctrl_gate (
+    .clk     (clk),
+    .enable  (ctrl_write || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (ctrl_clk)
+  );
+
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_enable           <= 1'b1;
-      cfg_eg_enable        <= 1'b1;
-      cfg_row_cycle        <= 3'd3;
-      cfg_refresh_interval <= 16'd2048;
-      cfg_port_limit       <= {4{9'd256}};
-    end else if (write_now) begin
-      case (word)
-        CTRL: begin
-          cfg_enable    <= reg_wdata[0];
-          cfg_eg_enable <= reg_wdata[1];
-        end
-        ROW_CYCLE: begin
-          cfg_row_cycle <= row_cycle_clamped;
-        end
-        REFRESH_INTERVAL: begin
-          cfg_refresh_interval <= refresh_clamped;
-        end
-        PORT_LIMIT0: begin
-          cfg_port_limit[8:0] <= reg_wdata[8:0];
-        end
-        PORT_LIMIT1: begin
-          cfg_port_limit[17:9] <= reg_wdata[8:0];
-        end
-        PORT_LIMIT2: begin
-          cfg_port_limit[26:18] <= reg_wdata[8:0];
-        end
-        PORT_LIMIT3: begin
-          cfg_port_limit[35:27] <= reg_wdata[8:0];
-        end
-        default: begin
-        end
-      endcase
+      cfg_enable    <= 1'b1;
+      cfg_eg_enable <= 1'b1;
+    end else begin
+      cfg_enable    <= reg_wdata[0];
+      cfg_eg_enable <= reg_wdata[1];
     end
+  end
+
+  pbuf_clock_gate u_row_cycle_gate (
+    .clk     (clk),
+    .enable  (row_cycle_write || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (row_cycle_clk)
+  );
+
+  always_ff @(posedge row_cycle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_row_cycle <= 3'd3;
+    end else begin
+      cfg_row_cycle <= row_cycle_clamped;
+    end
+  end
+
+  pbuf_clock_gate u_interval_gate (
+    .clk     (clk),
+    .enable  (interval_write || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (interval_clk)
+  );
+
+  always_ff @(posedge interval_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_refresh_interval <= 16'd2048;
+    end else begin
+      cfg_refresh_interval <= refresh_clamped;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_port_limit
+    logic       limit_write;
+    logic       limit_clk;
+    logic [8:0] limit;
+
+    assign limit_write = write_now && word == PORT_LIMIT0 + 6'(p);
+
+    pbuf_clock_gate u_limit_gate (
+      .clk     (clk),
+      .enable  (limit_write || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (limit_clk)
+    );
+
+    always_ff @(posedge limit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        limit <= 9'd256;
+      end else begin
+        limit <= reg_wdata[8:0];
+      end
+    end
+
+    assign cfg_port_limit[9 * p +: 9] = limit;
   end
 
   // The refresh starts a new round in the cycle after the interval changes.
@@ -131,32 +184,45 @@ module pbuf_regfile (
     if (!rst_n) begin
       cfg_interval_set <= 1'b0;
     end else begin
-      cfg_interval_set <= write_now && word == REFRESH_INTERVAL && refresh_clamped != cfg_refresh_interval;
+      cfg_interval_set <= interval_write && refresh_clamped != cfg_refresh_interval;
     end
   end
 
   // event counters
   assign cells_out_step = 3'(ev_cell_out[0]) + 3'(ev_cell_out[1]) + 3'(ev_cell_out[2]) + 3'(ev_cell_out[3]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cells_in       <= '0;
-      cells_out      <= '0;
-      drop_long      <= '0;
-      drop_framing   <= '0;
-      drop_bytes     <= '0;
-      drop_limit     <= '0;
-      forced_refresh <= '0;
-    end else begin
-      cells_in       <= cells_in + 32'(ev_cell_in);
-      cells_out      <= cells_out + 32'(cells_out_step);
-      drop_long      <= drop_long + 32'(ev_drop_long);
-      drop_framing   <= drop_framing + 32'(ev_drop_framing);
-      drop_bytes     <= drop_bytes + 32'(ev_drop_bytes);
-      drop_limit     <= drop_limit + 32'(ev_drop_limit);
-      forced_refresh <= forced_refresh + 32'(ev_forced_refresh);
+  assign count_event = {ev_forced_refresh, ev_drop_limit, ev_drop_bytes, ev_drop_framing, ev_drop_long, |ev_cell_out, ev_cell_in};
+  assign count_step  = {3'(ev_forced_refresh), 3'(ev_drop_limit), 3'(ev_drop_bytes), 3'(ev_drop_framing), 3'(ev_drop_long), cells_out_step, 3'(ev_cell_in)};
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] value;
+
+    pbuf_clock_gate u_counter_gate (
+      .clk     (clk),
+      .enable  (count_event[k] || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= value + 32'(count_step[k]);
+      end
     end
+
+    assign count[k] = value;
   end
+
+  assign cells_in       = count[0];
+  assign cells_out      = count[1];
+  assign drop_long      = count[2];
+  assign drop_framing   = count[3];
+  assign drop_bytes     = count[4];
+  assign drop_limit     = count[5];
+  assign forced_refresh = count[6];
 
   // read
   always_comb begin

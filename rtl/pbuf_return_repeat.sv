@@ -34,16 +34,13 @@ module pbuf_return_repeat #(
 );
 
   logic mine;
+  logic beat_clk;
 
   assign mine = ret_valid && ret_slice == SLICE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_valid    <= 1'b0;
-      cell_first    <= 1'b0;
-      cell_queue    <= '0;
-      cell_end      <= 1'b0;
-      cell_bytes    <= '0;
       ctl_eg_enable <= 1'b0;
       credit        <= 1'b0;
       cells_used    <= '0;
@@ -52,21 +49,33 @@ module pbuf_return_repeat #(
       ctl_eg_enable <= eg_enable;
       credit        <= credit_return;
       cells_used    <= stat_cells_used;
-      if (mine) begin
-        cell_first <= ret_first;
-        cell_queue <= ret_queue;
-        cell_end   <= ret_end;
-        cell_bytes <= ret_bytes;
-      end
     end
   end
 
-  // data is loaded only for this slice's beats, to keep the other three
-  // repeaters quiet
-  always_ff @(posedge clk) begin
-    if (mine) begin
-      cell_data <= ret_data;
+  // this slice's beats only
+  pbuf_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (mine),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_first <= 1'b0;
+      cell_queue <= '0;
+      cell_end   <= 1'b0;
+      cell_bytes <= '0;
+    end else begin
+      cell_first <= ret_first;
+      cell_queue <= ret_queue;
+      cell_end   <= ret_end;
+      cell_bytes <= ret_bytes;
     end
+  end
+
+  always_ff @(posedge beat_clk) begin
+    cell_data <= ret_data;
   end
 
 endmodule

@@ -56,6 +56,8 @@ module pbuf_rld_pipe #(
   localparam int TW = QB + 9;
 
   logic          issue_read;
+  logic          free_load;
+  logic          free_clk;
 
   logic [TW-1:0] tag_fifo [16];
   logic [3:0]    tag_wr;
@@ -90,8 +92,6 @@ module pbuf_rld_pipe #(
       rld_ref_valid  <= 1'b0;
       rld_ref_bank   <= '0;
       read_free      <= 1'b0;
-      read_free_word <= '0;
-      read_free_port <= '0;
     end else begin
       if (read_next) begin
         rld_cmd_valid <= rd_valid;
@@ -106,7 +106,26 @@ module pbuf_rld_pipe #(
       end
       rld_ref_valid  <= read_next && refresh_valid;
       rld_ref_bank   <= refresh_bank;
-      read_free      <= issue_read && rd_free;
+      read_free      <= free_load;
+    end
+  end
+
+  // The freed word and port hold between frees, and the write wheel reads
+  // them only with read_free.
+  assign free_load = issue_read && rd_free;
+
+  pbuf_clock_gate u_free_gate (
+    .clk     (clk),
+    .enable  (free_load),
+    .scan_en (scan_en),
+    .gclk    (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_free_word <= '0;
+      read_free_port <= '0;
+    end else begin
       read_free_word <= rd_free_word;
       read_free_port <= rd_port;
     end
@@ -131,10 +150,22 @@ module pbuf_rld_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_read) begin
-      tag_fifo[tag_wr] <= {rd_port, rd_queue, rd_end, rd_bytes};
+  for (genvar i = 0; i < 16; i++) begin : g_tag
+    logic          tag_clk;
+    logic [TW-1:0] tag;
+
+    pbuf_clock_gate u_tag_gate (
+      .clk     (clk),
+      .enable  (issue_read && tag_wr == 4'(i)),
+      .scan_en (scan_en),
+      .gclk    (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= {rd_port, rd_queue, rd_end, rd_bytes};
     end
+
+    assign tag_fifo[i] = tag;
   end
 
   assign tag_head = tag_fifo[tag_rd];
