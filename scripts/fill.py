@@ -55,13 +55,11 @@ def arguments():
     parser.add_argument("--macro", default="RM_IHPSG13_*", help="macro cells, kept free of Metal1 to Metal4 fill")
     parser.add_argument("--band", type=float, default=1.0)
     parser.add_argument("--top-band", type=float, default=5.0)
-    parser.add_argument("--mfil-space", type=float, default=0.6)
+    parser.add_argument("--mfil-space", type=float, default=0.8)
     parser.add_argument("--tm1-space", type=float, default=3.05)
     parser.add_argument("--layers", default=",".join(LAYERS))
     parser.add_argument("--tile", type=float, default=300.0)
     parser.add_argument("--jobs", type=int, default=6)
-    parser.add_argument("--child-fill", action="append", default=[], metavar="CELL=GDS",
-                        help="take CELL's filler from the top cell CELL of GDS first")
     parser.add_argument("--check-only", action="store_true",
                         help="check an existing OUTPUT against INPUT, fill nothing")
     options = parser.parse_args()
@@ -92,26 +90,6 @@ def load(path, top_name):
     return layout, top
 
 
-def take_child_fill(layout, options):
-    """copy a filled child's filler into its cell; the rest of the cell must match"""
-    for pair in options.child_fill:
-        name, path = pair.split("=", 1)
-        cell = layout.cell(name)
-        if cell is None:
-            stop(f"{options.input} has no cell {name}")
-        child, source = load(path, name)
-        fill_layers = {(LAYERS[layer][0], FILLER) for layer in LAYERS}
-        for info in child.layer_infos():
-            pair_of = (info.layer, info.datatype)
-            index = layout.layer(info)
-            if pair_of in fill_layers:
-                cell.shapes(index).insert(source.shapes(child.layer(info)))
-            elif cell.shapes(index).size() != source.shapes(child.layer(info)).size():
-                stop(f"cell {name} of {path} differs from that of {options.input} on {info.layer}/{info.datatype}")
-        if cell.child_instances() != source.child_instances():
-            stop(f"cell {name} of {path} differs from that of {options.input} in its instances")
-
-
 def outline(layout, cell):
     index = layout.find_layer(*BOUNDARY)
     if index is not None and not cell.bbox_per_layer(index).empty():
@@ -126,11 +104,9 @@ def to_dbu(value):
 class Design:
     """one process's view of the layout: the top, its die, and the footprints"""
 
-    def __init__(self, path, options, child_fill=False):
+    def __init__(self, path, options):
         self.options = options
         self.layout, self.top = load(path, options.top)
-        if child_fill:
-            take_child_fill(self.layout, options)
         self.die = outline(self.layout, self.top)
         self.cells = db.Region()
         self.blocks = db.Region()
@@ -346,9 +322,9 @@ def tiles(die, size):
 worker = None
 
 
-def start(path, options, child_fill):
+def start(path, options):
     global worker
-    worker = Design(path, options, child_fill)
+    worker = Design(path, options)
 
 
 def fill_job(box):
@@ -359,9 +335,8 @@ def check_job(box):
     return check_tile(worker, db.Box(*box))
 
 
-def pool(path, options, child_fill=False):
-    return multiprocessing.get_context("spawn").Pool(options.jobs, initializer=start,
-                                                     initargs=(path, options, child_fill))
+def pool(path, options):
+    return multiprocessing.get_context("spawn").Pool(options.jobs, initializer=start, initargs=(path, options))
 
 
 # checks of one tile of a filled layout
@@ -507,7 +482,6 @@ def structure(before, after, options):
 def check(options):
     started = time.time()
     before, _ = load(options.input, options.top)
-    take_child_fill(before, options)
     after, top = load(options.output, options.top)
     faults = structure(before, after, options)
     design = Design(options.output, options)
@@ -536,10 +510,10 @@ def check(options):
 
 def fill(options):
     started = time.time()
-    design = Design(options.input, options, child_fill=True)
+    design = Design(options.input, options)
     boxes = [(b.left, b.bottom, b.right, b.top) for b in tiles(design.die, options.tile)]
     added = {name: [] for name in options.layers}
-    with pool(options.input, options, child_fill=True) as workers:
+    with pool(options.input, options) as workers:
         for result in workers.imap_unordered(fill_job, boxes):
             for name, found in result.items():
                 added[name] += found

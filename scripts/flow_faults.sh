@@ -33,7 +33,7 @@ sdc=$root/constraints/pbuf_slice.sdc
 
 # an output without a delay
 grep -v -E "get_ports \{credit_\* stat_\*\}" "$sdc" > "$build/unconstrained.sdc"
-run unconstrained "FLW-0940" SDC_pbuf_slice="$build/unconstrained.sdc"
+run unconstrained "FLW-0954" SDC_pbuf_slice="$build/unconstrained.sdc"
 
 # an exception that names no object of the design
 cp "$sdc" "$build/unmatched.sdc"

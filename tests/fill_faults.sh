@@ -112,7 +112,7 @@ check() {
   fill "$out/chip.gds" chip "$out/$1.gds" --check-only
 }
 expect band "Metal3 filler in the 1.0 um band" check band
-expect wire "Metal2 filler closer than 0.6 um to 10/0" check wire
+expect wire "Metal2 filler closer than 0.8 um to 10/0" check wire
 expect cell "Activ filler over a placed cell" check cell
 expect child "cell inv layer 8/22 holds 1 shapes, was 0" check child
 expect long "Metal2 filler off its width range" check long

@@ -8,6 +8,8 @@ set results $::env(RESULTS_DIR)
 set stage $::env(ABSTRACT_STAGE)
 set libs [string toupper $corner]_LIB_FILES
 
+source [file join [file dirname [info script]] spef_units.tcl]
+
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
 define_corners $corner
 foreach lib $::env($libs) { read_liberty -corner $corner $lib }
@@ -37,12 +39,7 @@ if {$filled} {
   set file [open $spef]
   set text [read $file]
   close $file
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
-    utl::error FLW 960 "abstract.tcl: $spef has no capacitance unit of 1 PF"
-  }
-  set file [open $spef w]
-  puts -nonewline $file $text
-  close $file
+  write_scaled_spef $text $scale $spef 960 abstract.tcl $spef
   read_spef $spef
   set ::clock_tree_built 1
 }

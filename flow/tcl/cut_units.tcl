@@ -66,7 +66,7 @@ set file [open $::env(CUT_NETS)]
 set names [split [string trim [read $file]] "\n"]
 close $file
 if {![llength $names]} {
-  utl::error FLW 980 "cut_units.tcl: $::env(CUT_NETS) names no net"
+  utl::error FLW 955 "cut_units.tcl: $::env(CUT_NETS) names no net"
 }
 set pairs [dict create]
 foreach name $names {

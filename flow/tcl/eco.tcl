@@ -7,6 +7,7 @@
 # before the repair is kept as 5_route_unrepaired.odb, and before the
 # repair with fill as 5_route_fill_unrepaired.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] spef_units.tcl]
 load_design 5_route.odb 5_route.sdc
 set results $::env(RESULTS_DIR)
 set_propagated_clock [all_clocks]
@@ -33,13 +34,7 @@ proc ::read_extraction {} {
   set text [read $file]
   close $file
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $text
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-      utl::error FLW 980 "eco.tcl: $spef has no capacitance unit of 1 PF"
-    }
-    set file [open $::env(OBJECTS_DIR)/eco_$corner.spef w]
-    puts -nonewline $file $scaled
-    close $file
+    write_scaled_spef $text $scale $::env(OBJECTS_DIR)/eco_$corner.spef 980 eco.tcl $spef
     read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
   }
 }

@@ -23,6 +23,7 @@ foreach file $files {
 }
 set out $::env(FILL_OUT)
 file mkdir $out
+source [file join [file dirname [info script]] spef_units.tcl]
 
 foreach lef $::env(FILL_LEFS) { read_lef $lef }
 read_def $::env(FILL_DEF)
@@ -68,7 +69,7 @@ if {$filled} {
     utl::error FLW 945 "fill_extract.tcl: $::env(FILL_RECTS) does not begin with its units"
   }
   if {$units != [$tech getDbUnitsPerMicron]} {
-    utl::error FLW 945 "fill_extract.tcl: fill in $units units a micron, the database in [$tech getDbUnitsPerMicron]"
+    utl::error FLW 952 "fill_extract.tcl: fill in $units units a micron, the database in [$tech getDbUnitsPerMicron]"
   }
   set wire [odb::dbSWire_create $ground ROUTED]
   set added {}
@@ -117,13 +118,7 @@ if {[regexp -line {^\*\d+ \S*[^\\\s]/} $head]} {
   regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text
 }
 foreach {corner scale} {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88} {
-  set scaled $text
-  if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled]} {
-    utl::error FLW 949 "fill_extract.tcl: $raw has no capacitance unit of 1 PF"
-  }
-  set file [open $out/$corner.spef w]
-  puts -nonewline $file $scaled
-  close $file
+  write_scaled_spef $text $scale $out/$corner.spef 953 fill_extract.tcl $raw
 }
 file delete $raw
 puts "fill_extract.tcl: [$block getName], SPEF at slow, typ and fast in $out"

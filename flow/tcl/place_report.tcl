@@ -23,7 +23,7 @@ write_verilog $results/$stage.v
 # Every endpoint must be constrained and every clock defined, or the flow
 # stops here rather than at sign-off.
 if {![check_setup -verbose]} {
-  utl::error FLW 940 "place_report.tcl: check_setup found unconstrained paths or clocks"
+  utl::error FLW 954 "place_report.tcl: check_setup found unconstrained paths or clocks"
 }
 
 # floorplan check
