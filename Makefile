@@ -51,6 +51,8 @@ early:
 # sign-off's bench leaves out
 ci: function sim flow-ci
 	$(MAKE) --no-print-directory -f flow/flow.mk PBUF_BUILD=$(abspath build/flow/ci) PLACE_STAGE=3_3_place_gp abstract-slice synth-top
+	$(MAKE) --no-print-directory check-gate-enable GATE_SLICE_NETLIST=$(abspath build/flow/ci/pbuf_slice/synth/pbuf_slice.v) \
+	  GATE_TOP_NETLIST=$(abspath build/flow/ci/pbuf/synth/pbuf.v)
 	$(MAKE) --no-print-directory early
 
 # every level from its sources to GDS, the sign-off command on each, and the
@@ -62,7 +64,8 @@ signoff:
 	signoff run signoff/pbuf.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
-own-checks: check-outputs check-scan check-scan-top check-flat check-fill-timing density check-ir check-floorplan-figures
+own-checks: check-outputs check-scan check-scan-top check-flat check-fill-timing density check-ir check-floorplan-figures \
+  check-gate-enable
 
 clean:
 	rm -rf build/*

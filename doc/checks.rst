@@ -51,6 +51,44 @@ top        routed top with the routed slice      0 to 19 on ``clk``, 20 on
 ``make check-scan-top`` checks the top alone. Capture, the clock gates'
 enables other than their test pin, and timing are not judged.
 
+Clock-gate test enable
+----------------------
+
+A clock gate must be open while ``scan_en`` is asserted and must follow its
+functional enable in capture, so its test enable is driven by ``scan_en``
+alone. ``test_mode`` must never reach it, because a gate held open in
+capture would hide every fault on its enable. ``scripts/gate_enable.py``
+reads a level's netlist with the parser of the scan trace and, at the top,
+the slice's netlist, which it flattens into the top. A clock gate is a
+Liberty cell with ``clock_gating_integrated_cell``, and its test enable is
+the pin marked ``clock_gate_test_pin`` (``SCE`` of ``sg13g2_slgcp_1``). The
+net on each gate's test enable is traced back through buffers and
+inverters, which the layout adds to ``scan_en``, and must reach the input
+port ``scan_en`` through an even number of inverters.
+
+The check fails on a gate whose test enable comes from another port, a
+constant, a tie cell or any other logic (``scan_en | test_mode`` among
+them), from ``scan_en`` inverted, or from an open pin or undriven net. It
+also fails on a clock-gate cell without a test pin (``sg13g2_lgcp_1``) and
+on a netlist without any clock gate. It prints the first 20 faults and
+their count, and a pass prints the gates by cell and the longest chain of
+buffers and inverters found.
+
+==========================  ===============================================
+run                         netlists
+==========================  ===============================================
+``make check-gate-enable``  routed slice (``6_final.v``), then the routed
+                            top flattened with it (``GATE_SLICE_NETLIST``,
+                            ``GATE_TOP_NETLIST``)
+``make ci``                 the same on the synthesized netlists of the CI
+                            flow (``build/flow/ci/LEVEL/synth/LEVEL.v``)
+==========================  ===============================================
+
+At the top the count includes the gates inside the four slices, and the
+top's run also fails when every gate found lies inside a slice
+(``--own``). The gates' functional enables and their timing are not
+judged.
+
 Control outputs after reset
 ---------------------------
 
@@ -354,8 +392,9 @@ width over height       the die, where the targets give a     top 1.9 to 2.1
                         band
 channel                 gap between neighbouring slices,      30 um
                         which must stand in one row
-clock insertion delay   at each register's clock pin,         reported
-and skew                midway between early and late, at
+clock insertion delay   at the clock pins of flops, clock     reported
+and skew                gates and SRAMs, each kind apart,
+                        midway between early and late, at
                         the slow corner with extracted
                         parasitics
 clock trunk width       every wire from ``clk`` through the   twice the
@@ -366,8 +405,23 @@ clock trunk width       every wire from ``clk`` through the   twice the
 The utilization ranges are those of the floorplan check's targets. The
 clock figures and the trunks need a routed DEF, and until then the check
 fails with ``not routed``. ``make check-floorplan-figures`` runs it on both
-levels. Insertion delay and skew at the top count the top's own registers,
-not those inside the slices, and no limit is set for them.
+levels.
+
+SRAMs are found by the class of their master in the LEF (``BLOCK``), since
+the kit's SRAM Liberty does not set ``is_macro``. The slices at the top are
+blocks too and are left out. Clock gates are the instances of
+``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``, measured at ``CLK``. For each
+clock and kind the measure prints the number of clock pins and the least,
+mean and greatest insertion delay, with the skew as greatest less least.
+The tree reaches the SRAMs well before the flops (on the release 1.2 top
+about 0.5 ns before them), so a figure that mixed the kinds would show the
+SRAMs' offset as skew. The measure fails when the SRAMs found by class
+differ in number from the macros of the level's targets (four in the slice,
+two at the top), when a clock reaches no flop, when no SRAM clock pin or,
+in a level that holds clock gates, no gate is reached by a clock, and when
+any clock pin of a flop, gate or SRAM has no clock arrival. The figures at
+the top count the top's own flops, gates and SRAMs, not those inside the
+slices, and no limit is set for them.
 
 Placed cells and power density
 ------------------------------
@@ -382,6 +436,37 @@ each slice of the top with the slice's own map, and fails unless its total
 is within 0.5% of sign-off's power figure. It prints the hottest tiles with
 the units that hold their power, and each unit's footprint and density.
 Neither sets a limit.
+
+Power by kind and enable duty
+-----------------------------
+
+``scripts/power_breakdown.py`` reads both sign-off runs' per-instance power
+(``power/instances.tsv``) and activity (``activity/activity.tcl``), and each
+level's layout table from ``scripts/power_density.tcl``. It gives the power
+by level, unit and kind (flops, clock tree and gates, logic, SRAMs, and
+fill, tap and antenna cells apart). Units are found as
+``scripts/power_density.py`` finds them, and the layout steps' buffers by
+the names that ``scripts/cell_kinds.py`` lists. Each flop's clock pin power
+is split off its internal power as that of a flop of the same cell that
+holds its value at the full rate, scaled by its own clock activity. Flops
+are counted by output toggles per cycle, and the candidate register groups
+for clock gates are listed with their flops, clock power and toggles. With
+the DUTY lines of ``make load-duty`` it adds each group's duty and expected
+saving. It fails on a missing or empty input, a missing column, an unparsed
+line, a power table and layout table that list different instances, a level
+without flops, and a total more than 0.5% from the sign-off's figure. The
+tables are written to ``build/checks/power``.
+
+``make gate-duty`` builds the testbench as ``tb/run_bench.sh`` does, with
+``scripts/gate_duty.sv`` bound to every ``pbuf_clock_gate``, and runs the
+workload twice, once for its power window (the ``FIGURE power_from_ns`` and
+``power_to_ns`` lines) and once to count each gate's core clock cycles in
+that window with the enable high. It prints one line for each gate
+(instance, cycles, enabled cycles, duty) and the mean by gate name, and
+fails when the bench does not build, a run does not pass, the two windows
+differ or no gate is found. ``make load-duty`` runs the same with
+``scripts/load_duty.sv``, which counts the load conditions of release 1.2's
+candidate groups and builds only against that RTL.
 
 Supply taps in the abstract
 ---------------------------
@@ -437,15 +522,15 @@ TopMetal1 space under 3.05 um.
 ``make test-fill`` runs ``tests/fill_faults.sh``. It builds a small top
 (``chip``, 200 x 200 um) with three placed cells, a block of 60 um, a
 Metal2 and a Metal3 wire and a TopMetal1 stripe, and fills it as a top in
-tiles of 100 um at ``fill.py``'s default metal space of 0.6 um. That fill
-must pass the check, or the test stops. Each fault is then planted in a
-copy of the filled top and checked with ``--check-only``:
+tiles of 100 um at ``fill.py``'s default metal space of 0.8 um, which is
+the flow's. That fill must pass the check, or the test stops. Each fault is
+then planted in a copy of the filled top and checked with ``--check-only``:
 
 =====================================  ========================================
 fault                                  where the check stops
 =====================================  ========================================
 Metal3 filler in the band              Metal3 filler in the 1.0 um band
-Metal2 filler 0.3 um beside a wire     Metal2 filler closer than 0.6 um to
+Metal2 filler 0.3 um beside a wire     Metal2 filler closer than 0.8 um to
                                        ``10/0``
 Activ filler over a placed cell        Activ filler over a placed cell
 Metal1 filler in a child cell (inv)    ``inv``'s layer ``8/22`` holds a shape
@@ -568,9 +653,20 @@ target                          what it does
 ``check-ir``                    drop and current density from the sign-off
                                 results
 ``check-floorplan-figures``     floorplan figures of both levels
+``check-gate-enable``           every clock gate's test enable from
+                                ``scan_en``, on both routed levels
 ``cell-kinds``                  placed cells of each level by kind and stage
 ``power-density``               power density on 50 um tiles from the sign-off
                                 runs' per-instance power
+``power-breakdown``             power by level, unit and kind from the
+                                sign-off runs (``POWER_TOP_RUN``,
+                                ``POWER_SLICE_RUN``), with each candidate
+                                group's duty and saving when ``POWER_DUTY``
+                                names the DUTY lines of ``load-duty``
+``gate-duty``                   enable duty of every clock gate in the
+                                workload run
+``load-duty``                   load conditions of release 1.2's candidate
+                                groups in the workload run
 ``antenna-strict``              the strict antenna deck on the top's GDS
 ``cut-demand``                  horizontal wires across cut lines of the
                                 top's global route, and their units
@@ -579,9 +675,10 @@ target                          what it does
 
 ``make own-checks`` runs ``check-outputs``, ``check-scan``,
 ``check-scan-top``, ``check-flat``, ``check-fill-timing``, ``density``,
-``check-ir`` and ``check-floorplan-figures``, and ``make signoff`` runs it
-after the sign-off runs of both levels. The fill check itself runs inside
-the layout flow's fill step (``fill-slice``, ``fill-top``).
+``check-ir``, ``check-floorplan-figures`` and ``check-gate-enable``, and
+``make signoff`` runs it after the sign-off runs of both levels. The fill
+check itself runs inside the layout flow's fill step (``fill-slice``,
+``fill-top``).
 
 Tests of the checks
 -------------------
@@ -613,9 +710,23 @@ target                      faults
                             breaks the limit, no bridge and a solver script
                             without resistances
 ``test-floorplan-figures``  a placed level (not routed), the placed top
-                            with ``u_slice3`` moved 10 um east, and the
-                            placed top at the earlier outline of 3,600 x
-                            2,270.3 um
+                            with ``u_slice3`` moved 10 um east, the placed
+                            top at the earlier outline of 3,600 x 2,270.3
+                            um, and on the routed slice the SRAM's LEF with
+                            ``CLASS CORE`` (which would count the SRAMs'
+                            clock pins among the flops) and one clock
+                            gate's ``CLK`` left open
+``test-gate-enable``        on the routed slice's netlist (passes), one
+                            gate's test enable on ``test_mode``, on the
+                            constant 1, on a tie cell, on ``scan_en |
+                            test_mode`` through an OR gate and on
+                            ``scan_en`` through one inverter, a gate cell
+                            without test pin, every gate removed and a
+                            missing netlist. Two inverters in series pass.
+                            A parent that feeds the slice's ``scan_en``
+                            from ``test_mode`` fails, one that feeds it
+                            from ``scan_en`` passes, and the same parent
+                            without the slice's netlist fails
 ``test-views``              the hand-off views with a slow view replaced by
                             the fast one, a setup arc changed by 50 ps, an
                             arc removed, no SPEF, a cut Liberty, no timer,
@@ -624,6 +735,11 @@ target                      faults
                             supply pin moved off the die edge and a supply pin
                             missing (the unchanged LEF must pass)
 ``test-cell-kinds``         faults on the slice's global placement
+``test-power-breakdown``    after ``make power-breakdown``, on the slice's
+                            inputs: a missing power table, its leakage
+                            column left out, a power that is not a number,
+                            an activity line cut short, the power table cut
+                            short and a layout table without flops
 ``test-cut``                a small guide file whose counts are known, one
                             with a short line, one with unbalanced brackets,
                             one without Metal5, an empty and a missing file

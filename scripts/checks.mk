@@ -22,7 +22,8 @@ CHECKS = $(CHECKS_ROOT)/scripts
 TESTS = $(CHECKS_ROOT)/tests
 
 .PHONY: check-scan check-scan-top check-outputs check-flat check-flat-placed check-ir check-fill-timing test-fill-timing \
-  check-floorplan-figures test-checks test-scan test-outputs test-flat test-ir test-floorplan-figures test-cut
+  check-floorplan-figures check-gate-enable test-checks test-scan test-outputs test-flat test-ir test-floorplan-figures \
+  test-cut test-gate-enable
 
 # scan shift: each level's routed netlist, or its placed one before routing
 SCAN_NETLIST = $(firstword $(wildcard $(call FLOW_RESULTS,$(1))/6_final.v) $(call FLOW_RESULTS,$(1))/3_5_place_dp.v)
@@ -108,12 +109,26 @@ check-floorplan-figures:
 	$(CHECKS)/measure_floorplan.sh $(call LEVEL_DEF,pbuf) $(CHECK_SLICE_LEF) || status=1; \
 	exit $$status
 
+# every clock gate's test enable from scan_en, on each level's routed
+# netlist, the top flattened with the slice's and holding gates of its own
+GATE_SLICE_NETLIST ?= $(call FLOW_RESULTS,pbuf_slice)/6_final.v
+GATE_TOP_NETLIST ?= $(call FLOW_RESULTS,pbuf)/6_final.v
+GATE_ENABLE = python3 $(CHECKS)/gate_enable.py $(addprefix --lib ,$(CHECK_SLOW_LIBS))
+check-gate-enable:
+	status=0; \
+	$(GATE_ENABLE) --top pbuf_slice $(GATE_SLICE_NETLIST) || status=1; \
+	$(GATE_ENABLE) --top pbuf --own $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) || status=1; \
+	exit $$status
+
 # each check seen to stop on a bad input
 test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures test-views test-cell-kinds test-cut test-antenna \
-  test-fill test-fill-timing
+  test-fill test-fill-timing test-gate-enable
 
 test-scan:
 	$(TESTS)/scan_faults.sh $(CHECKS_BUILD)/tests/scan $(SCAN_SLICE_NETLIST)
+
+test-gate-enable:
+	$(TESTS)/gate_enable_faults.sh $(CHECKS_BUILD)/tests/gate_enable $(GATE_SLICE_NETLIST)
 
 test-outputs:
 	$(TESTS)/known_fault.sh $(CHECKS_BUILD)/tests/outputs $(OUTPUTS_RTL)
@@ -134,4 +149,4 @@ test-fill-timing:
 
 test-floorplan-figures:
 	$(TESTS)/measure_faults.sh $(CHECKS_BUILD)/tests/floorplan $(call FLOW_RESULTS,pbuf_slice)/3_5_place_dp.def \
-	  $(call FLOW_RESULTS,pbuf)/3_5_place_dp.def $(CHECK_SLICE_LEF)
+	  $(call FLOW_RESULTS,pbuf)/3_5_place_dp.def $(CHECK_SLICE_LEF) $(call FLOW_RESULTS,pbuf_slice)/6_final.def

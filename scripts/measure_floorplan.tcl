@@ -41,8 +41,21 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 set excluded 0.0
 set slices {}
+
+# SRAMs are told by their master's class, because their Liberty does not set
+# is_macro. The slices at the top are blocks too and are left out.
+set sram_masters [dict create]
+set srams {}
+set gates {}
+set gate_cells [expr {[info exists ::env(MEASURE_GATE_CELLS)] ? $::env(MEASURE_GATE_CELLS) : "sg13g2_slgcp_1 sg13g2_lgcp_1"}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $blocks} {
+    dict set sram_masters [$master getName] 1
+    lappend srams $inst
+  } elseif {[$master getName] in $gate_cells} {
+    lappend gates $inst
+  }
   if {![$inst isPlaced]} { fail "[$inst getName] is not placed"; continue }
   set box [$inst getBBox]
   set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
@@ -59,6 +72,18 @@ note [format "%s utilization %.1f%% (%.0f um2 over %.0f um2), target %.0f%% to %
   $level [expr {100 * $utilization}] $used [expr {$core_area - $excluded}] [expr {100 * $low}] [expr {100 * $high}]]
 if {$utilization < $low || $utilization > $high} {
   fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+}
+
+# SRAMs by their master's class, against the targets' macros
+set sram_expected 0
+if {[dict exists $targets macros]} {
+  dict for {name count} [dict get $targets macros] {
+    if {$name ni $blocks} { incr sram_expected $count }
+  }
+}
+note "$level holds [llength $srams] SRAMs by their master's class (targets $sram_expected) and [llength $gates] clock gates"
+if {[llength $srams] != $sram_expected} {
+  fail "[llength $srams] SRAMs found by their master's class, the targets give $sram_expected"
 }
 
 # outline, width over height, where the targets give a band
@@ -112,26 +137,66 @@ if {!$routed} {
   extract_parasitics -ext_model_file $::env(MEASURE_RULES)
   set_propagated_clock [all_clocks]
 
-  # latency at the registers, midway between early and late
-  foreach clock [all_clocks] {
-    set latencies {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      if {[get_property [$pin instance] is_macro]} continue
-      set early [get_property $pin arrival_min_rise]
-      set late [get_property $pin arrival_max_rise]
-      if {$early eq "" || $late eq ""} continue
-      lappend latencies [expr {($early + $late) / 2.0}]
-    }
-    if {![llength $latencies]} {
-      fail "clock [get_name $clock] reaches no register"
-      continue
-    }
-    set sorted [lsort -real $latencies]
-    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    note [format "clock %s: %d registers, insertion delay mean %.3f ns, %.3f to %.3f ns, skew %.3f ns" \
-      [get_name $clock] [llength $latencies] $mean [lindex $sorted 0] [lindex $sorted end] \
-      [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  # insertion delay at flops, clock gates and SRAMs, midway between early and late
+  set latencies [dict create]
+  set unclocked [dict create]
+  set timed [dict create]
+  proc register_kind {pin} {
+    expr {[dict exists $::sram_masters [get_property [$pin instance] ref_name]] ? "SRAMs" : "flops"}
   }
+  proc add_latency {clock kind pin} {
+    dict set ::timed [get_full_name $pin] 1
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      dict lappend ::unclocked $kind [get_full_name $pin]
+      return
+    }
+    dict lappend ::latencies [list [get_name $clock] $kind] [expr {($early + $late) / 2.0}]
+  }
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      add_latency $clock [register_kind $pin] $pin
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    if {![dict exists $timed [get_full_name $pin]]} {
+      dict lappend unclocked [register_kind $pin] [get_full_name $pin]
+    }
+  }
+  foreach name $gate_cells {
+    set cells [get_cells -hierarchical -quiet -filter "ref_name == $name" *]
+    if {![llength $cells]} continue
+    foreach pin [get_pins -of_objects $cells -filter "lib_pin_name == CLK"] {
+      set clocks [get_property $pin clocks]
+      if {![llength $clocks]} { dict lappend unclocked gates [get_full_name $pin] }
+      foreach clock $clocks { add_latency $clock gates $pin }
+    }
+  }
+
+  set labels {flops flops gates "clock gates" SRAMs "SRAM clock pins"}
+  foreach clock [all_clocks] {
+    foreach kind {flops gates SRAMs} {
+      set key [list [get_name $clock] $kind]
+      if {![dict exists $latencies $key]} continue
+      set values [dict get $latencies $key]
+      set sorted [lsort -real $values]
+      note [format "clock %s: %d %s, insertion delay min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
+        [get_name $clock] [llength $values] [dict get $labels $kind] [lindex $sorted 0] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end] \
+        [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    }
+    if {![dict exists $latencies [list [get_name $clock] flops]]} {
+      fail "clock [get_name $clock] reaches no flop"
+    }
+  }
+  set names {flops flops gates "clock gates" SRAMs SRAMs}
+  dict for {kind pins} $unclocked {
+    fail "[llength $pins] clock pins of [dict get $names $kind] have no clock arrival, such as [lindex $pins 0]"
+  }
+  set kinds [lsort -unique [lmap key [dict keys $latencies] { lindex $key 1 }]]
+  if {$sram_expected && "SRAMs" ni $kinds} { fail "no SRAM clock pin is reached by a clock" }
+  if {[llength $gates] && "gates" ni $kinds} { fail "[llength $gates] clock gates, none reached by a clock" }
 
   # trunks from the clock port to each slice's clock pin
   set sinks $slices
