@@ -88,6 +88,7 @@ module pbuf_ingress #(
   logic [2:0]      seq;
   logic [1:0]      cell_entry;
   logic [2:0]      open_count;
+  logic            packet_clk;
 
   // cell buffer
   logic [3:0]      entry_used;
@@ -290,17 +291,38 @@ module pbuf_ingress #(
       second     <= 1'b0;
       cell_end   <= 1'b0;
       next_index <= '0;
-      port       <= '0;
-      word_head  <= '0;
-      word_cont  <= '{default: '0};
-      seq        <= '0;
       cell_entry <= '0;
-      open_count <= '0;
     end else begin
       mode       <= mode_next;
       second     <= second_next;
       cell_end   <= cell_end_next;
       next_index <= next_index_next;
+      if (alloc) begin
+        cell_entry <= wr_ptr;
+      end
+    end
+  end
+
+  // Packet words and sequence. The gate opens on every start and word
+  // boundary, and the drop checks, too late for an enable, select the loads.
+  // It also stays open in reset, as does every gate here with reset flops
+  // behind it, since a simulation can start the synchronized reset low with
+  // no falling edge to act on.
+  pbuf_clock_gate u_packet_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start_new || (first_open && boundary)),
+    .scan_en (scan_en),
+    .gclk    (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port       <= '0;
+      word_head  <= '0;
+      word_cont  <= '{default: '0};
+      seq        <= '0;
+      open_count <= '0;
+    end else begin
       if (new_ok) begin
         open_count <= 3'd1;
       end else if (cont_ok && boundary) begin
@@ -319,9 +341,6 @@ module pbuf_ingress #(
       end
       if (cont_ok && next_index == 6'd42) begin
         word_cont[2] <= prefetch_word;
-      end
-      if (alloc) begin
-        cell_entry <= wr_ptr;
       end
     end
   end
@@ -361,7 +380,6 @@ module pbuf_ingress #(
       entry_used <= '0;
       entry_done <= '0;
       entry_void <= '0;
-      entry_cell <= '{default: '0};
       wr_ptr     <= '0;
       rd_ptr     <= '0;
       used       <= '0;
@@ -386,7 +404,6 @@ module pbuf_ingress #(
         entry_used[wr_ptr] <= 1'b1;
         entry_done[wr_ptr] <= 1'b0;
         entry_void[wr_ptr] <= 1'b0;
-        entry_cell[wr_ptr] <= new_cell;
         wr_ptr             <= wr_ptr + 2'd1;
       end
       used <= alloc ? used_up : used_down;
@@ -400,13 +417,50 @@ module pbuf_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      entry_beat0[wr_ptr] <= beat_data;
+  // An entry's first gate opens for every first beat, ahead of the drop
+  // checks, which still select the cell's load. The first beat is written
+  // even for a dropped cell, into the free entry at the write pointer, which
+  // the room count keeps free and unread until a cell takes it.
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic         first_clk;
+    logic         second_clk;
+    cell_t        info;
+    logic [127:0] beat0;
+    logic [127:0] beat1;
+
+    pbuf_clock_gate u_first_gate (
+      .clk     (clk),
+      .enable  (!rst_n || (may_alloc && wr_ptr == 2'(e))),
+      .scan_en (scan_en),
+      .gclk    (first_clk)
+    );
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        info <= '0;
+      end else if (alloc) begin
+        info <= new_cell;
+      end
     end
-    if (second_open) begin
-      entry_beat1[cell_entry] <= beat_data;
+
+    always_ff @(posedge first_clk) begin
+      beat0 <= beat_data;
     end
+
+    pbuf_clock_gate u_second_gate (
+      .clk     (clk),
+      .enable  (second_open && cell_entry == 2'(e)),
+      .scan_en (scan_en),
+      .gclk    (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      beat1 <= beat_data;
+    end
+
+    assign entry_cell[e]  = info;
+    assign entry_beat0[e] = beat0;
+    assign entry_beat1[e] = beat1;
   end
 
   // An entry is free again once popped. Its beats are still read in the two

@@ -57,7 +57,6 @@ module pbuf_scheduler #(
   logic [5:0]       ctx_index      [8];
   logic [1:0]       ctx_word_index [8];
   logic [7:0]       ctx_word       [8];
-  logic [47:0]      ctx_banks      [8];
   logic [3:0]       ctx_slot       [8];
 
   logic [7:0]       req_valid;
@@ -87,6 +86,7 @@ module pbuf_scheduler #(
   logic [3:0]       turn;
   logic [3:0]       admit;
   logic             admit_any;
+  logic             offered;
   logic [1:0]       admit_port;
   logic [7:0]       slot_free;
   logic [7:0]       slot_pick;
@@ -110,6 +110,9 @@ module pbuf_scheduler #(
   logic [7:0]       fetch;
   logic [7:0]       fetch_pick;
   logic [7:0]       unused_gap;
+
+  logic             admission_clk;
+  logic             read_clk;
 
   // continuation bits 55:48 are zero
   assign unused_gap = land_data[55:48];
@@ -168,20 +171,29 @@ module pbuf_scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        credit[k] <= 8'd128;
-      end
-      last_port <= 2'd3;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        credit[k] <= admit[k] ? credit_spent[k] : credit_kept[k];
-      end
-      if (admit_any) begin
-        last_port <= admit_port;
+  // Credit counters, gated per slice. Like every gate here with reset flops
+  // behind it, the gate stays open during reset, because the synchronized
+  // reset can start low in simulation with no falling edge to act on.
+  for (genvar k = 0; k < 4; k++) begin : g_credit
+    logic       credit_clk;
+    logic [7:0] count;
+
+    pbuf_clock_gate u_credit_gate (
+      .clk     (clk),
+      .enable  (!rst_n || credit_in[k] || (head_valid[k] && slot_free != '0)),
+      .scan_en (scan_en),
+      .gclk    (credit_clk)
+    );
+
+    always_ff @(posedge credit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 8'd128;
+      end else begin
+        count <= admit[k] ? credit_spent[k] : credit_kept[k];
       end
     end
+
+    assign credit[k] = count;
   end
 
   // oldest request whose bank is free at the slot
@@ -245,128 +257,263 @@ module pbuf_scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ctx_valid   <= '0;
-      req_valid   <= '0;
-      req_end     <= '0;
-      req_free    <= '0;
-      switch_wait <= '0;
-      next_need   <= '0;
-      next_busy   <= '0;
-      next_valid  <= '0;
-      for (int c = 0; c < 8; c++) begin
-        older[c]          <= '0;
-        ctx_port[c]       <= '0;
-        ctx_queue[c]      <= '0;
-        ctx_last[c]       <= '0;
-        ctx_last_bytes[c] <= '0;
-        ctx_index[c]      <= '0;
-        ctx_word_index[c] <= '0;
-        ctx_word[c]       <= '0;
-        ctx_slot[c]       <= '0;
-        req_bank[c]       <= '0;
-        next_word[c]      <= '0;
+  // No gate's enable uses the pick, which must settle in one cycle. A
+  // context's request state is clocked in every read decision in which it
+  // has a request pending, and the pick selects the load.
+  assign offered = head_valid != '0;
+
+  for (genvar c = 0; c < 8; c++) begin : g_context
+    logic          enter;
+    logic          late_switch;
+
+    logic          packet_clk;
+    logic          request_clk;
+    logic          word_clk;
+    logic          landing_clk;
+
+    logic [1:0]    port;
+    logic [QB-1:0] queue;
+    logic [5:0]    last;
+    logic [5:0]    last_bytes;
+
+    logic          valid;
+    logic          pending;
+    logic          waiting;
+    logic [5:0]    index;
+    logic          request_end;
+    logic          request_free;
+    logic [3:0]    slot;
+    logic [2:0]    bank;
+
+    logic [7:0]    word;
+    logic [1:0]    word_index;
+    logic [47:0]   banks;
+    logic [7:0]    link;
+    logic          need;
+    logic          busy;
+    logic          fetched;
+
+    logic [47:0]   fetched_banks;
+    logic [7:0]    fetched_link;
+
+    assign enter       = admit_any && slot_pick[c];
+    assign late_switch = switch_wait[c] && land_here[c];
+
+    // packet fields
+    pbuf_clock_gate u_packet_gate (
+      .clk     (clk),
+      .enable  (!rst_n || (slot_pick[c] && offered)),
+      .scan_en (scan_en),
+      .gclk    (packet_clk)
+    );
+
+    // The slot offered to the heads loads them whether or not one is
+    // admitted, since nothing reads a free context.
+    always_ff @(posedge packet_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port       <= '0;
+        queue      <= '0;
+        last       <= '0;
+        last_bytes <= '0;
+      end else begin
+        port       <= admit_port;
+        queue      <= head_tag[admit_port][QB-1:0];
+        last       <= admit_cells - 6'd1;
+        last_bytes <= {1'b0, head_length[admit_port][4:0]} + 6'd1;
       end
-    end else begin
-      for (int c = 0; c < 8; c++) begin
-        // fetch and landing of the next word
+    end
+
+    // request state
+    pbuf_clock_gate u_request_gate (
+      .clk     (clk),
+      .enable  (!rst_n || (slot_pick[c] && offered) || (read_next && ctx_valid[c] && req_valid[c]) || late_switch),
+      .scan_en (scan_en),
+      .gclk    (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid        <= 1'b0;
+        pending      <= 1'b0;
+        waiting      <= 1'b0;
+        index        <= '0;
+        request_end  <= 1'b0;
+        request_free <= 1'b0;
+        slot         <= '0;
+        bank         <= '0;
+      end else if (enter) begin
+        valid        <= 1'b1;
+        pending      <= 1'b1;
+        waiting      <= 1'b0;
+        index        <= '0;
+        request_end  <= admit_cells == 6'd1;
+        request_free <= admit_cells == 6'd1;
+        slot         <= '0;
+        bank         <= head_banks[admit_port][2:0];
+      end else if (picked[c]) begin
+        index        <= step_index[c];
+        request_end  <= step_end[c];
+        request_free <= step_free[c];
+        if (request_end) begin
+          valid   <= 1'b0;
+          pending <= 1'b0;
+        end else if (request_free && have_next[c]) begin
+          slot <= '0;
+          bank <= next_banks_now[c][2:0];
+        end else if (request_free) begin
+          pending <= 1'b0;
+          waiting <= 1'b1;
+        end else begin
+          slot <= slot + 4'd1;
+          bank <= banks[3 * (slot + 4'd1) +: 3];
+        end
+      end else if (late_switch) begin
+        // the word came late, so the switch is made as it lands
+        pending <= 1'b1;
+        waiting <= 1'b0;
+        slot    <= '0;
+        bank    <= land_data[2:0];
+      end
+    end
+
+    // current and next map word
+    pbuf_clock_gate u_word_gate (
+      .clk     (clk),
+      .enable  (!rst_n || (slot_pick[c] && offered) || fetch[c] || land_here[c] ||
+                (read_next && ctx_valid[c] && req_valid[c] && req_free[c] && next_valid[c])),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word       <= '0;
+        word_index <= '0;
+        link       <= '0;
+        need       <= 1'b0;
+        busy       <= 1'b0;
+        fetched    <= 1'b0;
+      end else begin
         if (sched_grant && fetch_pick[c]) begin
-          next_need[c] <= 1'b0;
-          next_busy[c] <= 1'b1;
+          need <= 1'b0;
+          busy <= 1'b1;
         end
         if (land_here[c]) begin
-          next_busy[c]  <= 1'b0;
-          next_valid[c] <= 1'b1;
+          busy    <= 1'b0;
+          fetched <= 1'b1;
         end
 
-        if (admit_any && slot_pick[c]) begin
-          ctx_valid[c]      <= 1'b1;
-          ctx_port[c]       <= admit_port;
-          ctx_queue[c]      <= head_tag[admit_port][QB-1:0];
-          ctx_last[c]       <= admit_cells - 6'd1;
-          ctx_last_bytes[c] <= {1'b0, head_length[admit_port][4:0]} + 6'd1;
-          ctx_index[c]      <= '0;
-          ctx_word_index[c] <= '0;
-          ctx_word[c]       <= head_word[admit_port];
-          ctx_slot[c]       <= '0;
-          req_valid[c]      <= 1'b1;
-          req_bank[c]       <= head_banks[admit_port][2:0];
-          req_end[c]        <= admit_cells == 6'd1;
-          req_free[c]       <= admit_cells == 6'd1;
-          switch_wait[c]    <= 1'b0;
-          next_word[c]      <= head_next[admit_port];
-          next_need[c]      <= admit_cells > 6'd10;
-          next_busy[c]      <= 1'b0;
-          next_valid[c]     <= 1'b0;
+        if (enter) begin
+          word       <= head_word[admit_port];
+          word_index <= '0;
+          link       <= head_next[admit_port];
+          need       <= admit_cells > 6'd10;
+          busy       <= 1'b0;
+          fetched    <= 1'b0;
         end else if (picked[c]) begin
-          ctx_index[c] <= step_index[c];
-          req_end[c]   <= step_end[c];
-          req_free[c]  <= step_free[c];
-          if (req_end[c]) begin
-            ctx_valid[c] <= 1'b0;
-            req_valid[c] <= 1'b0;
-          end else if (req_free[c] && have_next[c]) begin
-            ctx_word[c]       <= next_word[c];
-            ctx_word_index[c] <= ctx_word_index[c] + 2'd1;
-            ctx_slot[c]       <= '0;
-            req_bank[c]       <= next_banks_now[c][2:0];
-            next_word[c]      <= next_link_now[c];
-            next_valid[c]     <= 1'b0;
-            next_need[c]      <= more_words[c];
-          end else if (req_free[c]) begin
-            req_valid[c]   <= 1'b0;
-            switch_wait[c] <= 1'b1;
-          end else begin
-            ctx_slot[c] <= ctx_slot[c] + 4'd1;
-            req_bank[c] <= ctx_banks[c][3 * (ctx_slot[c] + 4'd1) +: 3];
+          if (!request_end && request_free && have_next[c]) begin
+            word       <= link;
+            word_index <= word_index + 2'd1;
+            link       <= next_link_now[c];
+            fetched    <= 1'b0;
+            need       <= more_words[c];
           end
-        end else if (switch_wait[c] && land_here[c]) begin
-          // the word came late, so the switch is made as it lands
-          ctx_word[c]       <= next_word[c];
-          ctx_word_index[c] <= ctx_word_index[c] + 2'd1;
-          ctx_slot[c]       <= '0;
-          req_valid[c]      <= 1'b1;
-          req_bank[c]       <= land_data[2:0];
-          switch_wait[c]    <= 1'b0;
-          next_word[c]      <= land_data[63:56];
-          next_valid[c]     <= 1'b0;
-          next_need[c]      <= more_words[c];
-        end
-      end
-
-      // a new context is younger than every valid one
-      if (admit_any) begin
-        for (int c = 0; c < 8; c++) begin
-          if (slot_pick[c]) begin
-            older[c] <= ctx_valid;
-          end else begin
-            older[c][slot_index] <= 1'b0;
-          end
+        end else if (late_switch) begin
+          word       <= link;
+          word_index <= word_index + 2'd1;
+          link       <= land_data[63:56];
+          fetched    <= 1'b0;
+          need       <= more_words[c];
         end
       end
     end
+
+    always_ff @(posedge word_clk) begin
+      if (enter) begin
+        banks <= {18'd0, head_banks[admit_port]};
+      end else if (picked[c] && request_free && have_next[c]) begin
+        banks <= next_banks_now[c];
+      end else if (late_switch) begin
+        banks <= land_data[47:0];
+      end
+    end
+
+    // landed continuation word
+    pbuf_clock_gate u_landing_gate (
+      .clk     (clk),
+      .enable  (land_here[c]),
+      .scan_en (scan_en),
+      .gclk    (landing_clk)
+    );
+
+    always_ff @(posedge landing_clk) begin
+      fetched_banks <= land_data[47:0];
+      fetched_link  <= land_data[63:56];
+    end
+
+    assign ctx_port[c]       = port;
+    assign ctx_queue[c]      = queue;
+    assign ctx_last[c]       = last;
+    assign ctx_last_bytes[c] = last_bytes;
+    assign ctx_valid[c]      = valid;
+    assign req_valid[c]      = pending;
+    assign switch_wait[c]    = waiting;
+    assign ctx_index[c]      = index;
+    assign req_end[c]        = request_end;
+    assign req_free[c]       = request_free;
+    assign ctx_slot[c]       = slot;
+    assign req_bank[c]       = bank;
+    assign ctx_word[c]       = word;
+    assign ctx_word_index[c] = word_index;
+    assign next_word[c]      = link;
+    assign next_need[c]      = need;
+    assign next_busy[c]      = busy;
+    assign next_valid[c]     = fetched;
+    assign next_banks[c]     = fetched_banks;
+    assign next_link[c]      = fetched_link;
   end
 
-  // bank lists
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 8; c++) begin
-      if (admit_any && slot_pick[c]) begin
-        ctx_banks[c] <= {18'd0, head_banks[admit_port]};
-      end else if (picked[c] && req_free[c] && have_next[c]) begin
-        ctx_banks[c] <= next_banks_now[c];
-      end else if (switch_wait[c] && land_here[c]) begin
-        ctx_banks[c] <= land_data[47:0];
+  // Age matrix and port turn, open while a head is offered to a free slot.
+  // The offered slot's row and column are written in every such cycle, not
+  // only on an admission, since no valid context reads them until the slot
+  // is taken.
+  pbuf_clock_gate u_admission_gate (
+    .clk     (clk),
+    .enable  (!rst_n || (offered && slot_free != '0)),
+    .scan_en (scan_en),
+    .gclk    (admission_clk)
+  );
+
+  always_ff @(posedge admission_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 8; c++) begin
+        older[c] <= '0;
       end
-      if (land_here[c]) begin
-        next_banks[c] <= land_data[47:0];
-        next_link[c]  <= land_data[63:56];
+      last_port <= 2'd3;
+    end else begin
+      // a new context is younger than every valid one
+      for (int c = 0; c < 8; c++) begin
+        if (slot_pick[c]) begin
+          older[c] <= ctx_valid;
+        end else begin
+          older[c][slot_index] <= 1'b0;
+        end
+      end
+      if (admit_any) begin
+        last_port <= admit_port;
       end
     end
   end
 
   // picked read, held until its slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  pbuf_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (!rst_n || read_next),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid     <= 1'b0;
       rd_bank      <= '0;
@@ -377,7 +524,7 @@ module pbuf_scheduler #(
       rd_bytes     <= '0;
       rd_free      <= 1'b0;
       rd_free_word <= '0;
-    end else if (read_next) begin
+    end else begin
       rd_valid <= pick_valid;
       for (int c = 0; c < 8; c++) begin
         if (picked[c]) begin
