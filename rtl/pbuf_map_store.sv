@@ -45,6 +45,8 @@ module pbuf_map_store (
   logic [63:0] wr_mask;
   logic        wr_header;
   logic [1:0]  wr_port;
+  logic        write_load;
+  logic        write_clk;
 
   logic        rd_en;
   logic [7:0]  rd_addr;
@@ -56,6 +58,8 @@ module pbuf_map_store (
   logic [2:0]  sampled_tag;
   logic [7:0]  sampled_word;
   logic [63:0] merge_mask;
+  logic        land_load;
+  logic        land_clk;
 
   logic [63:0] ram_data;
 
@@ -64,19 +68,36 @@ module pbuf_map_store (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_en     <= 1'b0;
+      wr_en <= 1'b0;
+    end else begin
+      wr_en <= link_valid || word_valid;
+    end
+  end
+
+  // A link is asked for only while a header is on the write port, so the
+  // header flag stands in for link_valid, which settles later.
+  assign write_load = pin_header || word_valid;
+
+  pbuf_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_load),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wr_header <= 1'b0;
       wr_port   <= '0;
       wr_addr   <= '0;
     end else begin
-      wr_en     <= link_valid || word_valid;
       wr_header <= !link_valid && word_valid && word_header;
       wr_port   <= word_port;
       wr_addr   <= link_valid ? link_addr : word_addr;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (link_valid) begin
       wr_data <= {26'd0, link_packet, 30'd0};
       wr_mask <= {26'd0, 8'hFF, 30'd0};
@@ -120,7 +141,8 @@ module pbuf_map_store (
     .rd_data (ram_data[63:32])
   );
 
-  // read in flight
+  // The read in flight stays on the free clock, since its address and tag
+  // could only be gated by the read grant, which settles late in the cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sampled_list  <= 1'b0;
@@ -129,8 +151,6 @@ module pbuf_map_store (
       sampled_word  <= '0;
       land_list     <= 1'b0;
       land_sched    <= 1'b0;
-      land_tag      <= '0;
-      land_word     <= '0;
     end else begin
       sampled_list  <= list_grant;
       sampled_sched <= sched_grant;
@@ -138,17 +158,35 @@ module pbuf_map_store (
       sampled_word  <= rd_addr;
       land_list     <= sampled_list;
       land_sched    <= sampled_sched;
-      land_tag      <= sampled_tag;
-      land_word     <= sampled_word;
+    end
+  end
+
+  // landed read
+  assign land_load = sampled_list || sampled_sched;
+
+  pbuf_clock_gate u_land_gate (
+    .clk     (clk),
+    .enable  (land_load),
+    .scan_en (scan_en),
+    .gclk    (land_clk)
+  );
+
+  always_ff @(posedge land_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_tag  <= '0;
+      land_word <= '0;
+    end else begin
+      land_tag  <= sampled_tag;
+      land_word <= sampled_word;
     end
   end
 
   // A write performed at the edge that lands the read data is merged in,
   // so the landed word is never older than the store. The macro output goes
-  // through this one mux only and is loaded every cycle.
+  // through this one mux only.
   assign merge_mask = (wr_en && wr_addr == sampled_word) ? wr_mask : '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge land_clk) begin
     land_data <= (ram_data & ~merge_mask) | (wr_data & merge_mask);
   end
 

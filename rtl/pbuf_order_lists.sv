@@ -65,6 +65,8 @@ module pbuf_order_lists (
   logic [3:0]      restart;
   logic [3:0]      restart_pick;
   logic [3:0]      caught_up;
+  logic [3:0]      appended;
+  logic            append_clk;
   logic            pending_same;
   logic            unused_tag;
 
@@ -122,11 +124,24 @@ module pbuf_order_lists (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      append_valid  <= 1'b0;
+      append_valid <= 1'b0;
+    end else begin
+      append_valid <= pin_header;
+    end
+  end
+
+  pbuf_clock_gate u_append_gate (
+    .clk     (clk),
+    .enable  (pin_header),
+    .scan_en (scan_en),
+    .gclk    (append_clk)
+  );
+
+  always_ff @(posedge append_clk or negedge rst_n) begin
+    if (!rst_n) begin
       append_port   <= '0;
       append_packet <= '0;
     end else begin
-      append_valid  <= pin_header;
       append_port   <= pin_port;
       append_packet <= pin_addr;
     end
@@ -137,13 +152,12 @@ module pbuf_order_lists (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       caught_up[k] = (!fetch_pend[k] && !inflight[k]) || (land_port[k] && !chain_on[k]);
+      appended[k]  = append_valid && append_port == 2'(k);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail       <= '0;
-      fetch_ptr  <= '0;
       fetch_pend <= '0;
       inflight   <= '0;
     end else begin
@@ -154,7 +168,6 @@ module pbuf_order_lists (
           end else begin
             inflight[k] <= 1'b0;
             if (chain_on[k]) begin
-              fetch_ptr[k]  <= chain_next;
               fetch_pend[k] <= 1'b1;
             end
           end
@@ -163,15 +176,56 @@ module pbuf_order_lists (
           fetch_pend[k] <= 1'b0;
         end
 
-        if (append_valid && append_port == 2'(k)) begin
-          tail[k] <= append_packet;
-          if (caught_up[k]) begin
-            fetch_ptr[k]  <= append_packet;
-            fetch_pend[k] <= 1'b1;
-          end
+        if (appended[k] && caught_up[k]) begin
+          fetch_pend[k] <= 1'b1;
         end
       end
     end
+  end
+
+  // tail and fetch pointer of each port
+  for (genvar k = 0; k < 4; k++) begin : g_pointer
+    logic       tail_clk;
+    logic       fetch_clk;
+    logic [7:0] tail_packet;
+    logic [7:0] fetch_packet;
+
+    pbuf_clock_gate u_tail_gate (
+      .clk     (clk),
+      .enable  (appended[k]),
+      .scan_en (scan_en),
+      .gclk    (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_packet <= '0;
+      end else begin
+        tail_packet <= append_packet;
+      end
+    end
+
+    // The gate opens on every landing of the port, and the read grant only
+    // picks the data, since the grant settles too late for an enable.
+    pbuf_clock_gate u_fetch_gate (
+      .clk     (clk),
+      .enable  (land_port[k] || appended[k]),
+      .scan_en (scan_en),
+      .gclk    (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetch_packet <= '0;
+      end else if (appended[k] && caught_up[k]) begin
+        fetch_packet <= append_packet;
+      end else if (chain_on[k] && (held0[k] || !list_grant)) begin
+        fetch_packet <= chain_next;
+      end
+    end
+
+    assign tail[k]      = tail_packet;
+    assign fetch_ptr[k] = fetch_packet;
   end
 
   // two headers buffered per port, the head first
@@ -192,6 +246,8 @@ module pbuf_order_lists (
     end
   end
 
+  // The head entry stays on the free clock, since it loads on the
+  // scheduler's admission, which settles too late for a gate's enable.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (pop[k]) begin
@@ -200,15 +256,30 @@ module pbuf_order_lists (
         end else begin
           entry0[k] <= landed;
         end
-        entry1[k] <= landed;
-      end else if (land_port[k]) begin
-        if (held0[k]) begin
-          entry1[k] <= landed;
-        end else begin
-          entry0[k] <= landed;
-        end
+      end else if (land_port[k] && !held0[k]) begin
+        entry0[k] <= landed;
       end
     end
+  end
+
+  // The second entry is read only while held1 is set, so it takes a header
+  // only when one lands behind a held head.
+  for (genvar k = 0; k < 4; k++) begin : g_second
+    logic    second_clk;
+    header_t second;
+
+    pbuf_clock_gate u_second_gate (
+      .clk     (clk),
+      .enable  (land_port[k] && held0[k]),
+      .scan_en (scan_en),
+      .gclk    (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second <= landed;
+    end
+
+    assign entry1[k] = second;
   end
 
   always_comb begin

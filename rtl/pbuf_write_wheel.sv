@@ -101,6 +101,17 @@ module pbuf_write_wheel (
   logic        header_pend;
   write_t      header_word;
 
+  logic        head_start;
+  logic        head_fill;
+  logic        next_known;
+  logic        cont_open;
+  logic        cont_fill;
+  logic        header_load;
+  logic        head_clk;
+  logic        head_next_clk;
+  logic        cont_addr_clk;
+  logic        header_clk;
+
   // write queue
   write_t      queue [DEPTH];
   logic [1:0]  q_wr;
@@ -168,6 +179,8 @@ module pbuf_write_wheel (
   assign write_addr  = {head_word, head_slot};
   assign head_pop    = write_valid;
 
+  // The written cell stays on the free clock, since write_valid settles
+  // late, after the bank choice.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_bank  <= 3'd7;
@@ -252,30 +265,129 @@ module pbuf_write_wheel (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_addr   <= '0;
-      tag         <= '0;
-      head_banks  <= '0;
-      head_next   <= '0;
-      cont_addr   <= '0;
-      cont_banks  <= '0;
       header_pend <= 1'b0;
-      header_word <= '0;
     end else begin
       header_pend <= cell_valid && cell_last;
-      if (cell_valid) begin
-        head_addr  <= head_addr_now;
-        tag        <= tag_now;
-        head_banks <= head_banks_now;
-        head_next  <= head_next_now;
-        cont_addr  <= cont_addr_now;
-        cont_banks <= cont_banks_now;
+    end
+  end
+
+  // map collection, gated by the fields each cell writes
+  assign head_start  = cell_valid && cell_index == '0;
+  assign head_fill   = cell_valid && cell_index < 6'd10;
+  assign next_known  = cell_valid && cell_index == 6'd10;
+  assign cont_open   = cell_valid && cont_start;
+  assign cont_fill   = cell_valid && cell_index > 6'd10;
+  assign header_load = cell_valid && cell_last;
+
+  pbuf_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_start),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_addr <= '0;
+      tag       <= '0;
+    end else begin
+      head_addr <= head_addr_now;
+      tag       <= tag_now;
+    end
+  end
+
+  // A packet's first cell clears the slots behind it, so every slot's gate
+  // opens on cell 0 as well as on its own cell.
+  for (genvar i = 0; i < 10; i++) begin : g_head_bank
+    logic       head_bank_clk;
+    logic [2:0] bank;
+
+    pbuf_clock_gate u_head_bank_gate (
+      .clk     (clk),
+      .enable  (head_start || (head_fill && cell_slot == 4'(i))),
+      .scan_en (scan_en),
+      .gclk    (head_bank_clk)
+    );
+
+    always_ff @(posedge head_bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank <= '0;
+      end else begin
+        bank <= head_banks_now[3 * i +: 3];
       end
-      if (cell_valid && cell_last) begin
-        header_word.addr   <= head_addr_now;
-        header_word.data   <= {tag_now, length_m1, (cell_index >= 6'd10) ? head_next_now : 8'd0, 8'd0, head_banks_now};
-        header_word.header <= 1'b1;
-        header_word.port   <= tag_now[6:5];
+    end
+
+    assign head_banks[3 * i +: 3] = bank;
+  end
+
+  pbuf_clock_gate u_head_next_gate (
+    .clk     (clk),
+    .enable  (next_known),
+    .scan_en (scan_en),
+    .gclk    (head_next_clk)
+  );
+
+  always_ff @(posedge head_next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_next <= '0;
+    end else begin
+      head_next <= head_next_now;
+    end
+  end
+
+  pbuf_clock_gate u_cont_addr_gate (
+    .clk     (clk),
+    .enable  (cont_open),
+    .scan_en (scan_en),
+    .gclk    (cont_addr_clk)
+  );
+
+  always_ff @(posedge cont_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cont_addr <= '0;
+    end else begin
+      cont_addr <= cont_addr_now;
+    end
+  end
+
+  // a new continuation word clears its slots, as cell 0 does for the header
+  for (genvar i = 0; i < 16; i++) begin : g_cont_bank
+    logic       cont_bank_clk;
+    logic [2:0] bank;
+
+    pbuf_clock_gate u_cont_bank_gate (
+      .clk     (clk),
+      .enable  (cont_open || (cont_fill && cell_slot == 4'(i))),
+      .scan_en (scan_en),
+      .gclk    (cont_bank_clk)
+    );
+
+    always_ff @(posedge cont_bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank <= '0;
+      end else begin
+        bank <= cont_banks_now[3 * i +: 3];
       end
+    end
+
+    assign cont_banks[3 * i +: 3] = bank;
+  end
+
+  pbuf_clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (header_load),
+    .scan_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_word <= '0;
+    end else begin
+      header_word.addr   <= head_addr_now;
+      header_word.data   <= {tag_now, length_m1, (cell_index >= 6'd10) ? head_next_now : 8'd0, 8'd0, head_banks_now};
+      header_word.header <= 1'b1;
+      header_word.port   <= tag_now[6:5];
     end
   end
 
@@ -304,13 +416,28 @@ module pbuf_write_wheel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push0) begin
-      queue[q_wr] <= push0_word;
+  // one gate per entry, filled by either push
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic   entry_clk;
+    logic   first;
+    logic   second;
+    write_t entry;
+
+    assign first  = push0 && q_wr == 2'(e);
+    assign second = push1 && q_wr + 2'd1 == 2'(e);
+
+    pbuf_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (first || second),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= first ? push0_word : push1_word;
     end
-    if (push1) begin
-      queue[q_wr + 2'd1] <= push1_word;
-    end
+
+    assign queue[e] = entry;
   end
 
   assign word_valid  = q_count != '0;
