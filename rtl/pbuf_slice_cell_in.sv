@@ -30,6 +30,7 @@ module pbuf_slice_cell_in #(
   localparam int CELLS  = 128;
   localparam int GROUPS = 16;
 
+  logic             beat_clk;
   logic             append;
   logic [CELLS-1:0] free_map;
   logic [CELLS-1:0] taken;
@@ -47,12 +48,27 @@ module pbuf_slice_cell_in #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= cell_valid;
+    end
+  end
+
+  // The beat fields load only when a beat arrives, since every reader
+  // qualifies them with beat_valid.
+  pbuf_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (cell_valid),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       beat_first <= 1'b0;
       beat_queue <= '0;
       beat_end   <= 1'b0;
       beat_bytes <= '0;
     end else begin
-      beat_valid <= cell_valid;
       beat_first <= cell_first;
       beat_queue <= cell_queue;
       beat_end   <= cell_end;
@@ -60,7 +76,7 @@ module pbuf_slice_cell_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     beat_data <= cell_data;
   end
 

@@ -53,6 +53,7 @@ module pbuf_slice_egress #(
 
   logic eg_enable;
 
+  logic                last_pick_clk;
   logic [QB-1:0]       last_pick;
   logic [QUEUES-1:0]   eligible;
   logic [QUEUES-1:0]   above_last;
@@ -62,16 +63,23 @@ module pbuf_slice_egress #(
   logic [6:0]          grant_head;
 
   logic          pending;
+  logic          pending_queue_clk;
   logic [QB-1:0] pending_queue;
   logic [6:0]    pending_head;
 
   logic       walking;
   logic       second;
   logic       walk_first;
+  logic       walk_start;
+  logic       walk_load;
+  logic       walk_queue_clk;
+  logic       walk_cell_clk;
+  logic       cell_info_clk;
   logic       cell_last;
   logic [5:0] cell_bytes;
   logic       cell_short;
 
+  logic       used_clk;
   logic [2:0] used;
   logic       room;
   logic       need_second;
@@ -85,6 +93,7 @@ module pbuf_slice_egress #(
   logic       take;
 
   logic          read_valid;
+  logic          read_clk;
   logic [6:0]    read_cell;
   logic          read_beat;
   logic          read_start;
@@ -100,6 +109,9 @@ module pbuf_slice_egress #(
 
   logic [127:0] entry_data [DEPTH];
   beat_info_t   entry_info [DEPTH];
+  logic         write_pointer_clk;
+  logic         read_pointer_clk;
+  logic         fill_clk;
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
   logic [2:0]   fill;
@@ -111,8 +123,10 @@ module pbuf_slice_egress #(
   logic         push;
   beat_info_t   load_info;
   logic [127:0] load_data;
+  logic         out_clk;
   logic         out_free;
   logic [6:0]   out_cell;
+  logic         freed_cell_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,10 +161,17 @@ module pbuf_slice_egress #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pbuf_clock_gate u_last_pick_gate (
+    .clk     (clk),
+    .enable  (pick),
+    .scan_en (scan_en),
+    .gclk    (last_pick_clk)
+  );
+
+  always_ff @(posedge last_pick_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_pick <= QB'(QUEUES - 1);
-    end else if (pick) begin
+    end else begin
       last_pick <= pick_queue;
     end
   end
@@ -174,64 +195,114 @@ module pbuf_slice_egress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending       <= 1'b0;
-      pending_queue <= '0;
+      pending <= 1'b0;
     end else if (take_pending) begin
       pending <= 1'b0;
     end else if (pick && walking) begin
-      pending       <= 1'b1;
+      pending <= 1'b1;
+    end
+  end
+
+  // a pick needs pending clear, so it never meets take_pending
+  pbuf_clock_gate u_pending_queue_gate (
+    .clk     (clk),
+    .enable  (pick && walking),
+    .scan_en (scan_en),
+    .gclk    (pending_queue_clk)
+  );
+
+  always_ff @(posedge pending_queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_queue <= '0;
+    end else begin
       pending_queue <= pick_queue;
     end
   end
 
+  // walker state
+  assign walk_start = direct || take_pending;
+  assign walk_load  = walk_start || (advance && !cell_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walking     <= 1'b0;
-      second      <= 1'b0;
-      walk_first  <= 1'b0;
-      walk_cell   <= '0;
-      walk_select <= '0;
-      walk_queue  <= '0;
+      walking    <= 1'b0;
+      second     <= 1'b0;
+      walk_first <= 1'b0;
     end else begin
       if (issue) begin
         walk_first <= 1'b0;
       end
-      if (direct) begin
-        walking     <= 1'b1;
-        second      <= 1'b0;
-        walk_first  <= 1'b1;
-        walk_cell   <= grant_head;
-        walk_select <= {4{grant_head[4:0]}};
-        walk_queue  <= pick_queue;
-      end else if (take_pending) begin
-        walking     <= 1'b1;
-        second      <= 1'b0;
-        walk_first  <= 1'b1;
-        walk_cell   <= start_cell;
-        walk_select <= {4{start_cell[4:0]}};
-        walk_queue  <= pending_queue;
+      if (walk_start) begin
+        walking    <= 1'b1;
+        second     <= 1'b0;
+        walk_first <= 1'b1;
       end else if (finish) begin
         walking <= 1'b0;
         second  <= 1'b0;
       end else if (advance) begin
-        second      <= 1'b0;
-        walk_cell   <= walk_next;
-        walk_select <= {4{walk_next[4:0]}};
+        second <= 1'b0;
       end else if (issue_first) begin
         second <= 1'b1;
       end
     end
   end
 
+  pbuf_clock_gate u_walk_queue_gate (
+    .clk     (clk),
+    .enable  (walk_start),
+    .scan_en (scan_en),
+    .gclk    (walk_queue_clk)
+  );
+
+  always_ff @(posedge walk_queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_queue <= '0;
+    end else if (direct) begin
+      walk_queue <= pick_queue;
+    end else begin
+      walk_queue <= pending_queue;
+    end
+  end
+
+  pbuf_clock_gate u_walk_cell_gate (
+    .clk     (clk),
+    .enable  (walk_load),
+    .scan_en (scan_en),
+    .gclk    (walk_cell_clk)
+  );
+
+  always_ff @(posedge walk_cell_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_cell   <= '0;
+      walk_select <= '0;
+    end else if (direct) begin
+      walk_cell   <= grant_head;
+      walk_select <= {4{grant_head[4:0]}};
+    end else if (take_pending) begin
+      walk_cell   <= start_cell;
+      walk_select <= {4{start_cell[4:0]}};
+    end else begin
+      walk_cell   <= walk_next;
+      walk_select <= {4{walk_next[4:0]}};
+    end
+  end
+
 
   // cell info, looked up while the first beat is issued, with the one-beat
   // last cell decoded ahead for the walker
-  always_ff @(posedge clk or negedge rst_n) begin
+  pbuf_clock_gate u_cell_info_gate (
+    .clk     (clk),
+    .enable  (walking && !second),
+    .scan_en (scan_en),
+    .gclk    (cell_info_clk)
+  );
+
+  always_ff @(posedge cell_info_clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_last  <= 1'b0;
       cell_bytes <= '0;
       cell_short <= 1'b0;
-    end else if (walking && !second) begin
+    end else begin
       cell_last  <= walk_end;
       cell_bytes <= walk_bytes;
       cell_short <= walk_end && (walk_bytes <= 6'd16);
@@ -247,13 +318,20 @@ module pbuf_slice_egress #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pbuf_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_cell  <= '0;
       read_beat  <= 1'b0;
       read_start <= 1'b0;
       read_queue <= '0;
-    end else if (issue) begin
+    end else begin
       read_cell  <= walk_cell;
       read_beat  <= second;
       read_start <= walk_first;
@@ -333,23 +411,50 @@ module pbuf_slice_egress #(
     assign entry_info[i] = info;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pbuf_clock_gate u_write_pointer_gate (
+    .clk     (clk),
+    .enable  (push),
+    .scan_en (scan_en),
+    .gclk    (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
-      fill          <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (from_queue) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
-      if (push && !from_queue) begin
-        fill <= fill + 3'd1;
-      end else if (from_queue && !push) begin
-        fill <= fill - 3'd1;
-      end
+      write_pointer <= write_pointer + 2'd1;
+    end
+  end
+
+  pbuf_clock_gate u_read_pointer_gate (
+    .clk     (clk),
+    .enable  (from_queue),
+    .scan_en (scan_en),
+    .gclk    (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 2'd1;
+    end
+  end
+
+  pbuf_clock_gate u_fill_gate (
+    .clk     (clk),
+    .enable  (push != from_queue),
+    .scan_en (scan_en),
+    .gclk    (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill <= '0;
+    end else if (push) begin
+      fill <= fill + 3'd1;
+    end else begin
+      fill <= fill - 3'd1;
     end
   end
 
@@ -357,12 +462,19 @@ module pbuf_slice_egress #(
   assign load_info = queued ? entry_info[read_pointer] : data_info;
   assign load_data = queued ? entry_data[read_pointer] : data_beat;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pbuf_clock_gate u_used_gate (
+    .clk     (clk),
+    .enable  (issue != take),
+    .scan_en (scan_en),
+    .gclk    (used_clk)
+  );
+
+  always_ff @(posedge used_clk or negedge rst_n) begin
     if (!rst_n) begin
       used <= '0;
-    end else if (issue && !take) begin
+    end else if (issue) begin
       used <= used + 3'd1;
-    end else if (take && !issue) begin
+    end else begin
       used <= used - 3'd1;
     end
   end
@@ -371,36 +483,61 @@ module pbuf_slice_egress #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eg_valid <= 1'b0;
+    end else if (out_load) begin
+      eg_valid <= refill;
+    end
+  end
+
+  // eg_ready reaches this enable from the port through two gates
+  pbuf_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (out_load && refill),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
       eg_start <= 1'b0;
       eg_end   <= 1'b0;
       eg_bytes <= '0;
       eg_queue <= '0;
-    end else if (out_load) begin
-      eg_valid <= refill;
-      if (refill) begin
-        eg_start <= load_info.start;
-        eg_end   <= load_info.last;
-        eg_bytes <= load_info.bytes;
-        eg_queue <= load_info.queue_number;
-      end
+    end else begin
+      eg_start <= load_info.start;
+      eg_end   <= load_info.last;
+      eg_bytes <= load_info.bytes;
+      eg_queue <= load_info.queue_number;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load && refill) begin
-      eg_data  <= load_data;
-      out_free <= load_info.free;
-      out_cell <= load_info.index;
-    end
+  always_ff @(posedge out_clk) begin
+    eg_data  <= load_data;
+    out_free <= load_info.free;
+    out_cell <= load_info.index;
   end
 
   // cell return, one cycle after its last beat is taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freed      <= 1'b0;
+      freed <= 1'b0;
+    end else begin
+      freed <= take && out_free;
+    end
+  end
+
+  // The returned cell loads only with a return, since the lists and the
+  // free map read it only with freed.
+  pbuf_clock_gate u_freed_cell_gate (
+    .clk     (clk),
+    .enable  (take && out_free),
+    .scan_en (scan_en),
+    .gclk    (freed_cell_clk)
+  );
+
+  always_ff @(posedge freed_cell_clk or negedge rst_n) begin
+    if (!rst_n) begin
       freed_cell <= '0;
     end else begin
-      freed      <= take && out_free;
       freed_cell <= out_cell;
     end
   end

@@ -31,6 +31,7 @@ module pbuf_slice_lists #(
   localparam int CELLS = 128;
 
   logic       arrive;
+  logic       sample_clk;
   logic       append;
   logic       link_write;
   logic [6:0] link_cell;
@@ -62,11 +63,18 @@ module pbuf_slice_lists #(
 
   // The tail and list state are sampled on the first beat, so the link
   // write on the second beat runs from flops into the clock gates.
-  always_ff @(posedge clk or negedge rst_n) begin
+  pbuf_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (arrive),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_cell  <= '0;
       link_valid <= 1'b0;
-    end else if (arrive) begin
+    end else begin
       link_cell  <= tail[beat_queue];
       link_valid <= nonempty[beat_queue] && !(finish_empties && (walk_queue == beat_queue));
     end
@@ -129,6 +137,12 @@ module pbuf_slice_lists #(
     logic       completed;
     logic       picked;
     logic       finished;
+    logic       at_tail;
+    logic       head_load;
+    logic       count_load;
+    logic       tail_clk;
+    logic       head_clk;
+    logic       count_clk;
     logic [6:0] head_cell;
     logic [6:0] tail_cell;
     logic       occupied;
@@ -140,32 +154,70 @@ module pbuf_slice_lists #(
     assign picked    = pick && (pick_queue == QB'(q));
     assign finished  = finish && (walk_queue == QB'(q));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The tail is compared per queue rather than taken from finish_last,
+    // whose path through the tail mux would make the head enable deep.
+    assign at_tail = (tail_cell == walk_cell);
+
+    // tail
+    pbuf_clock_gate u_tail_gate (
+      .clk     (clk),
+      .enable  (appended),
+      .scan_en (scan_en),
+      .gclk    (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_cell <= '0;
         tail_cell <= '0;
-        occupied  <= 1'b0;
       end else begin
-        if (appended) begin
-          tail_cell <= beat_cell;
-          occupied  <= 1'b1;
-          if (!link_valid) begin
-            head_cell <= beat_cell;
-          end
-        end
-        if (finished) begin
-          if (!finish_last) begin
-            head_cell <= walk_next;
-          end else if (finish_append) begin
-            head_cell <= beat_cell;
-          end else begin
-            occupied <= 1'b0;
-          end
-        end
+        tail_cell <= beat_cell;
       end
     end
 
+    // head
+    assign head_load = (appended && !link_valid) || (finished && (!at_tail || appended));
+
+    pbuf_clock_gate u_head_gate (
+      .clk     (clk),
+      .enable  (head_load),
+      .scan_en (scan_en),
+      .gclk    (head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_cell <= '0;
+      end else if (finished && !at_tail) begin
+        head_cell <= walk_next;
+      end else begin
+        head_cell <= beat_cell;
+      end
+    end
+
+    // occupied, a single flop and too small for a gate
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        occupied <= 1'b0;
+      end else if (appended) begin
+        occupied <= 1'b1;
+      end else if (finished && at_tail) begin
+        occupied <= 1'b0;
+      end
+    end
+
+    // Packet count and ready open on any pick while the queue is ready,
+    // since the decoded pick comes through the arbiter and is too deep for
+    // an enable. Picks of other queues hold the count.
+    assign count_load = completed || (pick && ready);
+
+    pbuf_clock_gate u_count_gate (
+      .clk     (clk),
+      .enable  (count_load),
+      .scan_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
       end else if (completed && !picked) begin
@@ -175,17 +227,17 @@ module pbuf_slice_lists #(
       end
     end
 
-    assign tail[q]     = tail_cell;
-    assign nonempty[q] = occupied;
-
     // registered so the arbiter starts from a flop
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         ready <= 1'b0;
       end else begin
         ready <= completed || ((count != 8'd0) && !(picked && (count == 8'd1)));
       end
     end
+
+    assign tail[q]     = tail_cell;
+    assign nonempty[q] = occupied;
 
     assign queue_ready[q]       = ready;
     assign queue_head[7*q +: 7] = head_cell;
