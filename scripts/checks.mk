@@ -122,7 +122,7 @@ check-gate-enable:
 
 # each check seen to stop on a bad input
 test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures test-views test-cell-kinds test-cut test-antenna \
-  test-fill test-fill-timing test-gate-enable
+  test-fill test-fill-timing test-gate-enable test-power-breakdown
 
 test-scan:
 	$(TESTS)/scan_faults.sh $(CHECKS_BUILD)/tests/scan $(SCAN_SLICE_NETLIST)
