@@ -80,7 +80,7 @@ module pbuf_map_store (
 
   pbuf_clock_gate u_write_gate (
     .clk     (clk),
-    .enable  (write_load),
+    .enable  (!rst_n || write_load),
     .scan_en (scan_en),
     .gclk    (write_clk)
   );
@@ -166,7 +166,7 @@ module pbuf_map_store (
 
   pbuf_clock_gate u_land_gate (
     .clk     (clk),
-    .enable  (land_load),
+    .enable  (!rst_n || land_load),
     .scan_en (scan_en),
     .gclk    (land_clk)
   );

@@ -132,7 +132,7 @@ module pbuf_order_lists (
 
   pbuf_clock_gate u_append_gate (
     .clk     (clk),
-    .enable  (pin_header),
+    .enable  (!rst_n || pin_header),
     .scan_en (scan_en),
     .gclk    (append_clk)
   );
@@ -192,7 +192,7 @@ module pbuf_order_lists (
 
     pbuf_clock_gate u_tail_gate (
       .clk     (clk),
-      .enable  (appended[k]),
+      .enable  (!rst_n || (appended[k])),
       .scan_en (scan_en),
       .gclk    (tail_clk)
     );
@@ -209,7 +209,7 @@ module pbuf_order_lists (
     // picks the data, since the grant settles too late for an enable.
     pbuf_clock_gate u_fetch_gate (
       .clk     (clk),
-      .enable  (land_port[k] || appended[k]),
+      .enable  (!rst_n || (land_port[k] || appended[k])),
       .scan_en (scan_en),
       .gclk    (fetch_clk)
     );

@@ -55,7 +55,7 @@ module pbuf_return_repeat #(
   // this slice's beats only
   pbuf_clock_gate u_beat_gate (
     .clk     (clk),
-    .enable  (mine),
+    .enable  (!rst_n || mine),
     .scan_en (scan_en),
     .gclk    (beat_clk)
   );

@@ -116,7 +116,7 @@ module pbuf_rld_pipe #(
 
   pbuf_clock_gate u_free_gate (
     .clk     (clk),
-    .enable  (free_load),
+    .enable  (!rst_n || free_load),
     .scan_en (scan_en),
     .gclk    (free_clk)
   );

@@ -57,7 +57,7 @@ module pbuf_slice_cell_in #(
   // qualifies them with beat_valid.
   pbuf_clock_gate u_beat_gate (
     .clk     (clk),
-    .enable  (cell_valid),
+    .enable  (!rst_n || cell_valid),
     .scan_en (scan_en),
     .gclk    (beat_clk)
   );

@@ -163,7 +163,7 @@ module pbuf_slice_egress #(
 
   pbuf_clock_gate u_last_pick_gate (
     .clk     (clk),
-    .enable  (pick),
+    .enable  (!rst_n || pick),
     .scan_en (scan_en),
     .gclk    (last_pick_clk)
   );
@@ -206,7 +206,7 @@ module pbuf_slice_egress #(
   // a pick needs pending clear, so it never meets take_pending
   pbuf_clock_gate u_pending_queue_gate (
     .clk     (clk),
-    .enable  (pick && walking),
+    .enable  (!rst_n || (pick && walking)),
     .scan_en (scan_en),
     .gclk    (pending_queue_clk)
   );
@@ -249,7 +249,7 @@ module pbuf_slice_egress #(
 
   pbuf_clock_gate u_walk_queue_gate (
     .clk     (clk),
-    .enable  (walk_start),
+    .enable  (!rst_n || walk_start),
     .scan_en (scan_en),
     .gclk    (walk_queue_clk)
   );
@@ -266,7 +266,7 @@ module pbuf_slice_egress #(
 
   pbuf_clock_gate u_walk_cell_gate (
     .clk     (clk),
-    .enable  (walk_load),
+    .enable  (!rst_n || walk_load),
     .scan_en (scan_en),
     .gclk    (walk_cell_clk)
   );
@@ -292,7 +292,7 @@ module pbuf_slice_egress #(
   // last cell decoded ahead for the walker
   pbuf_clock_gate u_cell_info_gate (
     .clk     (clk),
-    .enable  (walking && !second),
+    .enable  (!rst_n || (walking && !second)),
     .scan_en (scan_en),
     .gclk    (cell_info_clk)
   );
@@ -320,7 +320,7 @@ module pbuf_slice_egress #(
 
   pbuf_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (issue),
+    .enable  (!rst_n || issue),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );
@@ -413,7 +413,7 @@ module pbuf_slice_egress #(
 
   pbuf_clock_gate u_write_pointer_gate (
     .clk     (clk),
-    .enable  (push),
+    .enable  (!rst_n || push),
     .scan_en (scan_en),
     .gclk    (write_pointer_clk)
   );
@@ -428,7 +428,7 @@ module pbuf_slice_egress #(
 
   pbuf_clock_gate u_read_pointer_gate (
     .clk     (clk),
-    .enable  (from_queue),
+    .enable  (!rst_n || from_queue),
     .scan_en (scan_en),
     .gclk    (read_pointer_clk)
   );
@@ -443,7 +443,7 @@ module pbuf_slice_egress #(
 
   pbuf_clock_gate u_fill_gate (
     .clk     (clk),
-    .enable  (push != from_queue),
+    .enable  (!rst_n || (push != from_queue)),
     .scan_en (scan_en),
     .gclk    (fill_clk)
   );
@@ -464,7 +464,7 @@ module pbuf_slice_egress #(
 
   pbuf_clock_gate u_used_gate (
     .clk     (clk),
-    .enable  (issue != take),
+    .enable  (!rst_n || (issue != take)),
     .scan_en (scan_en),
     .gclk    (used_clk)
   );
@@ -491,7 +491,7 @@ module pbuf_slice_egress #(
   // eg_ready reaches this enable from the port through two gates
   pbuf_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (out_load && refill),
+    .enable  (!rst_n || (out_load && refill)),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
@@ -529,7 +529,7 @@ module pbuf_slice_egress #(
   // free map read it only with freed.
   pbuf_clock_gate u_freed_cell_gate (
     .clk     (clk),
-    .enable  (take && out_free),
+    .enable  (!rst_n || (take && out_free)),
     .scan_en (scan_en),
     .gclk    (freed_cell_clk)
   );

@@ -65,7 +65,7 @@ module pbuf_slice_lists #(
   // write on the second beat runs from flops into the clock gates.
   pbuf_clock_gate u_sample_gate (
     .clk     (clk),
-    .enable  (arrive),
+    .enable  (!rst_n || arrive),
     .scan_en (scan_en),
     .gclk    (sample_clk)
   );
@@ -161,7 +161,7 @@ module pbuf_slice_lists #(
     // tail
     pbuf_clock_gate u_tail_gate (
       .clk     (clk),
-      .enable  (appended),
+      .enable  (!rst_n || appended),
       .scan_en (scan_en),
       .gclk    (tail_clk)
     );
@@ -179,7 +179,7 @@ module pbuf_slice_lists #(
 
     pbuf_clock_gate u_head_gate (
       .clk     (clk),
-      .enable  (head_load),
+      .enable  (!rst_n || head_load),
       .scan_en (scan_en),
       .gclk    (head_clk)
     );
@@ -212,7 +212,7 @@ module pbuf_slice_lists #(
 
     pbuf_clock_gate u_count_gate (
       .clk     (clk),
-      .enable  (count_load),
+      .enable  (!rst_n || count_load),
       .scan_en (scan_en),
       .gclk    (count_clk)
     );

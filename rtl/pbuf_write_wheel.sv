@@ -281,7 +281,7 @@ module pbuf_write_wheel (
 
   pbuf_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (head_start),
+    .enable  (!rst_n || head_start),
     .scan_en (scan_en),
     .gclk    (head_clk)
   );
@@ -304,7 +304,7 @@ module pbuf_write_wheel (
 
     pbuf_clock_gate u_head_bank_gate (
       .clk     (clk),
-      .enable  (head_start || (head_fill && cell_slot == 4'(i))),
+      .enable  (!rst_n || (head_start || (head_fill && cell_slot == 4'(i)))),
       .scan_en (scan_en),
       .gclk    (head_bank_clk)
     );
@@ -322,7 +322,7 @@ module pbuf_write_wheel (
 
   pbuf_clock_gate u_head_next_gate (
     .clk     (clk),
-    .enable  (next_known),
+    .enable  (!rst_n || next_known),
     .scan_en (scan_en),
     .gclk    (head_next_clk)
   );
@@ -337,7 +337,7 @@ module pbuf_write_wheel (
 
   pbuf_clock_gate u_cont_addr_gate (
     .clk     (clk),
-    .enable  (cont_open),
+    .enable  (!rst_n || cont_open),
     .scan_en (scan_en),
     .gclk    (cont_addr_clk)
   );
@@ -357,7 +357,7 @@ module pbuf_write_wheel (
 
     pbuf_clock_gate u_cont_bank_gate (
       .clk     (clk),
-      .enable  (cont_open || (cont_fill && cell_slot == 4'(i))),
+      .enable  (!rst_n || (cont_open || (cont_fill && cell_slot == 4'(i)))),
       .scan_en (scan_en),
       .gclk    (cont_bank_clk)
     );
@@ -375,7 +375,7 @@ module pbuf_write_wheel (
 
   pbuf_clock_gate u_header_gate (
     .clk     (clk),
-    .enable  (header_load),
+    .enable  (!rst_n || header_load),
     .scan_en (scan_en),
     .gclk    (header_clk)
   );
