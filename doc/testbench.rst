@@ -36,6 +36,9 @@ file                                       contents
 ``tb/models/sg13g2_slgcp_1.sv``            clock-gate cell model for Verilator
                                            runs outside sign-off
 ``tb/pbuf_tb.f``                           bench file list
+``tb/pbuf_gating_tb.sv``                   second bench, for the gated register
+                                           groups (see Gating bench)
+``tb/pbuf_gating_tb.f``                    its file list
 ``tb/pbuf_tb.runs``                        plusargs of the runs, one a line
 ``tb/run_bench.sh``                        Verilator build and runs
 =========================================  =======================================
@@ -444,6 +447,59 @@ What is not checked
 * That the short-packets sequences still meet the walker as described in
   Slice list stimulus. The meeting is internal, so a change of the slice's
   pipeline can move it without any run failing.
+
+Gating bench
+------------
+
+``tb/pbuf_gating_tb.sv`` (top module ``pbuf_gating_tb``, file list
+``tb/pbuf_gating_tb.f``) is a second bench of ``pbuf`` for the register
+groups that release 1.3 put behind clock gates. It reuses the driver, the
+sinks, the PHY model, the register master and the reference model unchanged.
+The sign-off configurations of both levels list it as an extra bench, so its
+runs count for coverage and mutants. Each run takes under half a second.
+
+In the backlog and rounds runs the packets are sent with ``CTRL.eg_enable``
+low, and egress is enabled once ``OCCUPANCY`` shows every cell in its slice.
+Each slice then finishes packets with more packets of the same queue behind
+them and picks among all its queues at once. Besides the sinks' checks, the
+bench records the queue of every packet that starts at each port and checks
+the round robin of the Reassembly slice section: between two packets of one
+queue no other queue is served twice, and no queue that still has a packet
+left is passed over. The first queue and the direction of the round are not
+judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - plusargs
+     - what the run does and checks
+   * - ``+test=backlog +seed=1``
+     - packets of 1, 2 and 1 cells on each of the 32 queues of every port,
+       128 cells a slice, sinks always ready; round robin at every port
+   * - ``+test=backlog +seed=2``
+     - as seed 1, with the sinks ready 70% of the time
+   * - ``+test=rounds +seed=3`` and ``+seed=4``
+     - six random queues a port, each with 2 to 5 packets of 1 to 3 cells,
+       read latency 12, sinks ready 80% of the time; round robin at every port
+   * - ``+test=reset_values +seed=1``
+     - every register at its reset value after power-up, then traffic with
+       one byte-count drop, writes to every read-write register and a core
+       reset of 400 ns, after which every register is read again
+   * - ``+test=reset_values`` with ``+verilator+rand+reset+2``, seeds 2 and 5
+     - the same from Verilator's random start
+
+The reset synchronizer can start with its output low, and the core's
+``rst_n`` then never falls in simulation, so a gated flop takes its reset
+only if its gate is open while the reset is low. The random-start runs
+failed on the first release 1.3 RTL, whose slice gates were shut in reset:
+the slice's gated registers kept their start values, the slice's assertions
+failed a few cycles after the release, and without assertions the sinks saw
+packets that were never sent. Every gate over reset flops has been open in
+reset since commit fd92cb4, and the runs pass. Silicon is
+not affected either way, because the flops' reset acts on its level. Which
+seeds draw such a start depends on the build, and these runs are the only
+ones that can catch a gate that misses its reset term.
 
 Mutants no run can catch
 ------------------------

@@ -22,8 +22,8 @@ sdc = ["constraints/pbuf.sdc"]
 workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 1027.50, 5.00], ["TopMetal2", 1027.50, 1997.14], ["TopMetal2", 2027.34, 5.00], ["TopMetal2", 2315.04, 1997.14], ["TopMetal2", 3027.18, 5.00], ["TopMetal2", 3027.18, 1997.14]]
-sources.VSS = [["TopMetal2", 1012.50, 5.00], ["TopMetal2", 1012.50, 1997.14], ["TopMetal2", 2012.34, 5.00], ["TopMetal2", 2285.04, 1997.14], ["TopMetal2", 3012.18, 5.00], ["TopMetal2", 3012.18, 1997.14]]
+sources.VDD = [["TopMetal2", 1027.50, 5.00], ["TopMetal2", 1027.50, 1978.24], ["TopMetal2", 2027.34, 5.00], ["TopMetal2", 2315.04, 1978.24], ["TopMetal2", 3027.18, 5.00], ["TopMetal2", 3027.18, 1978.24]]
+sources.VSS = [["TopMetal2", 1012.50, 5.00], ["TopMetal2", 1012.50, 1978.24], ["TopMetal2", 2012.34, 5.00], ["TopMetal2", 2285.04, 1978.24], ["TopMetal2", 3012.18, 5.00], ["TopMetal2", 3012.18, 1978.24]]
 
 # the clock gating aim, 30% below the peak workload's power, every level
 # counted (134.28 mW in run Release 1.2)
@@ -142,3 +142,24 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "registers are 32-bit words at byte addresses, so bits 1:0 of the address are ignored"
+
+# Ports backlogged with egress held off, so that every slice finishes
+# packets with more of the same queue behind them and the round robin among
+# queues is judged, which the locked bench does not reach. The random-start
+# runs check the register reset values from a state in which the
+# synchronized core reset may start low, which gated flops meet only where
+# their gate is open in reset (testbench document, Gating bench).
+[[extra_bench]]
+top = "pbuf_gating_tb"
+files = ["tb/pbuf_tb_pkg.sv", "tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tb/pbuf_rld_phy.sv", "tb/pbuf_eg_sink.sv", "tb/pbuf_in_driver.sv", "tb/pbuf_reg_master.sv", "tb/pbuf_gating_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=backlog +seed=1",
+  "+test=backlog +seed=2",
+  "+test=rounds +seed=3",
+  "+test=rounds +seed=4",
+  "+test=reset_values +seed=1",
+  "+test=reset_values +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=reset_values +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+]
