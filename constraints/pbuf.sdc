@@ -22,12 +22,21 @@ if {$mode eq "shift"} {
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# The trees are built to 0.16 ns, a fifth under the limit of 0.2 ns, since
+# routed clock wires came out up to a fifth slower than their estimates.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set clock_transition 0.2
+} else {
+  set clock_transition 0.16
+}
+set_max_transition -clock_path $clock_transition [get_clocks clk]
 
 # reg_clk
 set reg_period 40.0
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
+set_max_transition -clock_path $clock_transition [get_clocks reg_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -61,6 +70,10 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
+
+# transition and fanout
+set_max_transition 0.6 [current_design]
+set_max_fanout 8 [current_design]
 
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]

@@ -22,6 +22,14 @@ if {$mode eq "shift"} {
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# The tree is built to 0.16 ns, a fifth under the limit of 0.2 ns, since
+# routed clock wires came out up to a fifth slower than their estimates.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set clock_transition 0.2
+} else {
+  set clock_transition 0.16
+}
+set_max_transition -clock_path $clock_transition [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -45,6 +53,10 @@ if {![info exists ::env(SDC_NO_DRIVERS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
+
+# transition and fanout
+set_max_transition 0.6 [current_design]
+set_max_fanout 8 [current_design]
 
 set outside [at_mean_arrival clk]
 

@@ -96,13 +96,16 @@ abstract-slice:
 
 # the whole layout of a level, from its netlist to GDS, with a repair of
 # the routed level on its extracted wires before the final steps; the SDC
-# is read again after the tree, so that step's log is checked too
+# is read again after the tree, so that step's log is checked too. The
+# clock gates' early latency of placement would hold their clock pins
+# ideal behind the tree, so no SDC from the tree on may carry a latency.
 define route_level
 	$(call place_level,$(1),route)
 	$(call ORFS,$(1),run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) > /dev/null
 	grep -h "^eco.tcl:" $(call LOGS,$(1))/5_4_eco.log
 	$(call ORFS,$(1),finish)
 	python3 $(PBUF_ROOT)/scripts/check_flow_logs.py $(call LOGS,$(1)) 4_1_cts
+	! grep -l set_clock_latency $(call RESULTS,$(1))/4_cts.sdc $(call RESULTS,$(1))/[56]_*.sdc
 	grep -h -A3 "report_tns\|report_wns\|report_worst_slack" $(call REPORTS,$(1))/6_finish.rpt
 endef
 
@@ -255,7 +258,7 @@ TAP_IMAGE = env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(SLICE_LEF)" IMAG
   $(OPEN_EXE) -exit $(PBUF_ROOT)/flow/tcl/image.tcl > $(PBUF_BUILD)/pbuf_taps_$(1).log 2>&1
 tap-images:
 	$(call TAP_IMAGE,south,985 0 1055 45)
-	$(call TAP_IMAGE,north,2260 1957.14 2340 2002.14)
+	$(call TAP_IMAGE,north,2260 1938.24 2340 1983.24)
 	ls $(PBUF_BUILD)/pbuf_taps_south.png $(PBUF_BUILD)/pbuf_taps_north.png
 
 # the checks that CI runs: both levels through global placement, the

@@ -21,9 +21,11 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(SLIC
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_DIR)/pbuf_slice_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(SLICE_DIR)/pbuf_slice_typ.lib
 
-# floorplan
-export DIE_AREA = 0 0 4039.68 2002.14
-export CORE_AREA = 35.04 35.28 4004.64 1966.86
+# floorplan: the band 18.9 um (five rows) lower than in release 1.2, which
+# brings the top back to 53% after the clock gates (specification, section
+# Floorplan)
+export DIE_AREA = 0 0 4039.68 1983.24
+export CORE_AREA = 35.04 35.28 4004.64 1947.96
 export TOP_PORT_STRIP = 30.24
 export RLD_PIN_SPAN = 420.0
 export MAKE_TRACKS = $(FLOW_TCL)/tracks.tcl
@@ -65,10 +67,18 @@ export TAP_PAIR_SPACE = 5.0
 export PLACE_DENSITY = 0.58
 export SCAN_CHAINS = clk 16 clk 17 clk 18 clk 19 reg_clk 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
+# Each step from global placement to the tree times the clock gates' pins
+# as early as the tree below them will make them (gate_latency.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_TCL)/gate_latency.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
 export PASS_REPEATERS = 1
 export TREE_PINS = scan_en u_slice0/rst_n
+export PRE_RESIZE_TCL = $(FLOW_TCL)/gate_latency.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/gate_latency.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/post_detail_place.tcl
+# Repairs before routing hold transitions a fifth under the limit, since
+# routed wires came out slower than their estimates.
+export SLEW_MARGIN = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

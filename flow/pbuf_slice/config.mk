@@ -46,9 +46,17 @@ export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 0
 export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
+# Each step from global placement to the tree times the clock gates' pins
+# as early as the tree below them will make them (gate_latency.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_TCL)/gate_latency.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
 export TREE_PINS = rst_n scan_en
+export PRE_RESIZE_TCL = $(FLOW_TCL)/gate_latency.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/gate_latency.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_TCL)/post_detail_place.tcl
+# Repairs before routing hold transitions a fifth under the limit, since
+# routed wires came out slower than their estimates.
+export SLEW_MARGIN = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

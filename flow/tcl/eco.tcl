@@ -80,12 +80,15 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   # rest of the routed level stays as it is.
   remove_fillers
   global_route -start_incremental
-  if {[dict get $before electrical]} { repair_design -match_cell_footprint -verbose }
+  if {[dict get $before electrical]} { repair_design -verbose }
   # Once filled, cells may change size too, since a weak driver on a long
   # wire gains most from it.
   set footprint [expr {$::fill eq "" ? "-match_cell_footprint" : ""}]
   if {[dict get $before setup]} { repair_timing -setup -setup_margin $::setup_margin {*}$footprint -verbose }
   if {[dict get $before hold]} { repair_timing -hold -hold_margin $::hold_margin {*}$footprint -verbose }
+
+  # hold buffers of one size drive the wire that they lengthen
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} { repair_design -verbose }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -4,7 +4,16 @@
 set ::clock_tree_built 1
 read_sdc $::env(PBUF_SDC)
 set_propagated_clock [all_clocks]
+
+# gates back on the tree's own clock
+source $::env(PBUF_ROOT)/flow/tcl/gate_latency.tcl
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# enable paths behind the tree
+estimate_parasitics -placement
+set stage 4_1_cts
+source $::env(PBUF_ROOT)/flow/tcl/gate_report.tcl
