@@ -442,3 +442,86 @@ record replaces with measured ones.
      - The flow notes, the flow's settings and the integration notes name
        which LEF each statement refers to.
      - Integration notes, sections Routing layers and Supply.
+
+Clock gating for power (release 1.3)
+------------------------------------
+
+The change that gates the clock of every register group that holds its
+value in most cycles of the peak workload (Agama-PBUF specification,
+section Clock gating), and the corrected test-enable rule of section Clocks
+and resets, were read against the requirements and the whole plan. Gate
+and flop delays, powers and areas were taken from the kit's slow library
+and cell sizes. No layout or power figure was measured in that reading; the
+outline figures of G4 were then recomputed from the release 1.2 layout's
+core areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Enable paths judged at placement see the ideal clock at both the
+       gate and its flops. After the tree the gate is reached earlier by
+       the tree below it (about 0.33 ns for 8 flops driven directly, 0.7 ns
+       for 64 behind eight buffers, 1.0 ns for 512), so a 64-flop group at
+       +0.50 ns at placement ends near -0.24 ns after the tree and OCV,
+       first seen at sign-off, after the new freeze.
+     - serious
+     - The placement-stage timing gives each gate's clock pin an early
+       latency from its expected subtree (``gate_latency.tcl``), removed
+       when the tree is built. The gated groups were confirmed on a trial
+       layout of both levels through the tree with propagated clocks
+       before the freeze.
+     - The gate report of each level at global placement and after the
+       tree (run record Release 1.3); sign-off timing of both levels.
+   * - G2
+     - With the gate's test pin at ``scan_en | test_mode`` every gate is
+       open in capture, so a stuck-at-0 enable of an ingress buffer entry,
+       which never loads in use, is loaded by every capture and can be seen
+       by no pattern. In release 1.2 the same net was a hold-mux select and
+       was testable.
+     - serious
+     - The test enable is ``scan_en`` alone; ``test_mode`` only makes the
+       reset synchronizers transparent.
+     - ``make check-gate-enable`` on both levels' netlists, seen to fail on
+       twelve planted faults (``make test-gate-enable``); scan shift through
+       all 21 chains.
+   * - G3
+     - A minimum of 8 flops per gate leaves out the slice's per-queue head
+       and tail pointers (7 bits each, 448 flops), although a gate's clock
+       pin costs less than a scan flop's, so the break-even is about two
+       flops at a duty under one half.
+     - minor
+     - The smallest group is derived from the kit's figures in the
+       specification (section Clock gating); per-queue pointers and counts
+       are gated.
+     - Power by unit before and after in run Release 1.3.
+   * - G4
+     - Re-deriving an outline at the centre of the utilization target
+       after a fall in area shrinks the die below the locked goals: a
+       slice core at 52% of a cell area 34,000 um2 lower is under
+       1.485 mm2 of die.
+     - minor
+     - An outline is kept while its utilization stays in its band and is
+       otherwise derived to the band's edge nearest the present outline
+       (51% slice, 53% top). The slice fell by 2,900 um2 at synthesis and
+       keeps its outline; the top fell by 58,200 um2 and its band is five
+       rows lower.
+     - The floorplan check and the die-area goals in run Release 1.3.
+   * - G5
+     - With the testbench locked, a surviving mutant of the new gating
+       logic could only be listed. A mutant that drops a synchronous clear
+       from a gate's enable is killed only by a clear while the group is
+       otherwise idle, which the release 1.2 bench had no reason to test.
+     - minor
+     - A survivor that a test can kill gets a test in an extra bench of
+       the same top, written from the specification by someone other than
+       the RTL's author; a functionally identical survivor is listed with
+       its reason (section Verification of the clock gates in the
+       testbench manual).
+     - The mutant check of both levels in run Release 1.3.

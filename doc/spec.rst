@@ -470,9 +470,11 @@ its own active-low reset, asserted asynchronously and released through a
 two-stage synchronizer in its own domain. The slices receive the top's
 synchronized core reset.
 
-Every flip-flop is a scan flop. ``scan_en`` selects shift and holds the
-clock gates open through their test enable, and ``test_mode`` holds the
-reset synchronizers transparent. Shift runs at 25 MHz on both clock ports.
+Every flip-flop is a scan flop. ``scan_en`` selects shift and opens every
+clock gate through its test enable, so the gates are open in shift and
+follow their enables in capture, where faults on the enables can be seen.
+``test_mode`` holds the reset synchronizers transparent and never opens a
+gate. Shift runs at 25 MHz on both clock ports.
 Chains never cross a clock domain: each slice has four, and the top has four
 in the core domain and one in the register domain. Clock gates are the
 kit's ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable, and SRAMs,
@@ -527,6 +529,373 @@ Minimum lengths, with both clocks running:
 The first cycle after a reset ends may carry an access. It is taken once the
 synchronized reset is released, two cycles of the reset's own clock later.
 
+Transition and fanout limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels' constraints limit the transition of every net (20% to 80% of
+the supply, as the kit's library measures it) and its fanout. The limits
+hold at every corner and in every mode, and they bind at the slow corner.
+
+========  ========  =====================================================
+nets      limit     set by
+========  ========  =====================================================
+data      0.6 ns    setup time of the capturing flop
+clock     0.2 ns    wear of edges in every cycle, sign-off's clock slew
+fanout    8         the kit's library, on data and clock nets alike
+========  ========  =====================================================
+
+Without limits of their own the library's 2.5 ns, the edge of its tables,
+would hold, and the release 1.2 top had 714 pins over 1.0 ns at the slow
+corner (worst 1.54 ns).
+
+A slow data edge costs time twice, because the driven cell switches later
+and the capturing flop needs more setup time. At the slow corner the scan
+flop (``sg13g2_sdfrbpq_1``) needs 0.32 ns of setup after a sharp edge, 0.49
+ns after an edge of 0.52 ns and 0.61 ns after one of 1.26 ns, and the clock
+gate (``sg13g2_slgcp_1``) needs 0.11, 0.31 and 0.46 ns at its enable. At 0.6
+ns the flop's setup grows by 0.20 ns, which stays within the 0.22 ns of
+setup uncertainty. The SRAM's inputs are characterized up to 0.595 ns, and
+their own limit stands there, so the one data limit fits every data pin.
+Data nets switch rarely. At the peak workload the busiest flops (the
+read-return repeaters) toggle in under a fifth of the cycles and most in
+under one in a hundred, so their wear over the chip's life is small and
+timing sets their limit.
+
+A clock net switches twice in every cycle, for 20 years at 125 C. A slow
+edge keeps both transistors of the driven stage conducting for longer, which
+raises the short-circuit current, and holds the switching transistor in
+saturation at high drain voltage, where hot carriers wear it. A flop's
+clock-to-output also grows with the clock's transition, by about 0.04 ns for
+each 0.1 ns (0.39 ns after a sharp edge and 0.48 ns after 0.2 ns, into 23
+fF), and the clock gate's delay to its gated clock grows from 0.22 to 0.30
+ns. Sign-off allows 150 ps at register clock pins at the typical corner,
+and the kit's buffers make edges 1.54 (rising) to 1.64 (falling) times
+slower at the slow corner, so 150 ps at typical is 0.23 ns at slow. The
+limit of 0.2 ns leaves 0.03 ns of that to the routed wires and holds on
+every pin of the tree, not only at the registers. The SRAM's clock pin
+(0.595 ns) and the minimum pulse widths of the flop and the gate (at most
+0.54 ns after a 0.2 ns edge, against half a period of 3.7 ns) do not bind.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The tree builder gives each SRAM's two clock pins a leaf buffer of their
+own and hangs it from whichever branch passes nearby, without the stages
+that balance it with the flops' leaves. In release 1.2 the map SRAMs' leaves
+hang from the fourteenth level of the top's tree, four buffer stages above
+the top's flops, so the SRAMs are reached at 1.22 ns against a mean of 1.75
+ns at the flops (slow corner, extracted wires). In the slice ``u_cell_ram0``
+and ``u_cell_ram1`` are reached 0.46 and 0.41 ns before the flops' mean,
+while ``u_cell_ram2`` and ``u_cell_ram3`` are within 0.07 ns of it. The
+floorplan measure gives flops, clock gates and SRAMs apart, so that the
+SRAMs' offset does not read as skew.
+
+An SRAM clocked early launches its read data early, so its read paths into
+flops gain setup margin and lose hold margin, while its address, data, mask
+and enable paths lose setup time and gain hold margin. On the release 1.2
+top with sign-off's parasitics the worst read path has +1.252 ns of setup
+slack at the slow corner and +1.541 ns of hold slack at the fast corner,
+and the worst write path +0.876 ns of setup and +0.103 ns of hold, the
+latter set by the SRAM's 0.35 ns hold requirement on its bit-mask input.
+In the slice the worst read path sets the level's setup slack (+0.910 ns)
+and the worst write path its hold slack (+0.061 ns, data into
+``u_cell_ram0``). Both margins are kept, so the tree is left to clock the
+SRAMs early.
+
+Clock gating
+------------
+
+Release 1.3 puts each register group that holds its value in most cycles of
+the peak workload behind one ``pbuf_clock_gate``, with the group's load
+condition as the gate's enable. The change comes after the RTL freeze, and
+its reason is the estimate in this section. It starts from the sign-off
+power of run Release 1.2 (commit 0e24348) at the peak workload and the
+typical corner, 134.28 mW in all.
+
+Power in release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Power by level and kind in mW (``make power-breakdown``):
+
+==============  ======  ==========  ======  =====  ======
+level           flops   clock tree  logic   SRAMs  total
+                        and gates
+==============  ======  ==========  ======  =====  ======
+top, own cells  38.80   13.58       14.71   0.11   67.20
+slice, each     8.89    6.50        0.55    0.83   16.77
+whole design    74.36   39.57       16.93   3.42   134.28
+==============  ======  ==========  ======  =====  ======
+
+Flops are the sequential cells. The clock tree is every cell that the tree
+builder placed on a clock net, and the slice's 260 ``sg13g2_slgcp_1`` gates
+are counted with it. Logic holds all other cells, the buffers of the layout
+steps included (12.83 mW at the top, most of it in the pass-through stages,
+the RLDRAM pipe and the ingress). Fill, tap and antenna cells are a kind of
+their own, take under 1 uW and are left out of the tables.
+
+A flop's clock pin power is part of its internal power. It is split off as
+the internal power of a flop of the same cell that holds its value at the
+full clock rate (the median over flops whose output never toggles in the
+window, 5.80 uW for ``sg13g2_sdfrbpq_1``), scaled by the flop's own clock
+activity. The rest of the flop's power is its data power.
+
+=====================  ========  ========
+clock power            top       slice
+=====================  ========  ========
+clock tree and gates   13.58 mW  6.50 mW
+of which leaf buffers  10.03 mW  2.97 mW
+flops' clock pins      33.98 mW  8.36 mW
+flops' data power      4.82 mW   0.53 mW
+clock, share of level  70.8%     88.6%
+=====================  ========  ========
+
+Most flops rarely change. Flops by output toggles per clock cycle in the
+workload's power window of 540 cycles:
+
+=================  ===========  =============
+toggles per cycle  top (6,418)  slice (3,852)
+=================  ===========  =============
+none               25.3%        70.4%
+up to 0.01         29.0%        12.9%
+0.01 to 0.05       10.7%        5.0%
+0.05 to 0.1        18.2%        11.4%
+0.1 to 0.25        5.1%         0.2%
+0.25 to 0.5        6.6%         0
+over 0.5           5.1%         0
+=================  ===========  =============
+
+Power by unit in mW, with the median toggles per cycle of the unit's flops:
+
+=======================  =====  =====  =====  =====  =======
+unit                     flops  flops  logic  total  median
+                                                     toggles
+=======================  =====  =====  =====  =====  =======
+ingress                  1,388  8.07   2.93   11.00  0.061
+write wheel              962    5.13   0.39   5.52   0.004
+scheduler                1,401  7.50   0.61   8.10   0.002
+order lists              587    2.96   0.16   3.11   0.004
+bank timers              32     0.23   0.07   0.30   0.188
+refresh                  35     0.21   0.07   0.28   0
+map store                230    1.28   0.14   1.53   0.026
+RLDRAM pipe              524    4.66   4.56   9.22   0.456
+read-return repeaters    608    3.78   0.92   4.70   0.085
+pass-through stages      288    3.07   4.55   7.62   0.498
+register port and file   359    1.90   0.03   1.93   0
+reset synchronizers      4      0.01   0      0.01   0
+top's clock tree                              13.58
+slice, cell input        285    1.61   0.18   1.79   0.007
+slice, lists             2,568  4.65   0.08   5.24   0
+slice, egress            999    2.63   0.18   2.81   0.009
+slice, cell SRAMs                      0.13   0.96
+slice's clock tree                            5.97
+=======================  =====  =====  =====  =====  =======
+
+The map store's total includes its two SRAMs (0.11 mW), the lists' total
+the slice's 256 gates of the lists (0.52 mW), and the top's remaining 0.28
+mW is in port and hold buffers that no unit claims.
+
+Candidate groups
+~~~~~~~~~~~~~~~~
+
+The enable duty of a group is the fraction of the power window's cycles in
+which its load condition holds. It is measured on the release 1.2 RTL in the
+workload run (``make load-duty``), not estimated from the activity.
+Registers that the RTL loads in every cycle are counted under the enable
+that a gate would take: the next write at the map store, returned read data
+at the RLDRAM pipe, the incoming beat at the slice's input and the valid
+flags of the egress pipeline. A group's duty is the mean over its enables
+weighted by their flops, and a slice's is the mean over the four slices.
+Clock power is that of the flops' clock pins and their share of the leaf
+buffers.
+
+==========================  =====  =====  =======  =====  =====  =====  =====  ========
+group                       flops  clock  toggles  tog.   load   gated  gates  duty in
+                                   mW     median   max    duty   duty          1.3
+==========================  =====  =====  =======  =====  =====  =====  =====  ========
+ingress buffer entries      1,164  7.74   0.059    0.126  0.125  0.125  8      0.125
+scheduler contexts          1,272  8.73   0.002    0.107  0.017  0.103  40     0.063
+write wheel map collection  586    3.86   0.007    0.493  0.134  0.134  15     0.018
+order lists entries         528    3.46   0.004    0.011  0.007  0.007  12     0.004
+register file registers     313    2.30   0        0.500  0.095  0.095  15     0.106
+map store registers         225    1.56   0.026    0.063  0.055  0.055  3      0.060
+return repeaters' beats     564    4.00   0.088    0.385  0.250  0.250  4      0.250
+RLDRAM pipe registers       480    3.39   0.459    0.569  0.548  0.031  16     0.032
+slice, input beat           141    1.05   0.072    0.144  0.250  0.250  1      0.250
+slice, egress registers     387    2.83   0.065    0.139  0.220  0.220  9      0.197
+slice, per-queue registers  744    5.82   0        0.069  0.003  0.003  97     0.001
+==========================  =====  =====  =======  =====  =====  =====  =====  ========
+
+The last column is measured by ``make gate-duty`` on the release 1.3 RTL
+(commit 3a9ec88), which prints the enable duty of every gate in the same
+window; a group's figure is the mean over its gates weighted by their
+flops. On release 1.2 it gives the
+slice's present gates a mean of 0.0009 (``u_link_gate``), 0.0010
+(``u_info_gate``) and 0.060 (``u_entry_gate``), and for slice 0 the same
+counts as the sign-off activity. The register file group includes the
+register port's read data.
+
+Where the gated duty differs from the load duty, part of the group stays
+ungated or takes another enable:
+
+* The scheduler's issue decision comes too late in the cycle for a gate's
+  enable. A context's walk and bank registers therefore load in every read
+  slot in which the context may be picked (``read_next`` with the context and
+  its request valid), a duty of 0.50 for the 31 walk registers of each
+  context against 0.065 for the issue itself.
+* At the peak workload the RLDRAM pipe's write data and north data
+  registers load in every cycle, so only its 16 tag entries (224 flops) are
+  gated.
+* The lists' ``occupied`` flags are single flops and stay ungated (see
+  below). The per-queue head and tail pointers (7 bits each) and counts are
+  gated.
+
+Gate figures and the smallest group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Energies per clock cycle are taken from the kit's typical Liberty (1.20 V,
+25 C) at the leaf clock slew of about 0.1 ns. The leaf tree's share of one
+clock sink is the sign-off power of the leaf buffers over the sinks they
+drive.
+
+===============  ========  =====  ===============================================
+figure           pJ/cycle  uW     from
+===============  ========  =====  ===============================================
+E\ :sub:`flop`   0.0212    2.86   ``sg13g2_sdfrbpq_1`` ``CLK``, one rise and one
+                                  fall while the flop holds its value
+E\ :sub:`gate`   0.0146    1.97   ``sg13g2_slgcp_1`` ``CLK``, one rise and one
+                                  fall
+E\ :sub:`out`    0.0149    2.01   ``sg13g2_slgcp_1`` ``GCLK`` into 0.04 pF, in an
+                                  enabled cycle
+E\ :sub:`sink`   0.0116    1.57   leaf buffers per clock sink, top
+E\ :sub:`sink`   0.0150    2.03   leaf buffers per clock sink, slice
+===============  ========  =====  ===============================================
+
+A gate over n flops at duty d saves their clock pins and leaf share in the
+idle cycles, and costs its own clock pin, its own place on the leaf tree and
+its output in the enabled cycles. It pays when
+
+   n (1 - d) (E\ :sub:`flop` + E\ :sub:`sink`) > E\ :sub:`gate` +
+   E\ :sub:`sink` + d E\ :sub:`out`
+
+With the top's figures a single flop pays only below a duty of 0.14 and
+then saves at most 0.9 uW, two flops pay below 0.49 and three below 0.64.
+Without the leaf share the limits are 0.18, 0.48 and 0.62. The smallest
+group is therefore two flops at a duty under about one half. Single flops
+stay ungated, or share the gate of a group whose enable covers their load.
+
+The sign-off power charges a scan flop that holds its value 5.80 uW (0.043
+pJ a cycle), twice the clock pin's own tables, because the kit gives the pin
+an unconditioned table besides one for each state and the power engine adds
+all of them. The aims are judged on the sign-off figure, so the savings
+below take the flops' clock pins as the sign-off counts them. The break-even
+above uses the pin's tables, which is the safer figure.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+An enable is gated where it pays. Its saving is its flops' clock power times
+(1 - d), less the gate's clock pin, the gate's own leaf share and its output
+in the enabled cycles. The leaf share assumes that the leaf tree's power
+follows the number of sinks it drives. The enable logic that is added and
+the hold multiplexers that are removed are not counted.
+
+======================  ===========  =====  =========
+unit                    gated flops  gates  saving mW
+======================  ===========  =====  =========
+ingress                 1,164        8      6.74
+scheduler               1,272        40     7.68
+write wheel             586          15     3.29
+order lists             528          12     3.39
+register port and file  313          15     2.02
+map store               225          3      1.46
+read-return repeaters   564          4      2.98
+RLDRAM pipe             224          16     1.47
+top, own cells          4,876        113    29.04
+slice, cell input       141          1      0.78
+slice, egress           387          9      2.17
+slice, lists            712          97     5.16
+slice, each             1,240        107    8.11
+======================  ===========  =====  =========
+
+==============  ===========  ========  ===========
+power in mW     release 1.2  expected  aim
+==============  ===========  ========  ===========
+slice, each     16.77        8.66      at most 11.7
+top, own cells  67.20        38.16
+whole design    134.28       72.80     at most 94
+==============  ===========  ========  ===========
+
+Both aims are met with margin. Were the gated flops' clock pins counted at
+the pin's tables instead of the sign-off's figure, the savings would be
+11.5 mW smaller at the top and 3.2 mW smaller in each slice, which would
+leave a slice at 11.84 mW and the whole design at 97.0 mW, both just above
+their aims. The measured duties and the sign-off power of release 1.3
+decide.
+
+Enables and their timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An enable comes from a flop or from a few levels of logic after flops,
+since the tree reaches a gate's clock pin before its flops by the tree
+below the gate. Where a group's exact load condition arrives late, the gate
+takes a wider enable known a cycle earlier and the exact condition still
+selects the load behind it, so that group keeps its hold multiplexers. This
+is so for the scheduler's request, word and read registers, whose loads the
+one-cycle issue decision selects but never enables, the ingress entries'
+first beat (every first beat, since the port limit's comparison is too
+deep), and each queue's count in the slice (any pick while the queue is
+ready). A group with a synchronous clear has the clear in its enable. Every
+gate whose flops have an asynchronous reset is also open while the
+synchronized reset is asserted, which changes nothing in silicon but lets
+those flops take their reset in a two-state simulation, where the reset
+starts asserted and never falls.
+
+Before the tree, every step from global placement to the tree gives each
+gate's clock pin an early latency from the sinks below it (section Clocks,
+resets and modes, and the flow notes). On the trial layout of both levels
+through the tree with propagated clocks (run record Release 1.3), every
+enable met timing: the worst enable slack after the tree was +1.229 ns in
+the slice (the egress output gate, 148 flops, reached 0.708 ns before
+them) and +1.572 ns at the top (a scheduler context's word gate, 65 flops,
+0.547 ns). No group was left ungated for its enable's timing.
+
+Groups left ungated
+~~~~~~~~~~~~~~~~~~~
+
+=========================  =============================================
+group                      reason
+=========================  =============================================
+pass-through stages        load in every cycle
+ingress input beat, beat   change on every beat or cell
+and cell state, pointers
+and counts
+ingress entries' used,     one or two flops each, with their own set and
+done and void bits         clear; a joint enable opens half the cycles
+write wheel's written      loads on the write decision, late after the
+cell stage                 bank choice, in 44% of cycles
+write wheel's release      its enable would come through the write
+queue, free map, counters  place's adders
+order lists' head entries  load on the scheduler's admission, too late for
+(280 flops)                an enable; the alternatives open in 47 to 72%
+                           of cycles
+map store's read grant     loads on the read grant, which settles late
+samples
+RLDRAM pipe's write data   load in every cycle at the peak workload
+and north data (256 flops)
+RLDRAM command, refresh    change in every cycle and drive the PHY
+and slot phase
+register port's            single-cycle pulses
+interval set pulse
+slice's occupied flags,    single flops, or load in most cycles
+valids and pending bits
+slice's free map           holds in most cycles but is outside the groups
+(128 flops)                chosen here (about 0.7 mW)
+slice's fetch and data     shift with the read pipeline in every cycle
+pipeline (168 flops)       (about 0.9 mW)
+synchronizers and reset    never gated
+synchronizers
+=========================  =============================================
+
 Partition budgets
 -----------------
 
@@ -573,19 +942,48 @@ level              die                        core             area
 =================  =========================  ===============  ==============
 ``pbuf_slice``     970.08 x 1,542.24 um       960.48 x         1,496,097 um2
                                               1,534.68 um
-``pbuf``           4,039.68 x 2,002.14 um     3,969.6 x        8,088,005 um2
-                                              1,927.8 um
+``pbuf``           4,039.68 x 1,983.24 um     3,969.6 x        8,011,661 um2
+                                              1,912.68 um
 =================  =========================  ===============  ==============
 
-The top is 2.02 times as wide as high. Four slices and three channels of
+The top is 2.04 times as wide as high. Four slices and three channels of
 29.76 um fill the top's core width exactly, and the slices stand in a row
 68.04 um above the die's south edge, over a strip of 30.24 um that holds
-the buffers of the ``eg_`` ports. The band above them is 352.8 um high from
+the buffers of the ``eg_`` ports. The band above them is 333.9 um high from
 the slices' north edge to the core's. Keeping the first floorplan's width of
 3,600 um and growing only the height (3,600 x 2,270.3 um) would make the die
 1.59 times as wide as high. The floorplan check holds width over height
 between 1.9 and 2.1, each level's utilization within one point of its
 target and every channel at 30 um or less.
+
+Release 1.3 gates the clocks and so removes the gated flops' hold
+multiplexers. An outline is kept while its utilization stays within a point
+of its target, and is otherwise derived again to the edge of that band
+nearest the present outline (51% in the slice, 53% at the top), so that the
+die stays within its area goals. At synthesis the slice fell from 662,568 to
+659,667 um2 (2,901 um2), which leaves it at about 52.7%, so it keeps its
+outline. The top fell from 709,991 to 651,829 um2 (58,162 um2), which would
+leave it at about 50.9% of its 1,683,219 um2 outside the slices, so its
+band is lowered:
+
+==========================================  ===============================
+quantity                                    value
+==========================================  ===============================
+top's cells and SRAMs, release 1.2 layout   54.4% x 1,683,219
+                                            = 915,700 um2
+less the fall at synthesis                  915,700 - 58,162 = 857,500 um2
+core outside the slices at 53%              857,500 / 0.53 = 1,617,900 um2
+band lower by                               (1,683,219 - 1,617,900) /
+                                            3,969.6 = 16.5 um
+on the row grid                             five rows, 18.9 um (53.3%)
+top die                                     4,039.68 x 1,983.24 um
+                                            (8.01 mm2)
+==========================================  ===============================
+
+Four rows (15.12 um) would leave 52.8%, below the band. The slices, the
+channels, the port strip, the pin spans, the ring and its margins and the
+south taps keep their places; the north edge, with the ``rld_`` pins, the
+map SRAMs and the north taps, moves 18.9 um south.
 
 Each slice's four SRAMs (703 x 137 um, all pins on one long edge on Metal2)
 are stacked in the middle of its width as two pairs, the lower SRAM of each
