@@ -862,39 +862,39 @@ them) and +1.572 ns at the top (a scheduler context's word gate, 65 flops,
 Groups left ungated
 ~~~~~~~~~~~~~~~~~~~
 
-=========================  =============================================
-group                      reason
-=========================  =============================================
-pass-through stages        load in every cycle
-ingress input beat, beat   change on every beat or cell
+==========================  =============================================
+group                       reason
+==========================  =============================================
+pass-through stages         load in every cycle
+ingress input beat, beat    change on every beat or cell
 and cell state, pointers
 and counts
-ingress entries' used,     one or two flops each, with their own set and
-done and void bits         clear; a joint enable opens half the cycles
-write wheel's written      loads on the write decision, late after the
-cell stage                 bank choice, in 44% of cycles
-write wheel's release      its enable would come through the write
-queue, free map, counters  place's adders
-order lists' head entries  load on the scheduler's admission, too late for
-(280 flops)                an enable; the alternatives open in 47 to 72%
-                           of cycles
-map store's read grant     loads on the read grant, which settles late
+ingress entries' used,      one or two flops each, with their own set and
+done and void bits          clear; a joint enable opens half the cycles
+write wheel's written       loads on the write decision, late after the
+cell stage                  bank choice, in 44% of cycles
+write wheel's release       its enable would come through the write
+queue, free map, counters   place's adders
+order lists' head entries   load on the scheduler's admission, too late for
+(280 flops)                 an enable; the alternatives open in 47 to 72%
+                            of cycles
+map store's read grant      loads on the read grant, which settles late
 samples
-RLDRAM pipe's write data   load in every cycle at the peak workload
+RLDRAM pipe's write data    load in every cycle at the peak workload
 and north data (256 flops)
-RLDRAM command, refresh    change in every cycle and drive the PHY
+RLDRAM command, refresh     change in every cycle and drive the PHY
 and slot phase
-register port's            single-cycle pulses
+register port's             single-cycle pulses
 interval set pulse
-slice's occupied flags,    single flops, or load in most cycles
+slice's occupied flags,     single flops, or load in most cycles
 valids and pending bits
-slice's free map           holds in most cycles but is outside the groups
-(128 flops)                chosen here (about 0.7 mW)
-slice's fetch and data     shift with the read pipeline in every cycle
-pipeline (168 flops)       (about 0.9 mW)
-synchronizers and reset    never gated
+slice's free map            holds in most cycles but is outside the groups
+(128 flops)                 chosen here (about 0.7 mW)
+slice's fetch and data      shift with the read pipeline in every cycle
+pipeline (168 flops)        (about 0.9 mW)
+synchronizers and reset     never gated
 synchronizers
-=========================  =============================================
+==========================  =============================================
 
 Partition budgets
 -----------------
