@@ -504,8 +504,11 @@ ones that can catch a gate that misses its reset term.
 Mutants no run can catch
 ------------------------
 
-The sign-off mutant check at the top leaves three survivors that change no
-output under the specified clocks and resets:
+In run Release 1.3 the sign-off mutant check leaves these survivors at the
+top (26 of 30 caught with the gating bench, 25 of 30 by the locked bench
+alone, 19 of 20 in control logic) and in the slice (30 of 30 with the
+gating bench, 29 of 30 by the locked bench alone, 18 of 20 in control
+logic). None changes an output under the specified clocks and resets:
 
 .. list-table::
    :header-rows: 1
@@ -513,29 +516,31 @@ output under the specified clocks and resets:
 
    * - mutant
      - why no output changes
-   * - ``rtl/pbuf_write_wheel.sv:435``, ``added`` never reset
+   * - ``rtl/pbuf_write_wheel.sv:563``, ``added`` never reset
      - The flop is loaded in every cycle from the ingress word-count event,
        which is low throughout a core reset because the registered ingress
        beat is reset. From the first ``clk`` edge of the reset on it holds
-       its reset value, and a core reset lasts at least 44 edges. Before
-       that edge the word counts reach only the port-limit compare of a
-       registered start beat, and there is none.
-   * - ``rtl/pbuf_rld_pipe.sv:121``, bit 2 of ``tag_wr`` inverted where it
-       is read
+       its reset value, and a core reset lasts at least 44 edges.
+   * - ``rtl/pbuf_rld_pipe.sv:141``, bit 2 of ``tag_wr`` inverted at the
+       flop
      - The inverted bit also feeds the increment, so the stored pointer
        toggles bit 2 in every cycle without a read. Reads are issued only
-       in read slots, every other cycle from the reset on, so in every read
-       slot the pointer as read equals the correct one and the tag FIFO is
-       written at the same entries.
-   * - ``rtl/pbuf_scheduler.sv:310``, bit 1 of a context's word index stuck
-       at 0 in its increment
-     - The word index only decides whether a switch to the next map word
-       fetches one more continuation word. Bit 1 enters the increment only
-       at the switch into the fourth word (cells 42 to 47), after which no
-       switch follows, since a packet has at most 48 cells. The index is
-       cleared when the next packet enters the context.
+       in read slots, every other cycle from the reset on, so the tag FIFO
+       is written at the same entries.
+   * - ``rtl/pbuf_map_store.sv:165``, the landing gate's enable stuck at 1
+     - Every reader of the landing registers is qualified by the landing
+       valids, which are unchanged, and in those cycles the registers were
+       loaded at the same edge as before.
+   * - a count gate's test enable inverted (top), and its functional
+       enable stuck at 1 (``rtl/pbuf_slice_lists.sv:211`` and ``:215``)
+     - The count and ready flops keep a hold path and change only on a
+       completion or a pick of their queue, both under the gate's own
+       enable. With the gate open they reload the values they hold.
+   * - ``rtl/pbuf_slice_lists.sv:73``, ``link_valid`` never reset
+     - Every cell's first beat loads it, and it is read only with the
+       second beat, which always follows in the next cycle.
 
-The scheduler check leaves these three as they are. Sign-off's mutant runs
-go without it, and with the scheduler's survivor planted in the RTL every
-run still passes with the check bound, since the extra word fetch changes no
-pick that the check judges.
+A release counts only the locked bench, which leaves the top at 25 of 30
+(83.3%, against 85%). The gating bench kills the fifth survivor, a head
+pointer's tail comparison stuck in ``rtl/pbuf_slice_lists.sv:190``, with
+``+test=backlog +seed=2``.
