@@ -511,8 +511,10 @@ core areas.
        otherwise derived to the band's edge nearest the present outline
        (51% slice, 53% top). The slice fell by 2,900 um2 at synthesis and
        keeps its outline; the top fell by 58,200 um2 and its band is five
-       rows lower.
-     - The floorplan check and the die-area goals in run Release 1.3.
+       rows lower. After layout both levels left their bands (53.5% and
+       57.3%), since the layout added more than synthesis saved; that
+       stays open.
+     - The floorplan figures and the die-area goals in run Release 1.3.
    * - G5
      - With the testbench locked, a surviving mutant of the new gating
        logic could only be listed. A mutant that drops a synchronous clear
