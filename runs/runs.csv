@@ -75,3 +75,7 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 15,2026-12-24,pbuf_slice,6_final,0.910,0.0,0.061,0,0,395115,18488,Release 1.2: clean clone of 0e24348; sign-off PASS; repair with fill gated on the project's timing with fill and not run; utilization 52.9%
 15,2026-12-24,pbuf,5_1_grt,-,-,-,6,-,-,-,Release 1.2: the top repeats the first build's global route on the same slice views
 15,2026-12-24,pbuf,6_final,0.683,0.0,0.098,6,0,714404,39233,sign-off PASS with density rules; with fill setup +0.482 and floating hold +0.053; flat with fill +0.482 / +0.077; every own check passes
+16,2026-12-24,pbuf_slice,6_final,1.100,0.0,0.085,0,0,399959,18819,Release 1.3 trial: gated RTL of 3a9ec88 with the flow in progress; enables after the tree +1.229 ns at worst; 8.24 mW
+16,2026-12-24,pbuf,6_final,0.744,0.0,0.052,16,0,-,-,Release 1.3 trial (slacks of the flow's extraction, sign-off not completed): enables after the tree +1.572 ns at worst; sign-off 10 pins over the 0.6 ns transition limit and netlist simulations failing from random starts (slice gates shut in reset)
+17,2026-12-24,pbuf_slice,6_final,0.916,0.0,0.063,0,0,403956,19017,Release 1.3: clean clone of 8fa3390; sign-off PASS; 8.65 mW; utilization 53.5% (open)
+17,2026-12-24,pbuf,6_final,0.431,0.0,0.097,59,0,720955,37129,Release 1.3: 80.28 mW all levels; sign-off 29 passed and the mutant check passed alone after a run that did not start; utilization 57.3% (open); with fill +0.338 / +0.077
