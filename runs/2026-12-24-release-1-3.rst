@@ -212,8 +212,8 @@ top    gates     131    1.344 to 1.842         0.498
 top    SRAMs     4      1.359 to 1.503         0.143
 =====  ========  =====  =====================  ======
 
-The flops' spread doubled against release 1.2 (0.269 and 0.124 ns by the
-same measure), since the tree builder balances the gated branches against
+The flops' spread grew against release 1.2 (0.269 to 0.330 ns in the
+slice and 0.124 to 0.334 ns at the top by the same measure), since the tree builder balances the gated branches against
 the free ones only coarsely, and hold repair added the buffers shown above.
 Every own check passed except the floorplan figures' utilization at both
 levels: scan shift through all 21 chains, control outputs known after
