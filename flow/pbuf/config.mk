@@ -69,7 +69,7 @@ export SCAN_CHAINS = clk 16 clk 17 clk 18 clk 19 reg_clk 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TCL)/scan_stitch.tcl
 # Each step from global placement to the tree times the clock gates' pins
 # as early as the tree below them will make them (gate_latency.tcl).
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_TCL)/gate_latency.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_TCL)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
 export PASS_REPEATERS = 1
 export TREE_PINS = scan_en u_slice0/rst_n

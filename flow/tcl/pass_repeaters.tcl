@@ -159,3 +159,21 @@ foreach count [lsort -integer [dict keys $counts]] {
   lappend summary "[dict get $counts $count] with $count"
 }
 puts "pass_repeaters.tcl: $wires wires ([join $summary {, }] repeaters), $moved repeaters moved, $plain wires left to repair, [llength $tracks] free tracks over the SRAMs"
+
+# Repair leaves the kept nets behind the repeaters as they are, drivers
+# included, so every repeater is made a size 8 here. At sizes 1 and 2 the
+# wires across the SRAMs had transitions of 1.1 ns.
+set db [ord::get_db]
+set sized 0
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size] && $size < 8} {
+      $inst swapMaster [$db findMaster sg13g2_${kind}_8]
+      incr sized
+    }
+  }
+}
+puts "pass_repeaters.tcl: $sized repeaters made size 8"
