@@ -935,21 +935,22 @@ top die, 35 um ring margin, width twice    about 4,040 x 2,020 um
 the height
 =========================================  ==================================
 
-On the placement grid (sites of 0.48 um, rows of 3.78 um) this gives:
+On the placement grid (sites of 0.48 um, rows of 3.78 um) the present
+outline, derived again at release 1.3 as below, is:
 
 =================  =========================  ===============  ==============
 level              die                        core             area
 =================  =========================  ===============  ==============
-``pbuf_slice``     970.08 x 1,542.24 um       960.48 x         1,496,097 um2
-                                              1,534.68 um
-``pbuf``           4,039.68 x 1,983.24 um     3,969.6 x        8,011,661 um2
-                                              1,912.68 um
+``pbuf_slice``     970.08 x 1,561.14 um       960.48 x         1,514,431 um2
+                                              1,553.58 um
+``pbuf``           4,039.68 x 2,021.04 um     3,969.6 x        8,164,355 um2
+                                              1,950.48 um
 =================  =========================  ===============  ==============
 
-The top is 2.04 times as wide as high. Four slices and three channels of
+The top is 2.00 times as wide as high. Four slices and three channels of
 29.76 um fill the top's core width exactly, and the slices stand in a row
 68.04 um above the die's south edge, over a strip of 30.24 um that holds
-the buffers of the ``eg_`` ports. The band above them is 333.9 um high from
+the buffers of the ``eg_`` ports. The band above them is 356.58 um high from
 the slices' north edge to the core's. Keeping the first floorplan's width of
 3,600 um and growing only the height (3,600 x 2,270.3 um) would make the die
 1.59 times as wide as high. The floorplan check holds width over height
@@ -984,6 +985,45 @@ Four rows (15.12 um) would leave 52.8%, below the band. The slices, the
 channels, the port strip, the pin spans, the ring and its margins and the
 south taps keep their places; the north edge, with the ``rld_`` pins, the
 map SRAMs and the north taps, moves 18.9 um south.
+
+The layout of that outline (run record Release 1.3, commit 8fa3390) left
+both levels above their bands: the slice at 53.5% (789,023 of
+1,474,029 um2) and the top at 57.3% (913,489 of 1,593,185 um2). Synthesis
+measured the fall in area, but the layout added more than synthesis saved:
+the gates themselves, hold buffers for the gated tree's wider skew (939 to
+2,119 at the top), and repair buffers under the new transition limit. Both
+outlines were therefore derived again from that run's placed and routed
+figures, each to the edge of its band nearest the outline it had, which is
+now the upper edge (53% in the slice, 55% at the top), with the width, the
+channels, the port strip, the pin spans, the ring and the taps' rules kept:
+
+==========================================  ===============================
+quantity                                    value
+==========================================  ===============================
+slice's cells and SRAMs, run Release 1.3    789,023 um2
+slice core at 53%                           789,023 / 0.53 = 1,488,723 um2
+slice core higher by                        (1,488,723 - 1,474,029) /
+                                            960.48 = 15.3 um
+on the row grid                             five rows, 18.9 um (52.9%)
+slice die                                   970.08 x 1,561.14 um
+                                            (1.514 mm2)
+top's cells and SRAMs, run Release 1.3      913,489 um2
+top core outside the slices at 55%          913,489 / 0.55 = 1,660,889 um2
+band higher by                              (1,660,889 - 1,593,185) /
+                                            3,969.6 = 17.1 um
+on the row grid                             five rows, 18.9 um (54.7%),
+                                            over the slices' 18.9 um
+top die                                     4,039.68 x 2,021.04 um
+                                            (8.16 mm2)
+==========================================  ===============================
+
+Four more rows in the slice (15.12 um) would leave it at 53.01%, over the
+band, and four in the top's band at 55.1%. The slices keep their place
+68.04 um above the die's south edge and grow north, and the top's north
+edge, with the ``rld_`` pins, the map SRAMs and the north taps, moves
+37.8 um north of its place in release 1.3 (18.9 um north of release 1.2's).
+Both dies stay within their area goals (slice 1.485 to 1.545 mm2, top 8.00
+to 8.32 mm2).
 
 Each slice's four SRAMs (703 x 137 um, all pins on one long edge on Metal2)
 are stacked in the middle of its width as two pairs, the lower SRAM of each

@@ -258,7 +258,7 @@ TAP_IMAGE = env QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(SLICE_LEF)" IMAG
   $(OPEN_EXE) -exit $(PBUF_ROOT)/flow/tcl/image.tcl > $(PBUF_BUILD)/pbuf_taps_$(1).log 2>&1
 tap-images:
 	$(call TAP_IMAGE,south,985 0 1055 45)
-	$(call TAP_IMAGE,north,2260 1938.24 2340 1983.24)
+	$(call TAP_IMAGE,north,2260 1976.04 2340 2021.04)
 	ls $(PBUF_BUILD)/pbuf_taps_south.png $(PBUF_BUILD)/pbuf_taps_north.png
 
 # the checks that CI runs: both levels through global placement, the

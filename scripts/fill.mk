@@ -30,7 +30,7 @@ fill-top:
 
 # the slice alone is also measured where the top's windows fall across it
 DENSITY_SLICE_LAYERS = Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
-DENSITY_PARENT ?= 4039.68x1983.24
+DENSITY_PARENT ?= 4039.68x2021.04
 DENSITY_SLICES ?= 35.04,68.04 1034.88,68.04 2034.72,68.04 3034.56,68.04
 density:
 	mkdir -p $(FILL_CHECKS)/density

@@ -22,8 +22,8 @@ sdc = ["constraints/pbuf.sdc"]
 workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 1027.50, 5.00], ["TopMetal2", 1027.50, 1978.24], ["TopMetal2", 2027.34, 5.00], ["TopMetal2", 2315.04, 1978.24], ["TopMetal2", 3027.18, 5.00], ["TopMetal2", 3027.18, 1978.24]]
-sources.VSS = [["TopMetal2", 1012.50, 5.00], ["TopMetal2", 1012.50, 1978.24], ["TopMetal2", 2012.34, 5.00], ["TopMetal2", 2285.04, 1978.24], ["TopMetal2", 3012.18, 5.00], ["TopMetal2", 3012.18, 1978.24]]
+sources.VDD = [["TopMetal2", 1027.50, 5.00], ["TopMetal2", 1027.50, 2016.04], ["TopMetal2", 2027.34, 5.00], ["TopMetal2", 2315.04, 2016.04], ["TopMetal2", 3027.18, 5.00], ["TopMetal2", 3027.18, 2016.04]]
+sources.VSS = [["TopMetal2", 1012.50, 5.00], ["TopMetal2", 1012.50, 2016.04], ["TopMetal2", 2012.34, 5.00], ["TopMetal2", 2285.04, 2016.04], ["TopMetal2", 3012.18, 5.00], ["TopMetal2", 3012.18, 2016.04]]
 
 # the clock gating aim, 30% below the peak workload's power, every level
 # counted (134.28 mW in run Release 1.2)

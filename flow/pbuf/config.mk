@@ -21,11 +21,11 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(SLIC
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SLICE_DIR)/pbuf_slice_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(SLICE_DIR)/pbuf_slice_typ.lib
 
-# floorplan: the band 18.9 um (five rows) lower than in release 1.2, which
-# brings the top back to 53% after the clock gates (specification, section
-# Floorplan)
-export DIE_AREA = 0 0 4039.68 1983.24
-export CORE_AREA = 35.04 35.28 4004.64 1947.96
+# floorplan: the band derived from the placed cells of release 1.3 to the
+# band's upper edge, 55%, with the slices five rows taller (specification,
+# section Floorplan)
+export DIE_AREA = 0 0 4039.68 2021.04
+export CORE_AREA = 35.04 35.28 4004.64 1985.76
 export TOP_PORT_STRIP = 30.24
 export RLD_PIN_SPAN = 420.0
 export MAKE_TRACKS = $(FLOW_TCL)/tracks.tcl

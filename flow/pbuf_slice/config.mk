@@ -20,8 +20,8 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # floorplan
-export DIE_AREA = 0 0 970.08 1542.24
-export CORE_AREA = 4.8 3.78 965.28 1538.46
+export DIE_AREA = 0 0 970.08 1561.14
+export CORE_AREA = 4.8 3.78 965.28 1557.36
 export MAKE_TRACKS = $(FLOW_TCL)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_TCL)/fastroute.tcl
 export METAL3_RESERVE = 0.5
