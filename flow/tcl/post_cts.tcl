@@ -8,6 +8,9 @@ set_propagated_clock [all_clocks]
 # gates back on the tree's own clock
 source $::env(PBUF_ROOT)/flow/tcl/gate_latency.tcl
 
+# input ports' nets out of the repairs' reach
+source $::env(PBUF_ROOT)/flow/tcl/port_nets.tcl
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
