@@ -140,9 +140,17 @@ foreach item $wanted {
     $repeater setLocation [expr {round($x * $dbu)}] $y
     $repeater setPlacementStatus PLACED
     # A repeater beside a stage stands in its strip, which the legalizer
-    # keeps for the strip's own cells.
+    # keeps for the strip's own cells. Global placement's buffering puts a
+    # new repeater in its driver's group, so one for the span between the
+    # SRAMs may arrive in the west strip's group, and legalization would
+    # then pull it back 950 um into the strip (two wires of the outline's
+    # first clean build, 0.93 ns of transition at the east stage).
     set group [expr {$place == 0 ? [$first getGroup] : $place == 2 ? [$last getGroup] : "NULL"}]
-    if {$group ne "NULL"} {
+    set old_group [$repeater getGroup]
+    if {$old_group ne "NULL" && $old_group ne $group} {
+      $old_group removeInst $repeater
+    }
+    if {$group ne "NULL" && $old_group ne $group} {
       $group addInst $repeater
     }
     incr moved
