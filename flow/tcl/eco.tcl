@@ -12,6 +12,21 @@ load_design 5_route.odb 5_route.sdc
 set results $::env(RESULTS_DIR)
 set_propagated_clock [all_clocks]
 
+# kept nets
+# The pass-through nets kept from repairs since placement are routed now,
+# and a detour can take one over its transition limit (1.6 mm of wire for
+# 1.1 mm of span in the outline's second clean build, 0.67 ns at the east
+# stage), so the repair may buffer them like any other net. The input
+# ports' nets stay kept (port_nets.tcl).
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [llength [$net getBTerms]] == 0} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+puts "eco.tcl: $released kept nets open to the repair"
+
 # parasitics by corner
 # the kit's rules, capacitance scaled by 1.12 at the slow corner and 0.88
 # at the fast one
