@@ -512,9 +512,12 @@ core areas.
        (51% slice, 53% top). The slice fell by 2,900 um2 at synthesis and
        keeps its outline; the top fell by 58,200 um2 and its band is five
        rows lower. After layout both levels left their bands (53.5% and
-       57.3%), since the layout added more than synthesis saved; that
-       stays open.
-     - The floorplan figures and the die-area goals in run Release 1.3.
+       57.3%), since the layout added more than synthesis saved, so both
+       outlines were derived again from the placed figures to the band's
+       upper edge: the slice five rows higher, the top's band five rows
+       higher over the taller slices (specification, section Floorplan).
+     - The floorplan figures (52.8% and 53.8%) and the die-area goals
+       (1.514 and 8.164 mm2) in run Release 1.3b.
    * - G5
      - With the testbench locked, a surviving mutant of the new gating
        logic could only be listed. A mutant that drops a synchronous clear

@@ -79,3 +79,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 16,2026-12-24,pbuf,6_final,0.744,0.0,0.052,16,0,-,-,Release 1.3 trial (slacks of the flow's extraction, sign-off not completed): enables after the tree +1.572 ns at worst; sign-off 10 pins over the 0.6 ns transition limit and netlist simulations failing from random starts (slice gates shut in reset)
 17,2026-12-24,pbuf_slice,6_final,0.916,0.0,0.063,0,0,403956,19017,Release 1.3: clean clone of 8fa3390; sign-off PASS; 8.65 mW; utilization 53.5% (open)
 17,2026-12-24,pbuf,6_final,0.431,0.0,0.097,59,0,720955,37129,Release 1.3: 80.28 mW all levels; sign-off 29 passed and the mutant check passed alone after a run that did not start; utilization 57.3% (open); with fill +0.338 / +0.077
+18,2026-12-25,pbuf_slice,6_final,0.975,0.0,0.078,0,0,402601,18955,Release 1.3b: clean clone of 9d868d0 with the slice five rows higher; sign-off PASS; 8.67 mW; utilization 52.8%
+18,2026-12-25,pbuf,6_final,0.557,0.0,0.075,69,0,705360,35555,Release 1.3b: top ten rows higher; sign-off PASS; 80.04 mW all levels; utilization 53.8%; with fill +0.499 / +0.036

@@ -4,33 +4,33 @@ pbuf,bench_power_from_ns,20115.9
 pbuf,bench_power_to_ns,24115.9
 pbuf,bench_read_bits_per_cycle,128
 pbuf,bench_write_bits_per_cycle,128
-pbuf,cell_area_um2,720955
-pbuf,core_area_um2,7.57757e+06
-pbuf,die_area_um2,8.01165e+06
+pbuf,cell_area_um2,705357
+pbuf,core_area_um2,7.72762e+06
+pbuf,die_area_um2,8.16435e+06
 pbuf,excepted_endpoints,4852
 pbuf,exceptions,16
-pbuf,hold_slack_ns,0.097198
+pbuf,hold_slack_ns,0.074967
 pbuf,max_delays_ns,47.407
 pbuf,period_ns,7.407
-pbuf,power_mw,80.2814
-pbuf,setup_slack_ns,0.431335
+pbuf,power_mw,80.041
+pbuf,setup_slack_ns,0.556729
 pbuf,synth_cells,21803
 pbuf,timed_endpoints,33364
-pbuf,wire_length_um,3.47525e+06
+pbuf,wire_length_um,3.5972e+06
 pbuf_slice,bench_cycles,12325
 pbuf_slice,bench_power_from_ns,20115.9
 pbuf_slice,bench_power_to_ns,24115.9
 pbuf_slice,bench_read_bits_per_cycle,128
 pbuf_slice,bench_write_bits_per_cycle,128
-pbuf_slice,cell_area_um2,403956
-pbuf_slice,core_area_um2,1.47403e+06
-pbuf_slice,die_area_um2,1.4961e+06
+pbuf_slice,cell_area_um2,402601
+pbuf_slice,core_area_um2,1.49218e+06
+pbuf_slice,die_area_um2,1.51443e+06
 pbuf_slice,excepted_endpoints,0
 pbuf_slice,exceptions,2
-pbuf_slice,hold_slack_ns,0.063083
+pbuf_slice,hold_slack_ns,0.077582
 pbuf_slice,period_ns,7.407
-pbuf_slice,power_mw,8.64723
-pbuf_slice,setup_slack_ns,0.915798
+pbuf_slice,power_mw,8.67493
+pbuf_slice,setup_slack_ns,0.974618
 pbuf_slice,synth_cells,12396
 pbuf_slice,timed_endpoints,18944
-pbuf_slice,wire_length_um,1.3975e+06
+pbuf_slice,wire_length_um,1.36984e+06
