@@ -3,26 +3,26 @@ Agama-PBUF integration
 
 Agama-PBUF is delivered to the chip as one hard block, ``pbuf``, laid out in
 IHP SG13G2 and timed at 135 MHz at the slow corner (1.08 V, 125 C), with
-the fast corner for hold. Its timing passes sign-off; the items that keep
-the block from being signed off as a whole are listed under Open items. The block holds four instances of the hardened
-partition ``pbuf_slice`` in a row along its south edge, the two SRAMs of the
-bank-map store and the top's own logic in a band along its north edge. The
-chip sees only the top's outline, pins, blockages and supply taps, and times
-the block with its Liberty views. Function, ports and registers are
-described in the Agama-PBUF specification and the Agama-PBUF interface, and
-the views that the chip takes are listed in Layout flow, section Hand-off
-views.
+the fast corner for hold. Its timing passes sign-off, and the items that
+keep the block from being signed off as a whole are listed under Open items.
+The block holds four instances of the hardened partition ``pbuf_slice`` in
+a row along its south edge, the two SRAMs of the bank-map store and the
+top's own logic in a band along its north edge. The chip sees only the
+top's outline, pins, blockages and supply taps, and times the block with
+its Liberty views. Function, ports and registers are described in the
+Agama-PBUF specification and the Agama-PBUF interface, and the views that
+the chip takes are listed in Layout flow, section Hand-off views.
 
 Limits are those of the specification and of the sign-off settings of the
 top. Measured figures are taken from the routed levels of run record
-Release 1.3 (the layouts of commit 8fa3390, release 1.3), and each table
+Release 1.3b (the layouts of commit 9d868d0, release 1.3), and each table
 says which kind it gives. The layout is built at ``QUEUES`` = 32, so
 ``in_queue`` has 7 bits and each ``egK_queue`` has 5.
 
 Outline
 -------
 
-The die is 4,039.68 x 1,983.24 um (8.01 mm2), with its origin at the lower
+The die is 4,039.68 x 2,021.04 um (8.16 mm2), with its origin at the lower
 left corner, and everything inside it belongs to the block. The core is
 inset 35.04 um east and west and 35.28 um north and south, which leaves room
 for the supply ring between the core and the die edge. Positions are those of
@@ -31,20 +31,20 @@ the routed top, in um:
 ========================  ====================  ====================  ======
 item                      lower left            upper right           orient
 ========================  ====================  ====================  ======
-die                       0, 0                  4,039.68, 1,983.24    --
-core                      35.04, 35.28          4,004.64, 1,947.96    --
-supply ring, outer edge   9.04, 11.80           4,030.64, 1,972.70    --
+die                       0, 0                  4,039.68, 2,021.04    --
+core                      35.04, 35.28          4,004.64, 1,985.76    --
+supply ring, outer edge   9.04, 11.80           4,030.64, 2,010.50    --
 egress port strip         35.04, 35.28          4,004.64, 68.04       --
-``u_slice0``              35.04, 68.04          1,005.12, 1,610.28    R0
-``u_slice1``              1,034.88, 68.04       2,004.96, 1,610.28    R0
-``u_slice2``              2,034.72, 68.04       3,004.80, 1,610.28    R0
-``u_slice3``              3,034.56, 68.04       4,004.64, 1,610.28    R0
-band of the top's logic   35.04, 1,620.28       4,004.64, 1,947.96    --
-``u_ram_lo``              1,096.88, 1,806.84    1,799.71, 1,943.81    R0
-``u_ram_hi``              2,239.76, 1,806.84    2,942.59, 1,943.81    R0
+``u_slice0``              35.04, 68.04          1,005.12, 1,629.18    R0
+``u_slice1``              1,034.88, 68.04       2,004.96, 1,629.18    R0
+``u_slice2``              2,034.72, 68.04       3,004.80, 1,629.18    R0
+``u_slice3``              3,034.56, 68.04       4,004.64, 1,629.18    R0
+band of the top's logic   35.04, 1,639.18       4,004.64, 1,985.76    --
+``u_ram_lo``              1,096.88, 1,844.64    1,799.71, 1,981.61    R0
+``u_ram_hi``              2,239.76, 1,844.64    2,942.59, 1,981.61    R0
 ========================  ====================  ====================  ======
 
-Each slice is 970.08 x 1,542.24 um. The three channels between the slices
+Each slice is 970.08 x 1,561.14 um. The three channels between the slices
 are 29.76 um wide (x = 1,005.12 to 1,034.88, 2,004.96 to 2,034.72 and
 3,004.80 to 3,034.56) and hold the supply straps and wires, never cells. The
 egress port strip under the slices holds the buffers of the ``egK_`` ports.
@@ -60,10 +60,10 @@ are:
 ===================  =================  ======  ==========================
 instance             in the slice       orient  in ``u_slice0``
 ===================  =================  ======  ==========================
-``u_cell_ram2``      133.52, 128.52     MX      168.56, 196.56
-``u_cell_ram3``      133.52, 343.98     R0      168.56, 412.02
-``u_cell_ram0``      133.52, 1,062.18   MX      168.56, 1,130.22
-``u_cell_ram1``      133.52, 1,277.64   R0      168.56, 1,345.68
+``u_cell_ram2``      133.52, 132.30     MX      168.56, 200.34
+``u_cell_ram3``      133.52, 347.76     R0      168.56, 415.80
+``u_cell_ram0``      133.52, 1,077.30   MX      168.56, 1,145.34
+``u_cell_ram1``      133.52, 1,292.76   R0      168.56, 1,360.80
 ===================  =================  ======  ==========================
 
 The other slices add their own lower left corner in the same way. A keep-out
@@ -84,20 +84,20 @@ edge   ports               pins  span (um)             layers         pitch (um)
 =====  ==================  ====  ====================  =============  ==========
 north  ``rld_``            278   x = 1,820.64 to       Metal2,        2.88
                                  2,219.52              Metal4
-south  ``eg0_``            142   x = 99.36 to 940.32   Metal4         0.96 or
+south  ``eg0_``            142   x = 118.56 to 914.40  Metal4         0.96 or
                                                                       more
-south  ``eg1_``            142   x = 1,099.68 to       Metal2         as above
-                                 1,940.64
-south  ``eg2_``            142   x = 2,099.04 to       Metal4         as above
-                                 2,940.00
-south  ``eg3_``            142   x = 3,099.36 to       Metal2         as above
-                                 3,940.32
-west   ``in_``, ``cfg_``,  412   y = 1,620.78 to       Metal3 (267),  0.84 or
-       ``pt_in``, clocks,        1,945.86              Metal5 (145)   more
+south  ``eg1_``            142   x = 1,118.88 to       Metal2         as above
+                                 1,914.72
+south  ``eg2_``            142   x = 2,118.24 to       Metal4         as above
+                                 2,914.08
+south  ``eg3_``            142   x = 3,118.56 to       Metal2         as above
+                                 3,914.40
+west   ``in_``, ``cfg_``,  412   y = 1,639.26 to       Metal3 (277),  0.84 or
+       ``pt_in``, clocks,        1,982.82              Metal5 (135)   more
        resets, scan and
        test
-east   ``pt_out``          144   y = 1,805.58 to       Metal3 (92),   0.84 or
-                                 1,942.50              Metal5 (52)    more
+east   ``pt_out``          144   y = 1,845.90 to       Metal3 (92),   0.84 or
+                                 1,981.14              Metal5 (52)    more
 =====  ==================  ====  ====================  =============  ==========
 
 The ``rld_`` pins alternate between Metal2 and Metal4 at 1.44 um, the PHY
@@ -106,7 +106,7 @@ being abutted at the middle of the north edge. Each write data bit
 (``rld_rdata``, Metal4), bits 0 to 63 west of the middle and 64 to 127 east
 of it. The 22 command, refresh and read-valid pins sit between them, at
 x = 2,004.96 to 2,035.20 um. The ``rld_`` pins keep their x positions of
-release 1.2 and stand 18.9 um further south, on the lowered north edge.
+release 1.2 and stand 18.9 um further north, on the raised north edge.
 Each egress port stays below its own slice.
 
 The pins of the west edge are mixed along the height of the band:
@@ -114,21 +114,21 @@ The pins of the west edge are mixed along the height of the band:
 =====================  =====  ============================  =================
 ports                  pins   y (um)                        layers
 =====================  =====  ============================  =================
-``in_``                145    1,620.78 to 1,942.50          Metal3, Metal5
-``cfg_``               75     1,663.62 to 1,945.86          Metal3, Metal5
-``pt_in``              144    1,803.06 to 1,945.02          Metal3, Metal5
-``scan_in``            21     1,621.62 to 1,927.38          Metal3, Metal5
-``scan_out``           21     1,620.78 to 1,848.42          Metal3, Metal5
-``clk``                1      1,790.46                      Metal3
-``reg_clk``            1      1,704.78                      Metal3
-``rst_n``              1      1,635.06                      Metal3
-``reg_rst_n``          1      1,655.22                      Metal3
-``scan_en``            1      1,778.70                      Metal3
-``test_mode``          1      1,647.66                      Metal3
+``in_``                145    1,688.82 to 1,981.98          Metal3, Metal5
+``cfg_``               75     1,698.06 to 1,980.30          Metal3, Metal5
+``pt_in``              144    1,840.86 to 1,982.82          Metal3, Metal5
+``scan_in``            21     1,639.26 to 1,966.86          Metal3, Metal5
+``scan_out``           21     1,639.26 to 1,892.10          Metal3, Metal5
+``clk``                1      1,802.22                      Metal5
+``reg_clk``            1      1,735.86                      Metal5
+``rst_n``              1      1,661.94                      Metal3
+``reg_rst_n``          1      1,687.14                      Metal3
+``scan_en``            1      1,806.42                      Metal3
+``test_mode``          1      1,682.10                      Metal3
 =====================  =====  ============================  =================
 
-The chains of the slices (0 to 15) enter and leave in the lowest 15 um of
-this span, between y = 1,621.62 and 1,634.22 um. ``pt_in`` and ``pt_out``
+The chains of the slices (0 to 15) enter and leave in the lowest 25 um of
+this span, between y = 1,639.26 and 1,663.62 um. ``pt_in`` and ``pt_out``
 stand level with the map SRAMs, beside the pass-through stages. The pin
 spans were read from the routed DEF by ``scripts/pin_spans.py``.
 
@@ -179,9 +179,9 @@ run. Power by level and kind, in mW:
 level           clock tree  flops  logic  SRAMs  total  release 1.2
                 and gates                               total
 ==============  ==========  =====  =====  =====  =====  ===========
-top, own cells  6.82        20.36  18.42  0.10   45.69  67.20
-slice, each     4.17        2.99   0.66   0.83   8.65   16.77
-whole design    23.49       32.30  21.07  3.42   80.28  134.28
+top, own cells  7.24        20.35  17.66  0.10   45.34  67.20
+slice, each     4.17        2.99   0.69   0.83   8.67   16.77
+whole design    23.92       32.30  20.40  3.42   80.04  134.28
 ==============  ==========  =====  =====  =====  =====  ===========
 
 Flops are the sequential cells and logic all other standard cells. The
@@ -190,13 +190,13 @@ within the aims of 11.7 mW per slice and 94 mW in all (Agama-PBUF
 specification, section Clock gating).
 
 The supply currents are those of the drop check at 1.25 times this power
-(run record Release 1.3):
+(run record Release 1.3b):
 
 ====  ===========  ===========
 rail  release 1.3  release 1.2
 ====  ===========  ===========
-VDD   83.6 mA      139.9 mA
-VSS   83.6 mA      139.9 mA
+VDD   83.4 mA      139.9 mA
+VSS   83.4 mA      139.9 mA
 ====  ===========  ===========
 
 The current of each tap is given under Supply.
@@ -223,21 +223,21 @@ VDD    south     TopMetal2  y = 16.80                           x = 9.04 to
                                                                 4,030.64, with
                                                                 gaps at the
                                                                 ``VSS`` taps
-VDD    north     TopMetal2  y = 1,967.70                        as south
+VDD    north     TopMetal2  y = 2,005.50                        as south
 VDD    west      TopMetal1  x = 14.04                           y = 11.80 to
-                                                                1,972.70
+                                                                2,010.50
 VDD    east      TopMetal1  x = 4,025.64                        as west
 VDD    channels  TopMetal1  x = 1,026.00, 2,025.84, 3,025.68    as west
-VDD    straps    TopMetal2  y = 67.80 + 40 k, k = 0 to 46       as south
+VDD    straps    TopMetal2  y = 67.80 + 40 k, k = 0 to 47       as south
 VSS    south     TopMetal2  y = 31.80                           x = 21.04 to
                                                                 4,018.64
-VSS    north     TopMetal2  y = 1,952.70                        as south
+VSS    north     TopMetal2  y = 1,990.50                        as south
 VSS    west      TopMetal1  x = 26.04                           y = 26.80 to
-                                                                1,957.70
+                                                                1,995.50
 VSS    east      TopMetal1  x = 4,013.64                        as west
 VSS    channels  TopMetal1  x = 1,014.00, 2,013.84, 3,013.68    y = 23.80 to
-                                                                1,960.70
-VSS    straps    TopMetal2  y = 47.80 + 40 k, k = 0 to 47       as south
+                                                                1,998.50
+VSS    straps    TopMetal2  y = 47.80 + 40 k, k = 0 to 48       as south
 =====  ========  =========  ==================================  ===============
 
 Each rail is fed at six taps on TopMetal2, three on the north edge and
@@ -253,7 +253,7 @@ spans; the middle north pair stands at the band straps east of the RLDRAM
 PHY (Agama-PBUF specification, section Power grid). Sign-off feeds each
 rail over a square of the tap's width at the die edge, and the currents are
 those of the static solution at 1.25 times the peak workload's power (run
-record Release 1.3). The last column is the width of TopMetal2 that the
+record Release 1.3b). The last column is the width of TopMetal2 that the
 chip's wire to the tap needs to carry that current at 60% of the technology
 LEF's rating (16 mA/um, so 9.6 mA/um), and at least TopMetal2's minimum width
 of 2 um:
@@ -261,23 +261,23 @@ of 2 um:
 ====  =====  ====================  ====================  ===========  =========
 rail  edge   x (um)                y (um)                mA at 1.25x  wire (um)
 ====  =====  ====================  ====================  ===========  =========
-VDD   south  1,022.50 to 1,032.50  0 to 11.80            10.11        2.00
-VSS   south  1,007.50 to 1,017.50  0 to 26.80            10.61        2.00
-VDD   south  2,022.34 to 2,032.34  0 to 11.80            8.33         2.00
-VSS   south  2,007.34 to 2,017.34  0 to 26.80            8.82         2.00
-VDD   south  3,022.18 to 3,032.18  0 to 11.80            9.75         2.00
-VSS   south  3,007.18 to 3,017.18  0 to 26.80            10.35        2.00
-VDD   north  1,022.50 to 1,032.50  1,972.70 to 1,983.24  26.10        2.72
-VSS   north  1,007.50 to 1,017.50  1,957.70 to 1,983.24  24.29        2.53
-VDD   north  2,310.04 to 2,320.04  1,972.70 to 1,983.24  14.23        2.00
-VSS   north  2,280.04 to 2,290.04  1,957.70 to 1,983.24  14.01        2.00
-VDD   north  3,022.18 to 3,032.18  1,972.70 to 1,983.24  15.10        2.00
-VSS   north  3,007.18 to 3,017.18  1,957.70 to 1,983.24  15.55        2.00
+VDD   south  1,022.50 to 1,032.50  0 to 11.80            10.18        2.00
+VSS   south  1,007.50 to 1,017.50  0 to 26.80            10.56        2.00
+VDD   south  2,022.34 to 2,032.34  0 to 11.80            8.41         2.00
+VSS   south  2,007.34 to 2,017.34  0 to 26.80            8.78         2.00
+VDD   south  3,022.18 to 3,032.18  0 to 11.80            9.85         2.00
+VSS   south  3,007.18 to 3,017.18  0 to 26.80            10.30        2.00
+VDD   north  1,022.50 to 1,032.50  2,010.50 to 2,021.04  25.85        2.69
+VSS   north  1,007.50 to 1,017.50  1,995.50 to 2,021.04  24.00        2.50
+VDD   north  2,310.04 to 2,320.04  2,010.50 to 2,021.04  14.14        2.00
+VSS   north  2,280.04 to 2,290.04  1,995.50 to 2,021.04  14.11        2.00
+VDD   north  3,022.18 to 3,032.18  2,010.50 to 2,021.04  14.95        2.00
+VSS   north  3,007.18 to 3,017.18  1,995.50 to 2,021.04  15.62        2.00
 ====  =====  ====================  ====================  ===========  =========
 
 Of each rail's current at 1.25 times peak (see Power), ``VDD`` draws 66%
 and ``VSS`` 64% through the north taps, which lie nearer the band of the
-top's logic. The widest wire the chip needs is 2.72 um, to the ``VDD`` tap at
+top's logic. The widest wire the chip needs is 2.69 um, to the ``VDD`` tap at
 x = 1,022.50 um on the north edge.
 
 The abstract leaves TopMetal2 free of obstruction over each tap, from the
@@ -306,10 +306,10 @@ sign-off measures), and every grid wire and via, the taps, bridges and their
 vias included, must carry at most 60% of the technology LEF's
 ``DCCURRENTDENSITY`` for the 125 C, 20-year rating (Agama-PBUF
 specification, section Power grid). At 1.25 times peak the top drops
-0.777% on ``VDD``, 0.035% of it across a tap's square at the edge, and
-0.693% on ``VSS``. Sign-off measures 0.534% at 1.0 times. The worst use is
-0.471 on a wire, 0.247 on a via, 0.272 on a tap's square, 0.085 on a bridge
-and 0.101 on a bridge's via (run record Release 1.3). The chip's own drop up
+0.702% on ``VDD``, 0.035% of it across a tap's square at the edge, and
+0.750% on ``VSS``. Sign-off measures 0.517% at 1.0 times. The worst use is
+0.500 on a wire, 0.233 on a via, 0.269 on a tap's square, 0.083 on a bridge
+and 0.100 on a bridge's via (run record Release 1.3b). The chip's own drop up
 to the taps comes on top of these figures.
 
 Metal fill and density
@@ -349,31 +349,31 @@ TM2.c, TM2.d                TopMetal2          whole chip    25%      70%
 The top's sign-off runs the kit's density deck on the block's GDS, with
 every slice and its fill, and it passes. The kit's deck steps the 800 um
 window by 400 um from the chip's lower left corner and adds windows that end
-on its top and right edges, 40 over the block. Measured on the filled GDS
-of run Release 1.3 as the deck counts (each layer with its filler, Activ with
+on its top and right edges, 50 over the block. Measured on the filled GDS
+of run Release 1.3b as the deck counts (each layer with its filler, Activ with
 its mask, metals less their slits; ``scripts/density.py``), with the
 drawing alone for comparison:
 
 ==========  ==================  ===========  =====================
 layer       drawing, whole die  whole die    800 um windows
 ==========  ==================  ===========  =====================
-Activ       31.6%               36.6%        35.4% to 37.7%
-GatPoly     21.4%               21.4%        20.1% to 23.2%
-Metal1      24.8%               46.2%        44.6% to 47.4%
-Metal2      13.8%               39.0%        35.8% to 42.1%
-Metal3      16.4%               40.6%        37.4% to 45.0%
-Metal4      14.9%               43.6%        40.0% to 47.2%
-Metal5      16.9%               36.4%        34.3% to 40.4%
-TopMetal1   20.2%               32.0%        30.0% to 33.4%
-TopMetal2   30.5%               30.5%        29.4% to 31.0%
+Activ       31.5%               36.4%        35.3% to 37.6%
+GatPoly     21.7%               21.7%        20.7% to 23.2%
+Metal1      24.5%               46.3%        44.4% to 47.6%
+Metal2      13.5%               39.3%        35.9% to 42.6%
+Metal3      16.1%               40.8%        37.1% to 45.6%
+Metal4      14.8%               44.1%        40.7% to 47.8%
+Metal5      16.4%               37.0%        33.7% to 41.2%
+TopMetal1   20.3%               31.8%        30.0% to 33.4%
+TopMetal2   30.6%               30.6%        29.4% to 31.0%
 ==========  ==================  ===========  =====================
 
 Every figure lies within the rules. A chip whose own area, outside the
 block, stays within the same rules keeps the whole-chip figures within
-them. The slice alone, where the top's windows fall across it, covers 32.6%
-to 46.9% on Metal1 to Metal5 and 34.7% to 36.8% on Activ. Sign-off's
-density deck read the same whole-die figures to 0.1 point (Metal2 39.03%,
-Metal5 36.36%).
+them. The slice alone, where the top's windows fall across it, covers 33.3%
+to 47.3% on Metal1 to Metal5 and 34.3% to 36.7% on Activ. Sign-off's
+density deck read the same whole-die figures to 0.1 point (Metal2 39.26%,
+Metal5 37.02%).
 
 Fill adds capacitance to the block's wires, and the sign-off command
 extracts the database, which holds no fill. Each level was therefore also
@@ -381,19 +381,19 @@ extracted with its metal fill tied to ground, with the sign-off command's
 extractor and rules, and timed (Agama-PBUF project checks, section Timing
 with fill). The block's timing views and SPEF files come from that
 extraction. Hold was also bounded for fill left floating. The margins with
-fill, from run Release 1.3:
+fill, from run Release 1.3b:
 
 =========  ==============  ==============  ===================
 level      check           without fill    with fill
 =========  ==============  ==============  ===================
-slice      setup, slow     +0.916 ns       +0.871 ns grounded
-slice      hold, fast      +0.063 ns       +0.073 ns grounded,
-                                           +0.048 ns floating
-top        setup, slow     +0.431 ns       +0.338 ns grounded
-top        hold, fast      +0.097 ns       +0.094 ns grounded,
-                                           +0.077 ns floating
-flat top   setup, slow     --              +0.337 ns grounded
-flat top   hold, fast      --              +0.030 ns grounded
+slice      setup, slow     +0.975 ns       +0.941 ns grounded
+slice      hold, fast      +0.078 ns       +0.093 ns grounded,
+                                           +0.075 ns floating
+top        setup, slow     +0.557 ns       +0.499 ns grounded
+top        hold, fast      +0.075 ns       +0.084 ns grounded,
+                                           +0.036 ns floating
+flat top   setup, slow     --              +0.499 ns grounded
+flat top   hold, fast      --              +0.056 ns grounded
 =========  ==============  ==============  ===================
 
 The columns without fill are those of the sign-off command, at the top with
@@ -424,16 +424,16 @@ The sign-off constraints add 0.22 ns of setup and 0.05 ns of hold uncertainty
 to both clocks in both modes and derate cells and nets by 5% early and late.
 The trees give these insertion delays from the clock pin to the clock pins
 of flops, clock gates and SRAMs, each kind apart, at the slow corner,
-midway between early and late, with extracted wires (run Release 1.3). At
+midway between early and late, with extracted wires (run Release 1.3b). At
 the top they count the top's own cells, not those inside the slices:
 
 ===========  ===========  =====  ========  ========  ========  ========
 clock        pins of      pins   least     mean      greatest  skew
 ===========  ===========  =====  ========  ========  ========  ========
-``clk``      flops        6,374  1.841 ns  2.019 ns  2.175 ns  0.334 ns
-``clk``      clock gates  131    1.344 ns  1.632 ns  1.842 ns  0.498 ns
-``clk``      SRAMs        4      1.359 ns  1.455 ns  1.503 ns  0.143 ns
-``reg_clk``  flops        44     0.203 ns  0.203 ns  0.204 ns  0.002 ns
+``clk``      flops        6,374  1.470 ns  1.665 ns  1.827 ns  0.357 ns
+``clk``      clock gates  131    1.018 ns  1.383 ns  1.651 ns  0.634 ns
+``clk``      SRAMs        4      1.012 ns  1.063 ns  1.115 ns  0.103 ns
+``reg_clk``  flops        44     0.179 ns  0.181 ns  0.182 ns  0.004 ns
 ===========  ===========  =====  ========  ========  ========  ========
 
 In each slice, from its own ``clk`` pin:
@@ -441,22 +441,22 @@ In each slice, from its own ``clk`` pin:
 ===========  ===========  =====  ========  ========  ========  ========
 clock        pins of      pins   least     mean      greatest  skew
 ===========  ===========  =====  ========  ========  ========  ========
-``clk``      flops        3,852  1.048 ns  1.259 ns  1.378 ns  0.330 ns
-``clk``      clock gates  370    0.522 ns  0.963 ns  1.113 ns  0.591 ns
-``clk``      SRAMs        8      0.784 ns  0.964 ns  1.144 ns  0.360 ns
+``clk``      flops        3,852  1.027 ns  1.256 ns  1.364 ns  0.337 ns
+``clk``      clock gates  370    0.512 ns  0.987 ns  1.153 ns  0.641 ns
+``clk``      SRAMs        8      0.753 ns  0.919 ns  1.085 ns  0.332 ns
 ===========  ===========  =====  ========  ========  ========  ========
 
 A gate's clock pin is reached ahead of its flops by the tree below it, so
 the gates' figures spread with the size of their groups and are not skew.
-The SRAMs are clocked early, by 0.56 ns against the flops' mean at the top
-and by 0.30 ns in the slice. The specification gives the reason and the
+The SRAMs are clocked early, by 0.60 ns against the flops' mean at the top
+and by 0.34 ns in the slice. The specification gives the reason and the
 effect on their read and write paths (Agama-PBUF specification, section
 SRAM clocks).
 
 Sign-off, with its derates and the slow corner's scaled capacitance, reads
-the mean arrival at the 719 port registers of ``clk`` as 3.291 ns with a
-spread of 0.101 ns, and at the 42 of ``reg_clk`` as 0.262 ns with a spread
-of 0.001 ns.
+the mean arrival at the 721 port registers of ``clk`` as 2.815 ns with a
+spread of 0.219 ns, and at the 41 of ``reg_clk`` as 0.227 ns with a spread
+of 0.003 ns.
 The top's tree balances each slice's ``clk`` pin against the insertion delay
 that the slice's timing view states, which places the slices' registers near
 the top's. The trunks from ``clk`` to the slices use twice the default width
@@ -618,21 +618,24 @@ Open items
 
 These items are open at the time of writing:
 
-- Global-route overflow. The top's global routing ends 59 tracks over the
-  router's adjusted capacity on 58 gcell edges, all within the raw
-  capacity, and 53 tracks on 53 edges after the repairs that follow it.
-  Most of the overflow is on the horizontal layers (Metal5 34 tracks,
-  Metal3 21), in the band under and beside the map SRAMs (x = 1,108.8 to
-  3,333.6 um, y = 1,677.6 to 1,836.0 um), which is five rows lower than in
-  release 1.2. Release 1.2 ended six tracks over, release 1.1 two and
-  release 1.0 one. Detailed routing is clean, and the item concerns the
-  layout's margin for later changes, not the delivered block.
-- Utilization. The floorplan check measures both levels above their bands.
-  The top's cells and SRAMs cover 57.3% of its core outside the slices
-  (913,489 of 1,593,185 um2) against 53% to 55%, and the slice's 53.5%
-  (789,023 of 1,474,029 um2) against 51% to 53%. The top's band was lowered
-  for the fall in area at synthesis (Agama-PBUF specification, section
-  Floorplan), but its routed cells and SRAMs cover 6,552 um2 more than in
-  release 1.2. Both levels route cleanly and meet timing at these figures,
-  and the item concerns the outline, not the delivered block.
-- The testbench lists no open item.
+- Global-route overflow. The top's global routing ends 69 tracks over the
+  router's adjusted capacity on 63 gcell edges, all within the raw
+  capacity, and 79 tracks on 72 edges after the repairs that follow it.
+  Most of the overflow is on the horizontal layers (Metal5 37 tracks,
+  Metal3 28), in the band under the map SRAMs (x = 1,015.2 to 2,930.4 um,
+  y = 1,641.6 to 1,850.4 um). The band is five rows taller than in run
+  Release 1.3, about as tall as in release 1.2, and the overflow did not fall
+  with it. Run Release 1.3 ended 59 tracks over, release 1.2 six, release
+  1.1 two and release 1.0 one. Detailed routing is clean, and the item
+  concerns the layout's margin for later changes, not the delivered block.
+- Mutants at a release. At a release, sign-off counts the top's mutants
+  against the locked testbench alone, which catches 25 of the 30 (83.3%)
+  against a bar of 85%. In run Release 1.3b the record run passes with 26
+  of 30, since it also counts the other benches.
+
+Utilization, open after run Release 1.3, is now within its band at both
+levels. The floorplan check measures the top's cells and SRAMs at 53.8% of
+its core outside the slices (897,890 of 1,669,898 um2) against 53% to 55%,
+and the slice's at 52.8% (787,667 of 1,492,183 um2) against 51% to 53%.
+Both outlines were derived again from the routed figures of run Release 1.3
+(Agama-PBUF specification, section Floorplan).
