@@ -35,8 +35,10 @@ A trial build of commit 575570d gave 52.9% in the slice (788,941 of
 Flow faults found on the way
 ----------------------------
 
-The first two clean builds of the new outline failed sign-off's electrical
+The first three clean builds of the new outline failed sign-off's electrical
 check, each on a fault of the flow that the old outline had not shown.
+The first stopped after the slice's sign-off, the other two at the top's,
+and each was started again from an empty build once the fault was fixed.
 
 - Commit 3993c94: the slice's ``eg_ready`` met an ``sg13g2_nor2b_2``
   beside its input buffer (``port_buffers``). The timing repair after the
