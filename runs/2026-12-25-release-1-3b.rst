@@ -205,9 +205,12 @@ On the same build, after ``make signoff``:
   had been set back to the figures of run Release 1.3 before the release
   runs, to keep the views' checkout clean; the figures of this build were
   committed in ``runs/signoff.csv`` instead (commit ffdf27f).
-  A second release run of the top on the committed record was started
-  afterwards; its result is given here only if it ended before this record
-  was closed.
+  A second release run of the top on the committed record then failed on
+  the mutant check alone::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL pbuf (not signed off): 30 passed; failed: mutants;
+    not applicable: frozen, rebuilt, faults
 
   The survivors are those of run Release 1.3. The gating bench kills the
   head pointer's tail comparison (``rtl/pbuf_slice_lists.sv:190``) and
