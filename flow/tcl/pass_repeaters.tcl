@@ -147,11 +147,9 @@ foreach item $wanted {
     # first clean build, 0.93 ns of transition at the east stage).
     set group [expr {$place == 0 ? [$first getGroup] : $place == 2 ? [$last getGroup] : "NULL"}]
     set old_group [$repeater getGroup]
-    if {$old_group ne "NULL" && $old_group ne $group} {
-      $old_group removeInst $repeater
-    }
-    if {$group ne "NULL" && $old_group ne $group} {
-      $group addInst $repeater
+    if {$old_group ne $group} {
+      if {$old_group ne "NULL"} { $old_group removeInst $repeater }
+      if {$group ne "NULL"} { $group addInst $repeater }
     }
     incr moved
   }
