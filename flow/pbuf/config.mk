@@ -45,7 +45,11 @@ export IO_CONSTRAINTS = $(FLOW_TCL)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/top_macros.tcl
 export TAPCELL_TCL = $(FLOW_TCL)/rows.tcl
 export PDN_TCL = $(FLOW_TCL)/top_pdn.tcl
-export POST_PDN_TCL = $(FLOW_TCL)/top_taps.tcl
+export POST_PDN_TCL = $(FLOW_TCL)/top_post_pdn.tcl
+# One rail stack in three under each narrow strap reaches TopMetal1, so a
+# kept stack's Via4 carries three stacks' share: 0.70 of its derated limit
+# at the worst stack of run Release 1.3b, which read 0.233.
+export BAND_STACK_KEEP = 3
 # The middle north pair of supply taps stands at least 50 um clear of the
 # RLDRAM PHY's pins. Drawn on the routed top of run Route 5 on either side,
 # sign-off's drop was 0.676% with the pair west of the PHY and 0.670% east

@@ -53,7 +53,8 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 40.0 -offset 10.0 \
   -extend_to_core_ring
 # Two cuts a via carry a rail's share of current. A stack as wide as the
 # strap closed about eight vertical tracks on Metal2 and Metal4 under every
-# strap.
+# strap. Under the narrow straps most stacks are ended at Metal4 after the
+# grid is drawn (band_stacks.tcl).
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
