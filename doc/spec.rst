@@ -1112,6 +1112,17 @@ and TopMetal1 straps of about 10 um per rail north to south through the
 three channels and across the band. The ring is fed by six taps per rail on
 TopMetal2, three on the north edge and three on the south.
 
+The band's Metal1 rails are fed by narrower TopMetal1 straps, 4 um every
+60 um per rail. A rail reaches every third strap of its net through a whole
+stack of vias, and at the other straps its stack ends on a Metal4 stripe
+under the strap, which joins the stacks. A whole stack's TopVia1 pad closes
+about three Metal5 tracks. With a whole stack at every crossing, a gcell in
+a strap's column offered 22 or 23 horizontal tracks against 25 beside it,
+and the band under the map SRAMs' east ends overflowed global routing
+there (run record Release 1.3c). The rails and their lower vias carry what
+they did, and a whole stack's Via4 carries the current of three stacks,
+0.70 of its derated limit at the worst stack of release 1.3b.
+
 Each tap is a stub of TopMetal2, 10 um wide, from its own rail's ring side
 straight to the die edge, and the stub is the rail's pin. On the north and
 south the ring's sides are TopMetal2, 10 um wide, ``VDD`` outside and
