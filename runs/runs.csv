@@ -81,3 +81,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 17,2026-12-24,pbuf,6_final,0.431,0.0,0.097,59,0,720955,37129,Release 1.3: 80.28 mW all levels; sign-off 29 passed and the mutant check passed alone after a run that did not start; utilization 57.3% (open); with fill +0.338 / +0.077
 18,2026-12-25,pbuf_slice,6_final,0.975,0.0,0.078,0,0,402601,18955,Release 1.3b: clean clone of 9d868d0 with the slice five rows higher; sign-off PASS; 8.67 mW; utilization 52.8%
 18,2026-12-25,pbuf,6_final,0.557,0.0,0.075,69,0,705360,35555,Release 1.3b: top ten rows higher; sign-off PASS; 80.04 mW all levels; utilization 53.8%; with fill +0.499 / +0.036
+19,2026-12-25,pbuf_slice,6_final,0.975,0.0,0.078,0,0,402601,18955,Release 1.3c: clean clone of 30bb0ae; slice as in Release 1.3b; sign-off PASS; 8.67 mW
+19,2026-12-25,pbuf,6_final,0.500,0.0,0.093,11,0,713286,36043,Release 1.3c: two band rail stacks in three end at a Metal4 stripe; overflow 69 to 11; sign-off PASS; 80.23 mW all levels; utilization 54.2%; with fill +0.436 / +0.076
