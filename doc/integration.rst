@@ -15,7 +15,7 @@ the chip takes are listed in Layout flow, section Hand-off views.
 
 Limits are those of the specification and of the sign-off settings of the
 top. Measured figures are taken from the routed levels of run record
-Release 1.3b (the layouts of commit 9d868d0, release 1.3), and each table
+Release 1.3c (the layouts of commit 30bb0ae, release 1.3), and each table
 says which kind it gives. The layout is built at ``QUEUES`` = 32, so
 ``in_queue`` has 7 bits and each ``egK_queue`` has 5.
 
@@ -150,7 +150,8 @@ layer          use in the block                                 over the block
 Metal1         cell rails and wiring                            blocked
 Metal2         signals, ``rld_``, ``eg1_`` and ``eg3_`` pins    blocked
 Metal3         signals, west and east pins                      blocked
-Metal4         signals, ``rld_``, ``eg0_`` and ``eg2_`` pins    blocked
+Metal4         signals, ``rld_``, ``eg0_`` and ``eg2_`` pins,   blocked
+               supply stripes under the band straps
 Metal5         signals, west and east pins, straps over the     blocked
                SRAMs
 TopMetal1      signals of the top, east and west sides of the   blocked
@@ -179,9 +180,9 @@ run. Power by level and kind, in mW:
 level           clock tree  flops  logic  SRAMs  total  release 1.2
                 and gates                               total
 ==============  ==========  =====  =====  =====  =====  ===========
-top, own cells  7.24        20.35  17.66  0.10   45.34  67.20
+top, own cells  7.28        20.35  17.80  0.10   45.53  67.20
 slice, each     4.17        2.99   0.69   0.83   8.67   16.77
-whole design    23.92       32.30  20.40  3.42   80.04  134.28
+whole design    23.96       32.31  20.55  3.42   80.23  134.28
 ==============  ==========  =====  =====  =====  =====  ===========
 
 Flops are the sequential cells and logic all other standard cells. The
@@ -190,13 +191,13 @@ within the aims of 11.7 mW per slice and 94 mW in all (Agama-PBUF
 specification, section Clock gating).
 
 The supply currents are those of the drop check at 1.25 times this power
-(run record Release 1.3b):
+(run record Release 1.3c):
 
 ====  ===========  ===========
 rail  release 1.3  release 1.2
 ====  ===========  ===========
-VDD   83.4 mA      139.9 mA
-VSS   83.4 mA      139.9 mA
+VDD   83.6 mA      139.9 mA
+VSS   83.6 mA      139.9 mA
 ====  ===========  ===========
 
 The current of each tap is given under Supply.
@@ -253,7 +254,7 @@ spans; the middle north pair stands at the band straps east of the RLDRAM
 PHY (Agama-PBUF specification, section Power grid). Sign-off feeds each
 rail over a square of the tap's width at the die edge, and the currents are
 those of the static solution at 1.25 times the peak workload's power (run
-record Release 1.3b). The last column is the width of TopMetal2 that the
+record Release 1.3c). The last column is the width of TopMetal2 that the
 chip's wire to the tap needs to carry that current at 60% of the technology
 LEF's rating (16 mA/um, so 9.6 mA/um), and at least TopMetal2's minimum width
 of 2 um:
@@ -261,23 +262,23 @@ of 2 um:
 ====  =====  ====================  ====================  ===========  =========
 rail  edge   x (um)                y (um)                mA at 1.25x  wire (um)
 ====  =====  ====================  ====================  ===========  =========
-VDD   south  1,022.50 to 1,032.50  0 to 11.80            10.18        2.00
-VSS   south  1,007.50 to 1,017.50  0 to 26.80            10.56        2.00
-VDD   south  2,022.34 to 2,032.34  0 to 11.80            8.41         2.00
-VSS   south  2,007.34 to 2,017.34  0 to 26.80            8.78         2.00
+VDD   south  1,022.50 to 1,032.50  0 to 11.80            10.22        2.00
+VSS   south  1,007.50 to 1,017.50  0 to 26.80            10.60        2.00
+VDD   south  2,022.34 to 2,032.34  0 to 11.80            8.42         2.00
+VSS   south  2,007.34 to 2,017.34  0 to 26.80            8.81         2.00
 VDD   south  3,022.18 to 3,032.18  0 to 11.80            9.85         2.00
-VSS   south  3,007.18 to 3,017.18  0 to 26.80            10.30        2.00
-VDD   north  1,022.50 to 1,032.50  2,010.50 to 2,021.04  25.85        2.69
-VSS   north  1,007.50 to 1,017.50  1,995.50 to 2,021.04  24.00        2.50
-VDD   north  2,310.04 to 2,320.04  2,010.50 to 2,021.04  14.14        2.00
-VSS   north  2,280.04 to 2,290.04  1,995.50 to 2,021.04  14.11        2.00
-VDD   north  3,022.18 to 3,032.18  2,010.50 to 2,021.04  14.95        2.00
-VSS   north  3,007.18 to 3,017.18  1,995.50 to 2,021.04  15.62        2.00
+VSS   south  3,007.18 to 3,017.18  0 to 26.80            10.31        2.00
+VDD   north  1,022.50 to 1,032.50  2,010.50 to 2,021.04  25.90        2.70
+VSS   north  1,007.50 to 1,017.50  1,995.50 to 2,021.04  24.04        2.50
+VDD   north  2,310.04 to 2,320.04  2,010.50 to 2,021.04  14.15        2.00
+VSS   north  2,280.04 to 2,290.04  1,995.50 to 2,021.04  14.12        2.00
+VDD   north  3,022.18 to 3,032.18  2,010.50 to 2,021.04  15.04        2.00
+VSS   north  3,007.18 to 3,017.18  1,995.50 to 2,021.04  15.69        2.00
 ====  =====  ====================  ====================  ===========  =========
 
 Of each rail's current at 1.25 times peak (see Power), ``VDD`` draws 66%
 and ``VSS`` 64% through the north taps, which lie nearer the band of the
-top's logic. The widest wire the chip needs is 2.69 um, to the ``VDD`` tap at
+top's logic. The widest wire the chip needs is 2.70 um, to the ``VDD`` tap at
 x = 1,022.50 um on the north edge.
 
 The abstract leaves TopMetal2 free of obstruction over each tap, from the
@@ -306,10 +307,10 @@ sign-off measures), and every grid wire and via, the taps, bridges and their
 vias included, must carry at most 60% of the technology LEF's
 ``DCCURRENTDENSITY`` for the 125 C, 20-year rating (Agama-PBUF
 specification, section Power grid). At 1.25 times peak the top drops
-0.702% on ``VDD``, 0.035% of it across a tap's square at the edge, and
+0.735% on ``VDD``, 0.035% of it across a tap's square at the edge, and
 0.750% on ``VSS``. Sign-off measures 0.517% at 1.0 times. The worst use is
-0.500 on a wire, 0.233 on a via, 0.269 on a tap's square, 0.083 on a bridge
-and 0.100 on a bridge's via (run record Release 1.3b). The chip's own drop up
+0.503 on a wire, 0.418 on a via, 0.270 on a tap's square, 0.083 on a bridge
+and 0.101 on a bridge's via (run record Release 1.3c). The chip's own drop up
 to the taps comes on top of these figures.
 
 Metal fill and density
@@ -350,7 +351,7 @@ The top's sign-off runs the kit's density deck on the block's GDS, with
 every slice and its fill, and it passes. The kit's deck steps the 800 um
 window by 400 um from the chip's lower left corner and adds windows that end
 on its top and right edges, 50 over the block. Measured on the filled GDS
-of run Release 1.3b as the deck counts (each layer with its filler, Activ with
+of run Release 1.3c as the deck counts (each layer with its filler, Activ with
 its mask, metals less their slits; ``scripts/density.py``), with the
 drawing alone for comparison:
 
@@ -358,13 +359,13 @@ drawing alone for comparison:
 layer       drawing, whole die  whole die    800 um windows
 ==========  ==================  ===========  =====================
 Activ       31.5%               36.4%        35.3% to 37.6%
-GatPoly     21.7%               21.7%        20.7% to 23.2%
+GatPoly     21.7%               21.7%        20.6% to 23.2%
 Metal1      24.5%               46.3%        44.4% to 47.6%
-Metal2      13.5%               39.3%        35.9% to 42.6%
-Metal3      16.1%               40.8%        37.1% to 45.6%
-Metal4      14.8%               44.1%        40.7% to 47.8%
-Metal5      16.4%               37.0%        33.7% to 41.2%
-TopMetal1   20.3%               31.8%        30.0% to 33.4%
+Metal2      13.5%               39.2%        35.9% to 42.6%
+Metal3      16.1%               40.8%        37.1% to 45.5%
+Metal4      15.0%               44.1%        40.7% to 47.8%
+Metal5      16.4%               37.1%        34.1% to 41.3%
+TopMetal1   20.3%               31.9%        30.1% to 33.4%
 TopMetal2   30.6%               30.6%        29.4% to 31.0%
 ==========  ==================  ===========  =====================
 
@@ -372,8 +373,8 @@ Every figure lies within the rules. A chip whose own area, outside the
 block, stays within the same rules keeps the whole-chip figures within
 them. The slice alone, where the top's windows fall across it, covers 33.3%
 to 47.3% on Metal1 to Metal5 and 34.3% to 36.7% on Activ. Sign-off's
-density deck read the same whole-die figures to 0.1 point (Metal2 39.26%,
-Metal5 37.02%).
+density deck read the same whole-die figures to 0.1 point (Metal2 39.25%,
+Metal5 37.14%).
 
 Fill adds capacitance to the block's wires, and the sign-off command
 extracts the database, which holds no fill. Each level was therefore also
@@ -381,7 +382,7 @@ extracted with its metal fill tied to ground, with the sign-off command's
 extractor and rules, and timed (Agama-PBUF project checks, section Timing
 with fill). The block's timing views and SPEF files come from that
 extraction. Hold was also bounded for fill left floating. The margins with
-fill, from run Release 1.3b:
+fill, from run Release 1.3c:
 
 =========  ==============  ==============  ===================
 level      check           without fill    with fill
@@ -389,11 +390,11 @@ level      check           without fill    with fill
 slice      setup, slow     +0.975 ns       +0.941 ns grounded
 slice      hold, fast      +0.078 ns       +0.093 ns grounded,
                                            +0.075 ns floating
-top        setup, slow     +0.557 ns       +0.499 ns grounded
-top        hold, fast      +0.075 ns       +0.084 ns grounded,
-                                           +0.036 ns floating
-flat top   setup, slow     --              +0.499 ns grounded
-flat top   hold, fast      --              +0.056 ns grounded
+top        setup, slow     +0.500 ns       +0.436 ns grounded
+top        hold, fast      +0.093 ns       +0.093 ns grounded,
+                                           +0.076 ns floating
+flat top   setup, slow     --              +0.436 ns grounded
+flat top   hold, fast      --              +0.064 ns grounded
 =========  ==============  ==============  ===================
 
 The columns without fill are those of the sign-off command, at the top with
@@ -424,16 +425,16 @@ The sign-off constraints add 0.22 ns of setup and 0.05 ns of hold uncertainty
 to both clocks in both modes and derate cells and nets by 5% early and late.
 The trees give these insertion delays from the clock pin to the clock pins
 of flops, clock gates and SRAMs, each kind apart, at the slow corner,
-midway between early and late, with extracted wires (run Release 1.3b). At
+midway between early and late, with extracted wires (run Release 1.3c). At
 the top they count the top's own cells, not those inside the slices:
 
 ===========  ===========  =====  ========  ========  ========  ========
 clock        pins of      pins   least     mean      greatest  skew
 ===========  ===========  =====  ========  ========  ========  ========
-``clk``      flops        6,374  1.470 ns  1.665 ns  1.827 ns  0.357 ns
-``clk``      clock gates  131    1.018 ns  1.383 ns  1.651 ns  0.634 ns
-``clk``      SRAMs        4      1.012 ns  1.063 ns  1.115 ns  0.103 ns
-``reg_clk``  flops        44     0.179 ns  0.181 ns  0.182 ns  0.004 ns
+``clk``      flops        6,374  1.885 ns  2.085 ns  2.207 ns  0.322 ns
+``clk``      clock gates  131    1.319 ns  1.706 ns  2.034 ns  0.715 ns
+``clk``      SRAMs        4      1.450 ns  1.482 ns  1.514 ns  0.064 ns
+``reg_clk``  flops        44     0.249 ns  0.251 ns  0.252 ns  0.003 ns
 ===========  ===========  =====  ========  ========  ========  ========
 
 In each slice, from its own ``clk`` pin:
@@ -454,8 +455,8 @@ effect on their read and write paths (Agama-PBUF specification, section
 SRAM clocks).
 
 Sign-off, with its derates and the slow corner's scaled capacitance, reads
-the mean arrival at the 721 port registers of ``clk`` as 2.815 ns with a
-spread of 0.219 ns, and at the 41 of ``reg_clk`` as 0.227 ns with a spread
+the mean arrival at the 721 port registers of ``clk`` as 3.293 ns with a
+spread of 0.118 ns, and at the 41 of ``reg_clk`` as 0.294 ns with a spread
 of 0.003 ns.
 The top's tree balances each slice's ``clk`` pin against the insertion delay
 that the slice's timing view states, which places the slices' registers near
@@ -618,24 +619,25 @@ Open items
 
 These items are open at the time of writing:
 
-- Global-route overflow. The top's global routing ends 69 tracks over the
-  router's adjusted capacity on 63 gcell edges, all within the raw
-  capacity, and 79 tracks on 72 edges after the repairs that follow it.
-  Most of the overflow is on the horizontal layers (Metal5 37 tracks,
-  Metal3 28), in the band under the map SRAMs (x = 1,015.2 to 2,930.4 um,
-  y = 1,641.6 to 1,850.4 um). The band is five rows taller than in run
-  Release 1.3, about as tall as in release 1.2, and the overflow did not fall
-  with it. Run Release 1.3 ended 59 tracks over, release 1.2 six, release
-  1.1 two and release 1.0 one. Detailed routing is clean, and the item
-  concerns the layout's margin for later changes, not the delivered block.
+- Global-route overflow. The top's global routing ends 11 tracks over the
+  router's adjusted capacity on 11 gcell edges, all within the raw
+  capacity, and 13 tracks after the repairs that follow it (Metal3 6,
+  Metal5 2, Metal2 2, TopMetal1 1). Five of the edges stand in one column
+  under the east end of ``u_ram_hi`` (x = 2,880 um), where the wires of the
+  scheduler's admission check converge. Run Release 1.3b ended 69 tracks
+  over, most of them where the band's supply straps' via stacks closed
+  Metal5 tracks; two stacks in three now end at a Metal4 stripe (run
+  record Release 1.3c). Release 1.2 ended six tracks over, release 1.1 two
+  and release 1.0 one. Detailed routing is clean, and the item concerns
+  the layout's margin for later changes, not the delivered block.
 - Mutants at a release. At a release, sign-off counts the top's mutants
   against the locked testbench alone, which catches 25 of the 30 (83.3%)
-  against a bar of 85%. In run Release 1.3b the record run passes with 26
+  against a bar of 85%. In run Release 1.3c the record run passes with 26
   of 30, since it also counts the other benches.
 
 Utilization, open after run Release 1.3, is now within its band at both
-levels. The floorplan check measures the top's cells and SRAMs at 53.8% of
-its core outside the slices (897,890 of 1,669,898 um2) against 53% to 55%,
+levels. The floorplan check measures the top's cells and SRAMs at 54.2% of
+its core outside the slices (905,819 of 1,669,898 um2) against 53% to 55%,
 and the slice's at 52.8% (787,667 of 1,492,183 um2) against 51% to 53%.
 Both outlines were derived again from the routed figures of run Release 1.3
 (Agama-PBUF specification, section Floorplan).
