@@ -160,3 +160,45 @@ west pass-through stage. No thermal solution was run.
 
 .. image:: 2026-12-25-release-1-3c-top.png
    :alt: the routed top of release 1.3c coloured by unit
+
+Release runs
+------------
+
+On the same build, after ``make signoff``:
+
+- ``signoff run --release`` passed the slice
+  (``SIGNOFF PASS pbuf_slice: 30 passed``) and failed the top on its
+  mutant check alone, since a release counts only the locked bench::
+
+    FAIL  mutants      1 of 2 items passed, 845 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others
+            proved equivalent)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL pbuf (not signed off): 30 passed; failed: mutants;
+    not applicable: frozen, rebuilt, faults
+
+  The survivors are those of runs Release 1.3 and Release 1.3b (testbench
+  manual, section Mutants no run can catch); the gating bench kills the
+  fifth, and ``make signoff`` counts it (26 of 30).
+- ``make views VIEWS_RUN=release-1-3c`` collected 25 views at commit
+  30bb0ae (a clean checkout), and the Liberty check found every arc within
+  1.8 ps (slice, 120 arcs) and 10.4 ps (top, 324 arcs) of the routed
+  timing, against a bar of 20 ps.
+- ``make antenna-strict`` on the top's filled GDS: ``antenna_strict: 31
+  rules, 0 markers``.
+- ``make drc-extra``, the top's merged and filled GDS with the kit's extra
+  rules on, passed (``PASS  drc  3 of 3 items passed, 2250 s``).
+
+Misses
+------
+
+- Global routing of the top ends 11 tracks over the adjusted capacity,
+  all within the raw capacity; detailed routing is clean
+  (``grt_overflow``).
+- The top's release run misses the mutant bar, since a release counts the
+  locked testbench alone (``release_mutants``, 25 of 30); ``make signoff``
+  counts the gating bench and passes.
+- The clock tree's choice of buffers for its trunk, which made the top's
+  clock 0.4 ns later and added hold buffers, was not explained.
+- The two gating mutants without a test stay as listed in run record
+  Release 1.3.
