@@ -148,6 +148,7 @@ input                              file
 netlists                           ``build/signoff/LEVEL/layout/final.v``
 parasitics                         ``fill/CORNER.spef`` in the level's results
                                    folder under ``build/flow``
+parasitics without fill            ``build/signoff/LEVEL/parasitics/CORNER.spef``
 slow corner                        ``slow_1p08V_125C``, SRAMs at the same
 fast corner                        ``fast_1p32V_m40C``, SRAMs at
                                    ``fast_1p32V_m55C``, the kit's nearest
@@ -160,8 +161,26 @@ fill-extracted SPEFs. ``make check-flat-placed`` runs it on the placed
 netlists with parasitics estimated from placement and ideal clocks, as a
 trial of the script. Recovery and removal are counted with setup and hold.
 Slew, capacitance, pulse width and the slices' views against their
-netlists are not judged, nor is fill left floating, which the fill timing
-check bounds at each level.
+netlists are not judged.
+
+Given the folders of SPEFs without fill, the check also bounds fill left
+floating at the fast corner, as the fill timing check does at each level:
+early paths take both levels' parasitics without fill and late paths those
+with the fill grounded. The two sets are read by name (``read_spef
+-name``), since reads with ``-min`` and ``-max`` replace one another, each
+set checked for loaded nets without parasitics, and a scene takes the
+early set as its minimum and the late one as its maximum. This case judges
+only the paths through the slices' pins, the boundary arcs that the top's
+own fill timing check reads from views extracted with the fill grounded.
+Every other path is bounded by its level's own check, which refers the
+top's port budgets to the top's own registers. In a flat netlist
+``at_mean_arrival`` refers them to the register nearest the mean arrival
+of every level's registers, a slice's among them, so a port path read here
+is not sign-off's: on release 1.3c the input ``rld_rdata[120]`` to a top
+register read -0.004 ns of hold in this case and +0.064 ns with the fill
+grounded, while the top's own floating bound is +0.076 ns over all its
+paths. A floating run was seen to fail on SPEFs without fill that did not
+match the top (the slice's given for both levels).
 
 Timing with fill
 ----------------
@@ -645,7 +664,8 @@ target                          what it does
 ``check-scan-top``              scan shift of the top
 ``check-outputs``               control outputs after reset, on the RTL
 ``check-flat``                  flat timing from the sign-off netlists and
-                                the fill-extracted SPEFs
+                                the fill-extracted SPEFs, and the floating
+                                fill's bound on the slices' boundary arcs
 ``check-fill-timing``           timing of each level without fill, with the
                                 fill grounded and with it floating
 ``density``                     density tables of both filled levels
@@ -697,7 +717,9 @@ target                      faults
                             slice's netlist, one flop's scan enable tied low
 ``test-outputs``            ``CTRL.enable`` without its reset value
 ``test-flat``               a missing netlist, the slices left unlinked, a
-                            missing SPEF and no parasitics
+                            missing SPEF, no parasitics, a missing SPEF
+                            without fill and SPEFs without fill given as
+                            none
 ``test-ir``                 on a small grid (``ir_small.def``) whose Via4 array
                             has segments that end off the via: a wire, a via
                             and the array over their ratings, a via segment

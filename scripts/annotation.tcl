@@ -1,7 +1,12 @@
 # Stops with CHECK: FAIL when a net with a load has no parasitics, after
 # the SPEF files are read; drivers that load nothing (unread outputs) pass.
-proc check_annotation {check report} {
-  report_parasitic_annotation -report_unannotated > $report
+# SPEF_NAME checks the parasitics read under that name.
+proc check_annotation {check report {spef_name ""}} {
+  if {$spef_name eq ""} {
+    report_parasitic_annotation -report_unannotated > $report
+  } else {
+    report_parasitic_annotation -name $spef_name -report_unannotated > $report
+  }
   set bare {}
   set file [open $report]
   set text [read $file]
@@ -21,6 +26,6 @@ proc check_annotation {check report} {
     }
   }
   if {[llength $bare]} {
-    error "$check: FAIL [llength $bare] loaded nets have no parasitics, such as the one driven by [lindex $bare 0]"
+    error "$check: FAIL [llength $bare] loaded nets have no parasitics[expr {$spef_name eq "" ? "" : " in $spef_name"}], such as the one driven by [lindex $bare 0]"
   }
 }

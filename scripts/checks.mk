@@ -49,13 +49,15 @@ check-outputs:
 	  $(OUTPUTS_RTL)/*.sv $(TESTS)/pbuf_known_tb.sv
 
 # flat timing of the routed levels, from the sign-off runs' netlists and
-# each level's SPEFs extracted with its metal fill grounded
+# each level's SPEFs extracted with its metal fill grounded, and hold with
+# the fill floating, bounded by sign-off's SPEFs without fill
 FLAT_TOP_NETLIST ?= $(SIGNOFF_RUNS)/pbuf/layout/final.v
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_RUNS)/pbuf_slice/layout/final.v
 FILL_PARASITICS = $(call FLOW_RESULTS,$(1))/fill
 check-flat:
 	$(CHECKS)/flat_timing.sh $(CHECKS_BUILD)/flat/final $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) \
-	  $(call FILL_PARASITICS,pbuf) $(call FILL_PARASITICS,pbuf_slice)
+	  $(call FILL_PARASITICS,pbuf) $(call FILL_PARASITICS,pbuf_slice) \
+	  $(SIGNOFF_RUNS)/pbuf/parasitics $(SIGNOFF_RUNS)/pbuf_slice/parasitics
 
 # each level without fill (sign-off's SPEFs), with its fill grounded, and
 # hold with it floating; the top with the slice's views, which the flow

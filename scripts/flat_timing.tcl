@@ -30,6 +30,16 @@ need_file $sdc SDC
 set estimated [expr {[info exists ::env(FLAT_ESTIMATED)] && $::env(FLAT_ESTIMATED)}]
 if {$top_spef ne "none"} { need_file $top_spef "top SPEF" }
 if {$slice_spef ne "none"} { need_file $slice_spef "slice SPEF" }
+# early parasitics, for the floating fill's bound
+set top_early [expr {[info exists ::env(FLAT_TOP_EARLY_SPEF)] ? $::env(FLAT_TOP_EARLY_SPEF) : ""}]
+set slice_early [expr {[info exists ::env(FLAT_SLICE_EARLY_SPEF)] ? $::env(FLAT_SLICE_EARLY_SPEF) : ""}]
+if {$top_early ne ""} {
+  if {$top_early eq "none" || $slice_early eq "none"} {
+    error "flat_timing: FAIL early parasitics are none"
+  }
+  need_file $top_early "top early SPEF"
+  need_file $slice_early "slice early SPEF"
+}
 file mkdir $reports
 
 # design
@@ -65,9 +75,22 @@ if {$top_spef eq "none" || $slice_spef eq "none"} {
   set judged 0
 } else {
   set judged 1
-  read_spef $top_spef
-  foreach slice $slices { read_spef -path $slice $slice_spef }
-  check_annotation flat_timing $reports/annotation.rpt
+  if {$top_early eq ""} {
+    read_spef $top_spef
+    foreach slice $slices { read_spef -path $slice $slice_spef }
+    check_annotation flat_timing $reports/annotation.rpt
+  } else {
+    # Reads with -min or -max replace one another, so the early and late
+    # sets are read by name, each in five parts, and a scene takes them.
+    read_spef -name early $top_early
+    read_spef -name late $top_spef
+    foreach slice $slices {
+      read_spef -name early -path $slice $slice_early
+      read_spef -name late -path $slice $slice_spef
+    }
+    check_annotation flat_timing $reports/annotation_early.rpt early
+    check_annotation flat_timing $reports/annotation_late.rpt late
+  }
 }
 
 # constraints of the mode
@@ -83,13 +106,37 @@ if {$judged && !$estimated} {
 }
 
 # results, in the FLAT line that flat_timing.sh reads
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/setup.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/hold.rpt
-report_check_types -violators > $reports/violators.rpt
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set setup_tns [sta::total_negative_slack -max]
-set hold_tns [sta::total_negative_slack -min]
+if {$top_early eq "" || !$judged} {
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/setup.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/hold.rpt
+  report_check_types -violators > $reports/violators.rpt
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set setup_tns [sta::total_negative_slack -max]
+  set hold_tns [sta::total_negative_slack -min]
+} else {
+  # Floating fill is judged on the paths through the slices' pins. Each
+  # level's own paths are bounded by its own fill timing check, and the
+  # top's port budgets refer here to the register nearest the mean arrival
+  # of every level's registers, a slice's among them, not to the top's own
+  # as at sign-off.
+  define_scene floating -mode [lindex [get_modes *] 0] -liberty $libs -spef_min early -spef_max late
+  set boundary [get_pins -of_objects [get_cells $slices]]
+  foreach delay {max min} name {setup hold} {
+    report_checks -path_delay $delay -through $boundary -scenes floating -group_path_count 5 \
+      -fields {slew capacitance fanout} -digits 3 > $reports/$name.rpt
+    set worst 1e30
+    set total 0.0
+    foreach path [find_timing_paths -path_delay $delay -through $boundary -scenes floating \
+      -group_path_count 100000 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} { set total [expr {$total + $slack}] }
+    }
+    set $name $worst
+    set ${name}_tns $total
+  }
+}
 puts [format "FLAT %s %s setup %.3f %.3f hold %.3f %.3f" $mode $corner $setup $setup_tns $hold $hold_tns]
 
 if {!$judged} {

@@ -25,4 +25,6 @@ expect missing_netlist "FAIL missing netlist" "$top" "$out/none.v" none none
 expect unlinked "instances are not linked" "$top" "$top" none none
 expect missing_spef "FAIL missing top SPEF" "$top" "$slice" "$out/no_spef" "$out/no_spef"
 expect not_judged "FAIL not judged" "$top" "$slice" none none
+expect missing_early_spef "FAIL missing top early SPEF" "$top" "$slice" none none "$out/no_spef" "$out/no_spef"
+expect early_none "FAIL early parasitics are none" "$top" "$slice" none none none none
 exit $status
