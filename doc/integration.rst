@@ -394,13 +394,17 @@ top        setup, slow     +0.500 ns       +0.436 ns grounded
 top        hold, fast      +0.093 ns       +0.093 ns grounded,
                                            +0.076 ns floating
 flat top   setup, slow     --              +0.436 ns grounded
-flat top   hold, fast      --              +0.064 ns grounded
+flat top   hold, fast      --              +0.064 ns grounded,
+                                           +0.096 ns floating,
+                                           paths through the
+                                           slices' pins
 =========  ==============  ==============  ===================
 
 The columns without fill are those of the sign-off command, at the top with
 the slices read by their views, which hold the slices' fill. The flat
-timing reads both levels' SPEFs with the fill grounded; it does not bound
-floating fill.
+timing reads both levels' SPEFs with the fill grounded, and bounds floating
+fill on the paths through the slices' pins, which the top's own bound
+reads from the slices' views (run record Release 1.3c).
 
 The chip's own timing with the block's views therefore includes the
 block's fill, grounded. A chip that leaves fill floating gets hold margins

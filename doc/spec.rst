@@ -1219,4 +1219,5 @@ and hold at the fast corner with it grounded and with it floating, the worse
 taken. Floating fill is bounded by timing early paths without fill against
 late paths with it grounded. Every margin must stay positive at both levels
 in both modes, and the slice's timing views, which the top reads, are
-written from its filled extraction.
+written from its filled extraction. The views hold no floating case, so the
+flat timing bounds floating fill on the paths through the slices' pins.

@@ -161,6 +161,30 @@ west pass-through stage. No thermal solution was run.
 .. image:: 2026-12-25-release-1-3c-top.png
    :alt: the routed top of release 1.3c coloured by unit
 
+Floating fill at the slices' boundary arcs
+------------------------------------------
+
+Until this run the top's floating-fill bound read the slices from views
+extracted with their fill grounded, so the boundary arcs had no floating
+bound, and the flat timing covered grounded fill only. The flat check now
+also bounds floating fill (Agama-PBUF project checks, section Flat timing):
+early paths take both levels' SPEFs without fill and late paths those with
+the fill grounded, read as named sets, and only the paths through the
+slices' pins are judged. It was run on this build's sign-off netlists and
+SPEFs after ``make signoff``, by ``scripts/flat_timing.sh`` of the commit
+that adds it::
+
+  func   fast_1p32V_m40C  floating  setup    2.934 ns (TNS 0.000)   hold    0.096 ns (TNS 0.000)
+  shift  fast_1p32V_m40C  floating  setup   28.102 ns (TNS 0.000)   hold    0.096 ns (TNS 0.000)
+
+The worst boundary arc is ``scan_in[0]`` into a slice's scan chain. The
+first try read the two sets with ``read_spef -min`` and ``-max``, which in
+this timer replace one another, and failed on 91,988 nets without
+parasitics. Judged over all paths, the same bound read -0.004 ns of hold
+from ``rld_rdata[120]`` to a top register, whose input budget the flat
+netlist refers to a slice's register nearest the mean arrival; sign-off and
+the top's own floating bound (+0.076 ns) refer it to the top's registers.
+
 Release runs
 ------------
 
