@@ -4,11 +4,11 @@
 # three Metal5 tracks, so a gcell in a strap's column offered 22 or 23
 # horizontal tracks where its neighbours offered 25, and the top's global
 # route overflowed in those columns under the map SRAMs' east ends (run
-# record Release 1.3c). Here a Metal4 stripe
-# under each strap joins the lower vias of its stacks, and only one stack
-# in BAND_STACK_KEEP keeps its Via4 and TopVia1, staggered from rail to
-# rail. The rails and their lower vias carry what they did; the Via4 of a
-# kept stack carries the share of that many rails.
+# record Release 1.3c). Here a Metal4 stripe under each strap joins the
+# lower vias of its stacks, and only one stack in BAND_STACK_KEEP keeps its
+# Via4 and TopVia1, staggered from rail to rail. The rails and their lower
+# vias carry what they did, and the Via4 of a kept stack carries the share
+# of that many rails.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set keep_every $::env(BAND_STACK_KEEP)
