@@ -545,3 +545,15 @@ A release counts only the locked bench, which leaves the top at 25 of 30
 (83.3%, against 85%). The gating bench kills the fifth survivor, a head
 pointer's tail comparison stuck in ``rtl/pbuf_slice_lists.sv:190``, with
 ``+test=backlog +seed=2``.
+
+The locked tests reach the same survivor at other seeds. The mutant bench
+that sign-off built for the top on commit 1e1999e was run by hand for each
+of the twelve tests at seeds 1 to 40 (with ``+verilator+seed`` equal to the
+seed for ``random_start``), without a mutant and with this one. All 480
+runs without a mutant pass. The survivor fails ``one_port`` at seeds 14
+and 25 and ``workload`` at seed 21, each time as a wrong first beat of a
+long packet to queue 31 of port 0. ``one_port`` at seed 14 or 25 also
+catches the three mutants of the draw that its seed 2 catches
+(``pbuf_bank_timers.sv:43``, ``pbuf_refresh.sv:80`` and
+``pbuf_order_lists.sv:255``). The runs' seeds are part of the locked
+testbench, so a release still counts seed 2.

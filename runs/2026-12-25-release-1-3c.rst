@@ -148,8 +148,12 @@ level, so every sink of the top's ``clk`` is reached about 0.4 ns later:
 flops 1.885 to 2.207 ns, clock gates 1.319 to 2.034 ns, the map SRAMs'
 clock pins 1.450 to 1.514 ns (slow corner, extracted wires, ``make
 check-floorplan-figures``). The spread among the flops fell from 0.357 to
-0.322 ns and the port skew from 0.219 to 0.118 ns. Why the builder chose
-buffers here was not found. The later tree left the fast-corner hold with
+0.322 ns and the port skew from 0.219 to 0.118 ns. The builder's log
+states that it kept the tree to one buffer family, so that the clock paths
+to the registers are built alike, at a cost of 12% of the tree's latency.
+It did the same in run Release 1.3 (31%) and in every slice, and did not in
+run Release 1.3b, so the earlier tree is that run's, not this one's. Why it
+chose differently there is not stated. The later tree left the fast-corner hold with
 floating fill at -0.057 ns before the repair with fill, which added 696
 hold buffers (216 in run Release 1.3b). The top's utilization rose by 0.4
 points and stays within its band.
