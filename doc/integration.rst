@@ -632,7 +632,10 @@ These items are open at the time of writing:
   over, most of them where the band's supply straps' via stacks closed
   Metal5 tracks; two stacks in three now end at a Metal4 stripe (run
   record Release 1.3c). Release 1.2 ended six tracks over, release 1.1 two
-  and release 1.0 one. Detailed routing is clean, and the item concerns
+  and release 1.0 one. Six draws of the placer's random seed on the same
+  flow gave 4 to 40 tracks, so the band under the east end of ``u_ram_hi``
+  runs near its horizontal capacity and an ECO there can raise the figure.
+  Detailed routing is clean, and the item concerns
   the layout's margin for later changes, not the delivered block.
 - Mutants at a release. At a release, sign-off counts the top's mutants
   against the locked testbench alone, which catches 25 of the 30 (83.3%)

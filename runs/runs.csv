@@ -83,3 +83,4 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 18,2026-12-25,pbuf,6_final,0.557,0.0,0.075,69,0,705360,35555,Release 1.3b: top ten rows higher; sign-off PASS; 80.04 mW all levels; utilization 53.8%; with fill +0.499 / +0.036
 19,2026-12-25,pbuf_slice,6_final,0.975,0.0,0.078,0,0,402601,18955,Release 1.3c: clean clone of 30bb0ae; slice as in Release 1.3b; sign-off PASS; 8.67 mW
 19,2026-12-25,pbuf,6_final,0.500,0.0,0.093,11,0,713286,36043,Release 1.3c: two band rail stacks in three end at a Metal4 stripe; overflow 69 to 11; sign-off PASS; 80.23 mW all levels; utilization 54.2%; with fill +0.436 / +0.076
+20,2026-12-25,pbuf,5_1_grt,0.65,0.0,-,11,-,-,-,Overflow over placement draws: flow of f94fd25 to global route with the placer's seeds 1 to 6: 11 17 4 22 40 21 tracks; upper vias between Metal5 tracks 5 10 13 9 50 30, not kept
