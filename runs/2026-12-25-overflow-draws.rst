@@ -65,6 +65,19 @@ the same six draws gave 5, 10, 13, 9, 50 and 30 tracks at the first route
 and moves the logic, so the gain on a fixed placement did not carry over
 to the flow, and the change was not kept.
 
+Read return over the SRAM
+-------------------------
+
+The read return's branch to slice 3 crosses the same column in the band.
+A probe on the release's clock-tree database moved the first and last
+cells of each of its repeater chains (105 chains) to the gap between the
+map SRAMs and to the east pass-through strip, both at the SRAMs' height,
+so that the branch runs over ``u_ram_hi`` on Metal5. Global routing then
+ended 13 tracks over, and the tightest area stayed at 114% of what
+detailed routing can fill, at x = 2,866 to 2,894 um. The branch is not
+what fills that column, and the scheduler's admission check, whose cells
+and wires gather there, is.
+
 Result
 ------
 
