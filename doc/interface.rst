@@ -79,6 +79,12 @@ port (``egK_``)            dir    description
 ``egK_queue[QB-1:0]``      out    queue within port K, constant over a packet
 =========================  =====  ===========================================
 
+``egK_data``, ``egK_start``, ``egK_end``, ``egK_bytes`` and ``egK_queue``
+change only at an edge after which ``egK_valid`` is high. While
+``egK_valid`` is low they keep the values of the last beat offered, so a
+sink may sample them at any time. During a core reset and the two cycles
+after it they are not specified.
+
 RLDRAM PHY (``rld_``)
 ~~~~~~~~~~~~~~~~~~~~~
 

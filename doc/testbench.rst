@@ -468,6 +468,42 @@ queue no other queue is served twice, and no queue that still has a packet
 left is passed over. The first queue and the direction of the round are not
 judged.
 
+In every run the bench also checks, at all four ports, the rule of the
+Egress section of the Agama-PBUF interface that ``egK_data``, ``egK_start``,
+``egK_end``, ``egK_bytes`` and ``egK_queue`` keep their values in every cycle
+in which ``egK_valid`` is low. It judges nothing before the first core reset
+and leaves out each core reset and the two cycles after it, as the sinks do.
+
+Two faults of the gating logic were also planted by hand, outside the
+sign-off draw. With the egress output gate opened whenever the output
+register may load (``u_out_gate`` without its ``refill`` term), every run
+of the gating bench fails on the hold check at the first edge after a core
+reset, where the register loads the idle stage's fields (``egK_bytes``
+from 0 to 16 with ``egK_valid`` low). In mid-traffic the register then
+reloads the last beat offered, so only that edge shows the fault. Without
+the hold check all seven runs pass with it.
+
+With the scheduler's request gate lacking its late switch term
+(``late_switch``, a context that waited for its next map word and switches
+to it as the word lands), no traffic can fail, because no word lands late.
+A header word lists 10 cells and a continuation word 16, and a context
+issues at most one cell per read slot, every other cycle, so the pick of a
+word's last cell comes at least 19 cycles after the word is loaded. The
+next word's fetch is requested when the word is loaded, and the map
+store's read port answers in the next cycle. At most 11 reads can stand
+ahead of the fetch (up to seven other contexts' fetches and the header
+reads of the four ports), and each read slot that the context waits adds
+at most two reads and two cycles, so the word lands by about 14 cycles
+after the load. This bound takes the read port's order from the RTL
+(header reads first, then the lowest context), which the specification
+does not state. A probe outside the repository measured the fetches over
+the twelve locked runs, the gating runs and a mix of 1, 11 and 27-cell
+packets at read latencies 1 and 16: a fetch waited at most 5 cycles, each
+word landed at least 15 cycles before the pick of the last cell of the
+word before it, and ``late_switch`` never rose. The term stays in the RTL
+as frozen, and a fault that drops it is listed as one that no test can
+catch.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60

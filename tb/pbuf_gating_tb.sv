@@ -231,6 +231,65 @@ module pbuf_gating_tb;
         if (eg_valid[k] === 1'b1 && eg_ready[k] === 1'b1 && eg_start[k] === 1'b1)
           served[k].push_back(int'(eg_queue[k]));
 
+  // egress fields hold while valid is low
+
+  typedef struct packed {
+    logic [127:0]  data;
+    logic          start;
+    logic          last;
+    logic [4:0]    bytes;
+    logic [QB-1:0] queue;
+  } eg_fields_t;
+
+  eg_fields_t eg_held [4];
+  bit reset_seen = 0;
+  bit last_judged = 0;
+  int settle = 0;
+  longint hold_checks = 0;
+
+  function automatic string changed_fields(eg_fields_t held, eg_fields_t seen);
+    string names;
+    names = "";
+    if (seen.data !== held.data)
+      names = {names, " data"};
+    if (seen.start !== held.start)
+      names = {names, " start"};
+    if (seen.last !== held.last)
+      names = {names, " end"};
+    if (seen.bytes !== held.bytes)
+      names = {names, " bytes"};
+    if (seen.queue !== held.queue)
+      names = {names, " queue"};
+    return names;
+  endfunction
+
+  // Each rising edge judges the cycle before it. The edges in reset and the
+  // two after it are left out, as in the sinks and the PHY model, and a cycle
+  // is compared only with a judged cycle just before it.
+  always @(posedge clk) begin
+    bit judged;
+    if (rst_n !== 1'b1) begin
+      reset_seen = 1;
+      settle = 2;
+    end
+    judged = reset_seen && rst_n === 1'b1 && settle == 0;
+    if (rst_n === 1'b1 && settle > 0)
+      settle--;
+
+    for (int k = 0; k < 4; k++) begin
+      eg_fields_t seen;
+      seen = '{eg_data[k], eg_start[k], eg_end[k], eg_bytes[k], eg_queue[k]};
+      if (judged && last_judged && eg_valid[k] !== 1'b1) begin
+        hold_checks++;
+        if (seen !== eg_held[k])
+          fail($sformatf("eg%0d:%s changed at an edge after which valid is low", k,
+                         changed_fields(eg_held[k], seen)));
+      end
+      eg_held[k] = seen;
+    end
+    last_judged = judged;
+  end
+
   string test;
   int seed;
   pbuf_random stim;
@@ -590,6 +649,7 @@ module pbuf_gating_tb;
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
+    $display("egress fields held in %0d port cycles with valid low", hold_checks);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
