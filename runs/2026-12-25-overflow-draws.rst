@@ -65,6 +65,16 @@ the same six draws gave 5, 10, 13, 9, 50 and 30 tracks at the first route
 and moves the logic, so the gain on a fixed placement did not carry over
 to the flow, and the change was not kept.
 
+Density caps over the column
+----------------------------
+
+A partial placement blockage over the band's column at the east end of
+``u_ram_hi`` spreads the cells that gather there. Over the same six draws,
+a cap of 55% over x = 2,830 to 2,940 um gave 4, 19, 10, 24, 3 and 6 tracks
+(11 on average), and a cap of 45% over x = 2,800 to 2,980 um gave 36, 19,
+1, 8, 14 and 21 (16.5). Neither takes every draw near zero, so neither was
+kept.
+
 Read return over the SRAM
 -------------------------
 
