@@ -38,7 +38,9 @@ module pbuf_slice_egress #(
 
   // Beats issued and not yet taken are held to the output queue plus the
   // output register. Five covers the loop from an issue to the room a take
-  // gives back, so a packet streams without gaps at full rate.
+  // gives back, so a packet streams without gaps at full rate. While the
+  // output register is empty only four are issued, since a first beat held
+  // back by eg_enable leaves every issued beat in the queue.
   localparam int CAPACITY = 5;
   localparam int DEPTH    = 4;
 
@@ -118,6 +120,8 @@ module pbuf_slice_egress #(
   logic         queued;
   logic         refill;
   logic         out_load;
+  logic         hold_start;
+  logic         load;
   logic         from_queue;
   logic         bypass;
   logic         push;
@@ -177,7 +181,7 @@ module pbuf_slice_egress #(
   end
 
   // walker issue and advance
-  assign room         = (used < 3'(CAPACITY));
+  assign room         = eg_valid ? (used < 3'(CAPACITY)) : (used < 3'(DEPTH));
   assign need_second  = !cell_short;
   assign issue_first  = walking && !second && room;
   assign issue_second = walking && second && need_second && room;
@@ -386,8 +390,10 @@ module pbuf_slice_egress #(
   assign refill     = queued || data_valid;
   assign take       = eg_valid && eg_ready;
   assign out_load   = !eg_valid || eg_ready;
-  assign from_queue = out_load && queued;
-  assign bypass     = out_load && !queued && data_valid;
+  assign hold_start = !eg_enable && load_info.start;
+  assign load       = out_load && refill && !hold_start;
+  assign from_queue = load && queued;
+  assign bypass     = load && !queued;
   assign push       = data_valid && !bypass;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -484,14 +490,14 @@ module pbuf_slice_egress #(
     if (!rst_n) begin
       eg_valid <= 1'b0;
     end else if (out_load) begin
-      eg_valid <= refill;
+      eg_valid <= refill && !hold_start;
     end
   end
 
   // eg_ready reaches this enable from the port through two gates
   pbuf_clock_gate u_out_gate (
     .clk     (clk),
-    .enable  (!rst_n || (out_load && refill)),
+    .enable  (!rst_n || load),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
@@ -547,6 +553,7 @@ module pbuf_slice_egress #(
     if (!rst_n) begin
     end else begin
       a_used_range: assert (used <= 3'(CAPACITY));
+      a_queue_room: assert ((used - 3'(eg_valid)) <= 3'(DEPTH));
       a_queue_overflow: assert (!push || (fill < 3'(DEPTH)) || from_queue);
       a_cell_short: assert (cell_short == (cell_last && (cell_bytes <= 6'd16)));
       a_walk_select: assert (walk_select == {4{walk_cell[4:0]}});
