@@ -79,11 +79,15 @@ port (``egK_``)            dir    description
 ``egK_queue[QB-1:0]``      out    queue within port K, constant over a packet
 =========================  =====  ===========================================
 
-``egK_data``, ``egK_start``, ``egK_end``, ``egK_bytes`` and ``egK_queue``
-change only at an edge after which ``egK_valid`` is high. While
-``egK_valid`` is low they keep the values of the last beat offered, so a
-sink may sample them at any time. During a core reset and the two cycles
-after it they are not specified.
+A beat offered stays unchanged, with ``egK_valid`` high, until ``egK_ready``
+takes it. ``egK_data``, ``egK_start``, ``egK_end``, ``egK_bytes`` and
+``egK_queue`` change only at an edge after which ``egK_valid`` is high, and
+while ``egK_valid`` is low they keep the values of the last beat offered.
+During a core reset and the two cycles after it they are not specified.
+
+Once a write that clears ``CTRL.eg_enable`` is acknowledged, no packet
+starts at an egress port until the bit is set again. A packet whose first
+beat is already offered with ``egK_valid`` high completes.
 
 RLDRAM PHY (``rld_``)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -108,9 +112,9 @@ port                       dir    description
 =========================  =====  ===========================================
 
 Read data returns as two beats in consecutive cycles, in command order, at
-most ``RLD_READ_LATENCY_MAX`` = 16 cycles after the read command (from the
-command's cycle to the first beat's cycle). The PHY must never return a beat
-for which no read is outstanding.
+least one and at most ``RLD_READ_LATENCY_MAX`` = 16 cycles after the read
+command (from the command's cycle to the first beat's cycle). The PHY must
+never return a beat for which no read is outstanding.
 
 Pass-through (``pt_``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -159,14 +163,16 @@ address  name                   type  reset       fields
 =======  =====================  ====  ==========  ==============================
 0x00     ``CTRL``               rw    0x3         bit 0 ``enable``: ingress takes
                                                   beats. Bit 1 ``eg_enable``:
-                                                  slices start new packets at
-                                                  egress
+                                                  packets may start at the
+                                                  egress ports (see Egress)
 0x04     ``ROW_CYCLE``          rw    3           bits 2:0, the row cycle in core
                                                   cycles. A write below 2 stores
                                                   2, above 6 stores 6
 0x08     ``REFRESH_INTERVAL``   rw    2048        bits 15:0, the length of a
                                                   refresh round in core cycles.
-                                                  A write below 64 stores 64
+                                                  A write below 64 stores 64,
+                                                  and one above 65535 stores
+                                                  65535
 0x0C     ``PORT_LIMIT0``        rw    256         bits 8:0, map words that port
                                                   0 may hold before new packets
                                                   to it are dropped
@@ -194,8 +200,7 @@ address  name                   type  reset       fields
 Counters are 32 bits and wrap. The clamping of ``ROW_CYCLE`` and
 ``REFRESH_INTERVAL`` looks at the whole written value (a write of 8 to
 ``ROW_CYCLE`` stores 6), and unused bits read as zero. The read data of a
-write access is the register's old value. A write to ``REFRESH_INTERVAL``
-starts a new refresh round.
+write access is the register's old value.
 
 Partition (``pbuf_slice``)
 --------------------------

@@ -38,10 +38,11 @@ Normal operation
 Ingress
 ~~~~~~~
 
-A cell is two accepted beats on the ``in_`` link. ``in_start``,
-``in_end``, ``in_bytes`` and ``in_queue`` are read on a cell's first beat
-(``in_queue`` only on the packet's first). The ingress unit holds up to four
-cells, so ``in_ready`` stays high while the write side keeps up.
+A cell is two accepted beats on the ``in_`` link. ``in_start`` is read on
+every beat, and a beat with it starts a packet, also on a cell's second
+beat. ``in_end`` and ``in_bytes`` are read on a cell's first beat, and
+``in_queue`` on the packet's first. The ingress unit holds up to four cells,
+so ``in_ready`` stays high while the write side keeps up.
 
 A packet is accepted when it has from 1 to 48 cells, every cell but the last
 carries 32 bytes, and the last carries 1 to 32. Its length in bytes is
@@ -57,7 +58,7 @@ dropped)                                                   packet
 beats without ``in_start`` while no     ``DROP_FRAMING``   the first such
 packet is open (discarded up to the                        beat
 next ``in_start``, counted once a run)
-a 49th cell                             ``DROP_LONG``      its first beat
+a 49th cell, whatever its byte count    ``DROP_LONG``      its first beat
 a byte count of 0 or above 32, or a     ``DROP_BYTES``     that cell
 cell before the last with fewer than
 32 bytes
@@ -67,10 +68,11 @@ map words                                                  first beat
 
 The beats of a dropped packet are still taken, up to its end or to the next
 ``in_start``. Its map words return to the free pool one a cycle, and its
-port's count of words falls at once. Cells already written to the RLDRAM are
-left there unread. A first beat that breaks both the port limit and the byte
-rule counts as ``DROP_LIMIT``, and the beats after a core reset up to the
-first ``in_start`` count as one ``DROP_FRAMING``.
+port's count of words falls at once. Whether cells of a dropped packet that
+ingress took before the error are written is free. ``CELLS_IN`` counts those
+written, and none is read. A first beat that breaks both the port limit and
+the byte rule counts as ``DROP_LIMIT``, and the beats after a core reset up
+to the first ``in_start`` count as one ``DROP_FRAMING``.
 
 ``in_ready`` comes from a register. It is low when ``CTRL.enable`` is low,
 when the four-cell buffer could overflow counting the beats already on their
@@ -110,25 +112,29 @@ The next-packet field spans bits 31:30 of the low SRAM and bits 5:0 of the
 high one, and a link is written with the SRAM bit mask on both SRAMs in one
 cycle, without a read.
 
-Free words are kept in a 256-bit map in flops. A word is taken when a packet
-starts and when it passes cell 10, 26 and 42. A word returns to the map in
-the cycle after the read command of its last listed cell is issued, or when
-its packet is dropped. The header is written once the packet's last cell has
-been written, and a continuation word once it is full or the packet ends.
-The map store's write port therefore takes at most one word write and one
-link write for every two cycles of one-cell packets, and it must never be
-asked for a third write per packet.
+Free words are kept in a 256-bit map in flops. A word is taken with the
+first beat of a packet and of its cells 10, 26 and 42. A word returns to the
+map in the cycle after the read command of its last listed cell is issued,
+or when its packet is dropped. The header is written once the packet's last
+cell has been written, and a continuation word once it is full or the packet
+ends. The map store's write port therefore takes at most one word write and
+one link write for every two cycles of one-cell packets, and it must never
+be asked for a third write per packet.
 
-Each port's map words in use are counted, for ``PORT_LIMITk``.
+Each port's map words in use are counted, for ``PORT_LIMITk``. A packet
+whose first beat is taken in the cycle of the read command that frees one of
+the port's words may be judged with or without that word.
 
 Order lists
 ~~~~~~~~~~~
 
-Each complete packet is appended to the order list of its egress port, so
-that a stalled port delays only its own packets. Head and tail of each list
-are in flops and the last packet is found by comparing them, never from a
-null link. An append writes the new packet's number into the tail's
-next-packet field.
+Each complete packet is appended to the order list of its egress port. At
+the ``PORT_LIMITk`` reset value of 256 a stalled port can take every map
+word, and ingress then stops for all ports until it drains. A stalled port
+delays only its own packets when the port limits leave the other ports free
+words. Head and tail of each list are in flops and the last packet is found
+by comparing them, never from a null link. An append writes the new packet's
+number into the tail's next-packet field.
 
 The scheduler reads each port's head header ahead of admission into a
 header register of its own. Two rules keep the two SRAM ports apart, since
@@ -184,14 +190,14 @@ slice.
 Command slots
 ~~~~~~~~~~~~~
 
-Cycles after the core reset alternate between write slots and read slots,
-starting with a write slot in the first cycle after the synchronized reset
-is released. A
-write command goes only in a write slot and a read command only in a read
-slot, so each side issues at most one command in any two cycles, and a slot
-that one side leaves idle stays empty. A write's data follows as two beats in
-the next two cycles, and a read's data returns as two beats in consecutive
-cycles, so neither data path ever carries two beats in one cycle.
+Cycles after the core reset alternate between write slots and read slots.
+Which of the first two cycles after the release of the synchronized reset is
+the first write slot is free. A write command goes only in a write slot and
+a read command only in a read slot, so each side issues at most one command
+in any two cycles, and a slot that one side leaves idle stays empty. A
+write's data follows as two beats in the next two cycles, and a read's data
+returns as two beats in consecutive cycles, so neither data path ever
+carries two beats in one cycle.
 
 A refresh goes in the PHY's second command slot of a read slot's cycle,
 with or without a read. It is never tied to a read, so refresh goes on when
@@ -210,13 +216,18 @@ cycle *c* the next command or refresh to the bank goes no earlier than
 clock period, rounded up; every two activations of one bank are then at
 least a row cycle apart in nanoseconds, the refresh's offset included.
 
+A new ``ROW_CYCLE`` applies to the commands decided after the write lands (a
+read three cycles before its slot, a write one cycle before). A bank already
+in its row cycle keeps the count it started with.
+
 Refresh
 ~~~~~~~
 
 Refresh runs in rounds of ``REFRESH_INTERVAL`` cycles, the first starting
-when the core reset ends. Each bank is refreshed once a round, in any order.
-A refresh goes to a bank not yet refreshed in the round that is free at the
-refresh's slot and is none of the following:
+when the core reset ends. A write that changes the stored
+``REFRESH_INTERVAL`` starts a new round. Each bank is refreshed once a
+round, in any order. A refresh goes to a bank not yet refreshed in the round
+that is free at the refresh's slot and is none of the following:
 
 * the bank of this cycle's read,
 * the bank reserved for the next read,
@@ -231,8 +242,7 @@ counts every refresh issued while forced. A forced refresh can cost a read
 or a write slot. Forcing at the last slot alone is not enough, because the
 reads and writes issued just before it can still hold the last banks in
 their row cycle. With the three slots of margin and the banks held, every
-bank is refreshed exactly once a round, whatever the traffic. A write to
-``REFRESH_INTERVAL`` starts a new round.
+bank is refreshed exactly once a round, whatever the traffic.
 
 Read return
 ~~~~~~~~~~~
@@ -254,20 +264,28 @@ cell is linked behind its queue's tail, and the count grows when an end cell
 is written.
 
 The egress arbiter picks, round robin, a queue whose head packet is
-complete, and sends that packet whole on the ``eg_`` port. A cell is two
-beats, and a packet's last cell of 16 bytes or fewer is one beat. A cell is
-freed, and a credit returned to the top, when its last beat is taken. A
-complete packet's first beat leaves at most six cycles after its last cell
-is written into the slice, when no other packet of that port is complete or
-being sent and ``ctl_eg_enable`` is high. At the top's ports this is at most
-nine cycles after the last read-data beat of that cell is on ``rld_rdata``.
+complete, and sends that packet whole on the ``eg_`` port. The arbiter
+chooses a packet as soon as the one before it starts to be read from the
+slice's buffer, which runs up to five beats ahead of the port, so the round
+robin covers the queues whose head packet is complete at that choice. While
+``ctl_eg_enable`` is low, a packet's first beat waits in the slice's output
+queue, so a packet chosen before the bit fell starts only when it is set
+again.
+
+A cell is two beats, and a packet's last cell of 16 bytes or fewer is one
+beat. A cell is freed, and a credit returned to the top, when its last beat
+is taken. A complete packet's first beat leaves at most six cycles after its
+last cell is written into the slice, when no other packet of that port is
+complete or being sent and ``ctl_eg_enable`` stays high. At the top's ports
+this is at most nine cycles after the last read-data beat of that cell is on
+``rld_rdata``.
 
 Pass-through
 ~~~~~~~~~~~~
 
 ``pt_in`` reaches ``pt_out`` through exactly two register stages, placed
-about one third and two thirds of the way across the die. The stages have
-no reset, since the bus carries data whose latency is set by the
+about a quarter and three quarters of the way across the die. The stages
+have no reset, since the bus carries data whose latency is set by the
 neighbours' budgets.
 
 Register port
@@ -464,7 +482,8 @@ clock        port         func                shift       domain
 ``reg_clk``  ``reg_clk``  40 ns (25 MHz)      40 ns       register port
 ===========  ===========  ==================  ==========  =================
 
-The clocks are asynchronous. Uncertainty is 220 ps for setup and 50 ps for
+The clocks are asynchronous, and ``reg_clk`` may stop between register
+accesses while the core runs. Uncertainty is 220 ps for setup and 50 ps for
 hold in both modes, and 5% OCV is applied at every corner. Each domain has
 its own active-low reset, asserted asynchronously and released through a
 two-stage synchronizer in its own domain. The slices receive the top's
