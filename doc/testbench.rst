@@ -453,7 +453,8 @@ Gating bench
 
 ``tb/pbuf_gating_tb.sv`` (top module ``pbuf_gating_tb``, file list
 ``tb/pbuf_gating_tb.f``) is a second bench of ``pbuf`` for the register
-groups that release 1.3 put behind clock gates. It reuses the driver, the
+groups that release 1.3 put behind clock gates and for the egress stop of
+``CTRL.eg_enable``. It reuses the driver, the
 sinks, the PHY model, the register master and the reference model unchanged.
 The sign-off configurations of both levels list it as an extra bench, so its
 runs count for coverage and mutants. Each run takes under half a second.
@@ -473,6 +474,19 @@ Egress section of the Agama-PBUF interface that ``egK_data``, ``egK_start``,
 ``egK_end``, ``egK_bytes`` and ``egK_queue`` keep their values in every cycle
 in which ``egK_valid`` is low. It judges nothing before the first core reset
 and leaves out each core reset and the two cycles after it, as the sinks do.
+
+Every run also checks the rule of ``CTRL.eg_enable`` in the same section.
+Egress counts as stopped from the rise of ``cfg_ack`` for a write to
+``CTRL`` that clears the bit until ``cfg_req`` rises for the next write that
+sets it. A core reset ends the stop, since it sets the bit, and an
+acknowledge seen during a core reset is taken as wiped by it. While egress
+is stopped, no port may offer a first beat, that is, a beat with
+``egK_start`` in a cycle after one in which ``egK_valid`` was low or the
+port's beat was taken. Each first beat is judged by the stop as it stood at
+the edge that launched it, so a first beat offered before the acknowledge
+may wait for its sink, and its packet completes. Core resets and the two
+cycles after each are left out, as in the hold check. Each run prints its
+number of stops and the port cycles judged.
 
 Two faults of the gating logic were also planted by hand, outside the
 sign-off draw. With the egress output gate opened whenever the output
@@ -524,6 +538,27 @@ catch.
        reset of 400 ns, after which every register is read again
    * - ``+test=reset_values`` with ``+verilator+rand+reset+2``, seeds 2 and 5
      - the same from Verilator's random start
+   * - ``+test=stop_long +seed=1``
+     - read latency 4 and port 1's sink stalled: a 48-cell packet to queue 0
+       and one-cell packets of 32 bytes to queues 1 to 3 of port 1. Once
+       ``OCCUPANCY`` shows the 51 cells and the long packet is offered,
+       ``CTRL`` is written with 0x1 and the sink is released 90 cycles after
+       the write. The long packet must leave, and no other in the next 200
+       cycles
+   * - ``+test=stop_short +seed=1``
+     - the sinks of ports 0, 2 and 3 stalled, each holding a first beat (a
+       one-beat packet at ports 0 and 2, two cells at port 3) with one-beat
+       packets of seven other queues complete behind it, while port 1
+       streams 16 one-beat packets. Port 0's sink is released at the
+       acknowledge, port 2's three cycles later and port 3's, ready half the
+       time, after the write. The held packets must leave, and no other in
+       the next 150 cycles
+   * - ``+test=stop_random +seed=1`` and ``+seed=2``
+     - 100 packets to eight queues of every port, most of 1 to 3 cells and
+       8% of 11 to 48, half of them with a last cell of 16 bytes or fewer,
+       read latency 1 to 12. Each sink's ready rate is drawn from 0, 30, 70
+       and 100% every 10 to 120 cycles, and egress is stopped and started
+       again 0 to 80 cycles apart, six times a run
 
 The reset synchronizer can start with its output low, and the core's
 ``rst_n`` then never falls in simulation, so a gated flop takes its reset
@@ -536,6 +571,17 @@ reset since commit fd92cb4, and the runs pass. Silicon is
 not affected either way, because the flops' reset acts on its level. Which
 seeds draw such a start depends on the build, and these runs are the only
 ones that can catch a gate that misses its reset term.
+
+The stop runs end by setting ``CTRL.eg_enable`` again and draining every
+packet against the reference model. Each of them fails on the stop check
+with the slice's egress as it was before release 1.3d, which started the
+packets it had chosen ahead of the port once the sink took the beat before
+them, and seeds 1 to 40 of each pass on the present RTL (run record
+Release 1.3d). The check does not judge starts between a write's request
+and its acknowledge. A clearing write cut short by a register-port reset
+has no acknowledge, so it stops nothing in the check. Which packet of port
+1 reaches the stalled sink first in ``stop_long`` is the slice's choice,
+and the run prints its queue (0 on the present RTL).
 
 Mutants no run can catch
 ------------------------

@@ -148,7 +148,10 @@ reason = "registers are 32-bit words at byte addresses, so bits 1:0 of the addre
 # queues is judged, which the locked bench does not reach. The random-start
 # runs check the register reset values from a state in which the
 # synchronized core reset may start low, which gated flops meet only where
-# their gate is open in reset (testbench document, Gating bench).
+# their gate is open in reset (testbench document, Gating bench). The stop
+# runs check that no packet starts at egress once a write that clears
+# CTRL.eg_enable is acknowledged, behind stalled sinks and under random
+# traffic.
 [[extra_bench]]
 top = "pbuf_gating_tb"
 files = ["tb/pbuf_tb_pkg.sv", "tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tb/pbuf_rld_phy.sv", "tb/pbuf_eg_sink.sv", "tb/pbuf_in_driver.sv", "tb/pbuf_reg_master.sv", "tb/pbuf_gating_tb.sv"]
@@ -162,4 +165,8 @@ plusargs = [
   "+test=reset_values +seed=1",
   "+test=reset_values +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
   "+test=reset_values +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=stop_long +seed=1",
+  "+test=stop_short +seed=1",
+  "+test=stop_random +seed=1",
+  "+test=stop_random +seed=2",
 ]

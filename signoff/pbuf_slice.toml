@@ -86,7 +86,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # The slice's head pointers and round-robin pick, tested through the top
 # like the locked bench: every queue backlogged with egress held off, so
-# that packets finish with more of the same queue behind them.
+# that packets finish with more of the same queue behind them. The stop
+# runs check that no packet starts once a write that clears CTRL.eg_enable
+# is acknowledged, which the slice's egress must honour.
 [[extra_bench]]
 top = "pbuf_gating_tb"
 files = ["rtl/pbuf_sync.sv", "rtl/pbuf_rst_sync.sv", "rtl/pbuf_pt_stage.sv", "rtl/pbuf_bank_timers.sv", "rtl/pbuf_ingress.sv", "rtl/pbuf_map_store.sv", "rtl/pbuf_order_lists.sv", "rtl/pbuf_pass_through.sv", "rtl/pbuf_refresh.sv", "rtl/pbuf_reg_port.sv", "rtl/pbuf_regfile.sv", "rtl/pbuf_return_repeat.sv", "rtl/pbuf_rld_pipe.sv", "rtl/pbuf_scheduler.sv", "rtl/pbuf_write_wheel.sv", "rtl/pbuf.sv", "tb/pbuf_tb_pkg.sv", "tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tb/pbuf_rld_phy.sv", "tb/pbuf_eg_sink.sv", "tb/pbuf_in_driver.sv", "tb/pbuf_reg_master.sv", "tb/pbuf_gating_tb.sv"]
@@ -97,4 +99,8 @@ plusargs = [
   "+test=backlog +seed=2",
   "+test=rounds +seed=3",
   "+test=rounds +seed=4",
+  "+test=stop_long +seed=1",
+  "+test=stop_short +seed=1",
+  "+test=stop_random +seed=1",
+  "+test=stop_random +seed=2",
 ]

@@ -247,6 +247,32 @@ module pbuf_gating_tb;
   int settle = 0;
   longint hold_checks = 0;
 
+  // no packet starts while egress is stopped
+
+  // Egress counts as stopped from the acknowledge of a write that clears
+  // CTRL.eg_enable to the request of a write that sets it. A core reset sets
+  // the bit, and an acknowledge seen during one is taken as wiped by it.
+  bit eg_stopped = 0;
+  bit stopped_at_launch = 0;
+  bit eg_pending [4];
+  longint stop_checks = 0;
+  int stop_count = 0;
+
+  always @(posedge cfg_ack)
+    if (rst_n === 1'b1 && cfg_req === 1'b1 && cfg_write === 1'b1 && cfg_addr[7:2] == 6'h00 &&
+        cfg_wdata[1] === 1'b0) begin
+      if (!eg_stopped)
+        stop_count++;
+      eg_stopped = 1;
+    end
+
+  always @(posedge cfg_req)
+    if (cfg_write === 1'b1 && cfg_addr[7:2] == 6'h00 && cfg_wdata[1] === 1'b1)
+      eg_stopped = 0;
+
+  always @(negedge rst_n)
+    eg_stopped = 0;
+
   function automatic string changed_fields(eg_fields_t held, eg_fields_t seen);
     string names;
     names = "";
@@ -287,6 +313,23 @@ module pbuf_gating_tb;
       end
       eg_held[k] = seen;
     end
+
+    // A first beat is one with start that the port did not already offer
+    // in the cycle before. It is judged against the stop as it stood at the
+    // edge that launched it, so a start offered before the acknowledge may
+    // wait for its sink.
+    for (int k = 0; k < 4; k++) begin
+      bit first_beat;
+      first_beat = eg_valid[k] === 1'b1 && eg_start[k] === 1'b1 && !eg_pending[k];
+      if (judged && last_judged && stopped_at_launch) begin
+        stop_checks++;
+        if (first_beat)
+          fail($sformatf("eg%0d: packet on queue %0d starts while CTRL.eg_enable is cleared", k,
+                         eg_queue[k]));
+      end
+      eg_pending[k] = eg_valid[k] === 1'b1 && eg_ready[k] !== 1'b1;
+    end
+    stopped_at_launch = eg_stopped;
     last_judged = judged;
   end
 
@@ -614,6 +657,158 @@ module pbuf_gating_tb;
     check_reset_values();
   endtask
 
+  // egress stopped behind a stalled sink
+
+  task automatic wait_offered(int port);
+    int waited;
+    waited = 0;
+    while (eg_valid[port] !== 1'b1 || eg_start[port] !== 1'b1) begin
+      next_cycle();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("eg%0d: no packet offered", port));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_left(int port, int packets);
+    int waited;
+    waited = 0;
+    while (model.outstanding_port(port) > packets) begin
+      next_cycle();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("eg%0d: the packet offered before the stop never completed", port));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void expect_left(int port, int packets);
+    if (model.outstanding_port(port) != packets)
+      fail($sformatf("eg%0d: %0d packets left while egress is stopped, expected %0d", port,
+                     model.outstanding_port(port), packets));
+  endfunction
+
+  // A 48-cell packet waits at port 1 for its stalled sink while one-cell
+  // packets of queues 1 to 3 complete behind it. Egress is stopped and the
+  // sink released 90 cycles later, so only the long packet may leave.
+  task automatic test_stop_long();
+    limit_cycles = 6000;
+    rld_latency = 4;
+    sinks(100);
+    sink_ready_percent[1] = 0;
+    start_up();
+    push_packet(make_tag(1, 0), 48, 32);
+    for (int queue = 1; queue < 4; queue++)
+      push_packet(make_tag(1, queue), 1, 32);
+    wait_occupancy(32'h0000_3300);
+    wait_offered(1);
+    $display("eg1: queue %0d offered to the stalled sink", eg_queue[1]);
+
+    reg_write(CTRL, 32'h1);
+    wait_cycles(90);
+    sink_ready_percent[1] = 100;
+    wait_left(1, 3);
+    wait_cycles(200);
+    expect_left(1, 3);
+
+    reg_write(CTRL, 32'h3);
+    final_checks();
+  endtask
+
+  // One-beat packets of seven queues wait behind the packet that each of
+  // ports 0, 2 and 3 holds for its stalled sink (one beat at ports 0 and 2,
+  // two cells at port 3), while port 1 streams one-beat packets. Port 0's
+  // sink is released at the acknowledge, port 2's three cycles later and
+  // port 3's, ready half the time, once the write is done.
+  task automatic test_stop_short();
+    int held [4];
+    int stalled [3];
+    limit_cycles = 6000;
+    rld_latency = 6;
+    stalled = '{0, 2, 3};
+    held = '{5, 0, 17, 30};
+    sinks(100);
+    foreach (stalled[i])
+      sink_ready_percent[stalled[i]] = 0;
+    start_up();
+
+    push_packet(make_tag(0, held[0]), 1, 9);
+    push_packet(make_tag(2, held[2]), 1, 16);
+    push_packet(make_tag(3, held[3]), 2, 12);
+    foreach (stalled[i])
+      wait_offered(stalled[i]);
+    for (int n = 1; n <= 7; n++)
+      foreach (stalled[i])
+        push_packet(make_tag(stalled[i], (held[stalled[i]] + n) % QUEUES), 1, stim.range(1, 16));
+    wait_occupancy(32'h0908_0008);
+
+    for (int n = 0; n < 16; n++)
+      push_packet(make_tag(1, n), 1, stim.range(1, 16));
+    wait_cycles(30);
+    fork
+      reg_write(CTRL, 32'h1);
+      begin
+        @(posedge cfg_ack);
+        sink_ready_percent[0] = 100;
+        wait_cycles(3);
+        sink_ready_percent[2] = 100;
+      end
+    join
+    sink_ready_percent[3] = 50;
+    foreach (stalled[i])
+      wait_left(stalled[i], 7);
+    wait_cycles(150);
+    foreach (stalled[i])
+      expect_left(stalled[i], 7);
+
+    reg_write(CTRL, 32'h3);
+    sinks(100);
+    final_checks();
+  endtask
+
+  // random traffic on every port while the sinks stall and egress is
+  // stopped and started at random moments
+  task automatic test_stop_random();
+    bit done;
+    int ready [5];
+    limit_cycles = 8000;
+    rld_latency = stim.range(1, 12);
+    ready = '{0, 0, 30, 70, 100};
+    done = 0;
+    start_up();
+    fork
+      begin
+        for (int n = 0; n < 100; n++) begin
+          int cells;
+          cells = stim.chance(8) ? stim.range(11, 48) : stim.range(1, 3);
+          push_packet(make_tag(stim.range(0, 3), stim.range(0, 7)), cells,
+                      stim.chance(50) ? stim.range(1, 16) : stim.range(17, 32));
+          if (stim.chance(25))
+            wait_cycles(stim.range(1, 40));
+        end
+        while (in_busy || in_beats.size() > 0)
+          next_cycle();
+        done = 1;
+      end
+      while (!done) begin
+        foreach (sink_ready_percent[p])
+          sink_ready_percent[p] = ready[stim.range(0, 4)];
+        wait_cycles(stim.range(10, 120));
+      end
+      while (!done) begin
+        wait_cycles(stim.range(0, 80));
+        reg_write(CTRL, 32'h1);
+        wait_cycles(stim.range(0, 80));
+        reg_write(CTRL, 32'h3);
+      end
+    join
+    sinks(100);
+    final_checks();
+  endtask
+
   // watchdog
   initial begin
     wait (limit_cycles > 0);
@@ -646,10 +841,14 @@ module pbuf_gating_tb;
       "backlog":      test_backlog();
       "rounds":       test_rounds();
       "reset_values": test_reset_values();
+      "stop_long":    test_stop_long();
+      "stop_short":   test_stop_short();
+      "stop_random":  test_stop_random();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
     $display("egress fields held in %0d port cycles with valid low", hold_checks);
+    $display("egress stops %0d, no packet started in %0d port cycles", stop_count, stop_checks);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
