@@ -84,3 +84,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 19,2026-12-25,pbuf_slice,6_final,0.975,0.0,0.078,0,0,402601,18955,Release 1.3c: clean clone of 30bb0ae; slice as in Release 1.3b; sign-off PASS; 8.67 mW
 19,2026-12-25,pbuf,6_final,0.500,0.0,0.093,11,0,713286,36043,Release 1.3c: two band rail stacks in three end at a Metal4 stripe; overflow 69 to 11; sign-off PASS; 80.23 mW all levels; utilization 54.2%; with fill +0.436 / +0.076
 20,2026-12-25,pbuf,5_1_grt,0.65,0.0,-,11,-,-,-,Overflow over placement draws: flow of f94fd25 to global route with the placer's seeds 1 to 6: 11 17 4 22 40 21 tracks; upper vias between Metal5 tracks 5 10 13 9 50 30, not kept
+21,2026-12-25,pbuf_slice,6_final,0.787,0.0,0.100,0,0,405054,19304,Release 1.3d: egress holds a packet's first beat while CTRL.eg_enable is low (4783b66); layouts of a clean clone of 4783b66; sign-off PASS; 8.63 mW; with fill +0.673 / +0.078
+21,2026-12-25,pbuf,6_final,0.829,0.0,0.100,16,0,710298,36085,Release 1.3d: top laid out again on the new slice's views; overflow 16 (11 in 1.3c); sign-off PASS; 80.65 mW all levels; utilization 54.1%; with fill +0.717 / +0.094
