@@ -64,8 +64,8 @@ signoff:
 	signoff run signoff/pbuf.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks
 
-own-checks: check-outputs check-scan check-scan-top check-flat check-fill-timing density check-ir check-floorplan-figures \
-  check-gate-enable
+own-checks: check-outputs check-scan check-scan-top check-flat check-fill-timing check-clock-slew density check-ir \
+  check-floorplan-figures check-gate-enable
 
 clean:
 	rm -rf build/*

@@ -260,6 +260,59 @@ floating hold of 0.010 ns               a hold miss against 0.02 ns
                                         (``setup 0 hold 1``)
 ======================================  ======================================
 
+Clock-path slew
+---------------
+
+Both levels' constraints limit the transition on clock paths to 0.2 ns
+(``set_max_transition -clock_path``; Agama-PBUF specification, section
+Transition and fanout limits). The timer's own report of limits, which the
+sign-off command reads for its electrical check, leaves that limit out and
+holds clock nets to the design-wide 0.6 ns and the library's limits alone,
+so the project checks it. ``scripts/clock_slew.sh`` reads one level in sta,
+one session for each mode, corner and case, as the fill timing check does:
+the kit's cell Liberty and the SRAM's at the corner, at the top also the
+slice's timing views, then the level's sign-off netlist and the case's
+SPEF. It fails on any loaded net without parasitics, then reads the SDC
+with ``SIGNOFF_MODE`` set, as sign-off applies it, with clocks propagated.
+It reads the limits back from the timer's own SDC (``write_sdc``) and
+fails on a clock without a limit on its clock paths and on a limit line it
+cannot parse, such as one for a single edge.
+
+Every cell pin that the timer places in a clock's network (``sta::is_clock``,
+cell pins of buffers, inverters, clock gates, flops, SRAMs and slices) is
+held to the least limit of the clocks that reach it, by its worst rising or
+falling slew. A pin in a clock network that reaches no clock fails the
+check, since it cannot be judged. The case ``plain`` reads sign-off's SPEF
+and ``grounded`` the SPEF with the fill grounded, which bounds fill left
+floating from above. Each runs in ``func`` and ``shift`` at the slow,
+typical and fast corners, the six sessions of a mode in parallel, each
+with a time-out of 30 minutes.
+
+The script writes ``table.txt`` with the count of pins, the count over the
+limit, and the worst pin with its slew and limit for each row, and a
+``pins.rpt`` for each session with every clock pin, worst first. It fails
+on any pin over its limit, on a session that fails or prints no result
+line, on a missing file or timer, on an unknown level and on a top without
+the slice's views. ``make check-clock-slew`` runs the slice and then the
+top, on ``build/signoff/LEVEL/parasitics`` and the flow's ``fill``
+folders, with the flow's slice views at the top, and writes under
+``build/checks/clock_slew/LEVEL``.
+
+``make test-clock-slew`` runs ``tests/clock_slew_faults.sh`` on the routed
+slice's netlist and its fill-step SPEFs:
+
+======================================  ======================================
+fault                                   where the check stops
+======================================  ======================================
+limit of 0.1 ns, which the tree breaks  pins over the limit in func at the
+                                        slow corner
+no limit on clock paths                 the clock ``clk`` has no limit
+limit on the rising edge alone          the limit line is not parsed
+typical SPEF missing                    the missing file is named
+SPEF cut after 50 nets                  loaded nets without parasitics
+timer that prints no result             no result for the first session
+======================================  ======================================
+
 Drop and current density
 ------------------------
 
@@ -668,6 +721,9 @@ target                          what it does
                                 fill's bound on the slices' boundary arcs
 ``check-fill-timing``           timing of each level without fill, with the
                                 fill grounded and with it floating
+``check-clock-slew``            clock-path slew of each level against the
+                                constraints' limit, without fill and with
+                                the fill grounded
 ``density``                     density tables of both filled levels
 ``check-flat-placed``           flat timing of the placed levels, a trial
 ``check-ir``                    drop and current density from the sign-off
@@ -694,7 +750,8 @@ target                          what it does
 ==============================  ==============================================
 
 ``make own-checks`` runs ``check-outputs``, ``check-scan``,
-``check-scan-top``, ``check-flat``, ``check-fill-timing``, ``density``,
+``check-scan-top``, ``check-flat``, ``check-fill-timing``,
+``check-clock-slew``, ``density``,
 ``check-ir``, ``check-floorplan-figures`` and ``check-gate-enable``, and
 ``make signoff`` runs it after the sign-off runs of both levels. The fill
 check itself runs inside the layout flow's fill step (``fill-slice``,
@@ -784,4 +841,7 @@ target                      faults
                             a cut SPEF and a timer that prints no result; the
                             repair gate on a missing, cut, unparsed or
                             headless table and on a hold miss
+``test-clock-slew``         on the routed slice: a limit of 0.1 ns, no limit,
+                            a limit on one edge, a missing SPEF, a cut SPEF
+                            and a timer that prints no result
 ==========================  ==================================================

@@ -22,6 +22,7 @@ CHECKS = $(CHECKS_ROOT)/scripts
 TESTS = $(CHECKS_ROOT)/tests
 
 .PHONY: check-scan check-scan-top check-outputs check-flat check-flat-placed check-ir check-fill-timing test-fill-timing \
+  check-clock-slew test-clock-slew \
   check-floorplan-figures check-gate-enable test-checks test-scan test-outputs test-flat test-ir test-floorplan-figures \
   test-cut test-gate-enable
 
@@ -67,6 +68,17 @@ check-fill-timing:
 	$(CHECKS)/fill_timing.sh $(CHECKS_BUILD)/fill_timing/pbuf_slice pbuf_slice $(FLAT_SLICE_NETLIST) \
 	  $(SIGNOFF_RUNS)/pbuf_slice/parasitics $(call FILL_PARASITICS,pbuf_slice) || status=1; \
 	$(CHECKS)/fill_timing.sh $(CHECKS_BUILD)/fill_timing/pbuf pbuf $(FLAT_TOP_NETLIST) \
+	  $(SIGNOFF_RUNS)/pbuf/parasitics $(call FILL_PARASITICS,pbuf) $(call FLOW_RESULTS,pbuf_slice) || status=1; \
+	exit $$status
+
+# clock-path slew of each level against its constraints' limit, on
+# sign-off's netlists and SPEFs and with the fill grounded; the top with
+# the slice's views
+check-clock-slew:
+	status=0; \
+	$(CHECKS)/clock_slew.sh $(CHECKS_BUILD)/clock_slew/pbuf_slice pbuf_slice $(FLAT_SLICE_NETLIST) \
+	  $(SIGNOFF_RUNS)/pbuf_slice/parasitics $(call FILL_PARASITICS,pbuf_slice) || status=1; \
+	$(CHECKS)/clock_slew.sh $(CHECKS_BUILD)/clock_slew/pbuf pbuf $(FLAT_TOP_NETLIST) \
 	  $(SIGNOFF_RUNS)/pbuf/parasitics $(call FILL_PARASITICS,pbuf) $(call FLOW_RESULTS,pbuf_slice) || status=1; \
 	exit $$status
 
@@ -124,7 +136,7 @@ check-gate-enable:
 
 # each check seen to stop on a bad input
 test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures test-views test-cell-kinds test-cut test-antenna \
-  test-fill test-fill-timing test-gate-enable test-power-breakdown
+  test-fill test-fill-timing test-gate-enable test-power-breakdown test-clock-slew
 
 test-scan:
 	$(TESTS)/scan_faults.sh $(CHECKS_BUILD)/tests/scan $(SCAN_SLICE_NETLIST)
@@ -148,6 +160,10 @@ test-ir:
 test-fill-timing:
 	$(TESTS)/fill_timing_faults.sh $(CHECKS_BUILD)/tests/fill_timing $(call FLOW_RESULTS,pbuf_slice)/6_final.def \
 	  $(FLAT_SLICE_NETLIST) $(SIGNOFF_RUNS)/pbuf_slice/parasitics
+
+test-clock-slew:
+	$(TESTS)/clock_slew_faults.sh $(CHECKS_BUILD)/tests/clock_slew $(call FLOW_RESULTS,pbuf_slice)/6_final.v \
+	  $(call FILL_PARASITICS,pbuf_slice)/plain $(call FILL_PARASITICS,pbuf_slice)
 
 test-floorplan-figures:
 	$(TESTS)/measure_faults.sh $(CHECKS_BUILD)/tests/floorplan $(call FLOW_RESULTS,pbuf_slice)/3_5_place_dp.def \
