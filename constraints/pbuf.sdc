@@ -23,7 +23,9 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # The trees are built to 0.16 ns, a fifth under the limit of 0.2 ns, since
-# routed clock wires came out up to a fifth slower than their estimates.
+# routed clock wires come out slower than their estimates. A routed tree
+# net that still passes 0.18 ns is mended on the extracted wires (Layout
+# flow, section Clock tree and routing).
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set clock_transition 0.2
 } else {

@@ -34,7 +34,7 @@ SDC_pbuf ?= $(PBUF_ROOT)/constraints/pbuf.sdc
 PLACE_STAGE ?= 3_5_place_dp
 
 .PHONY: synth-slice place-slice route-slice abstract-slice synth-top place-top \
-  route-top grt-slice grt-top cut-demand equiv-slice check-floorplan supply-taps images tap-images flow-ci clean-flow
+  route-top eco-only grt-slice grt-top cut-demand equiv-slice check-floorplan supply-taps images tap-images flow-ci clean-flow
 
 # synthesis: $(1) level, $(2) extra settings
 define synthesize_level
@@ -97,6 +97,13 @@ abstract-slice:
 # the whole layout of a level, from its netlist to GDS, with a repair of
 # the routed level on its extracted wires before the final steps; the SDC
 # is read again after the tree, so that step's log is checked too. The
+# The repair on the extracted wires (eco.tcl) holds clock pins a tenth
+# under the limit on clock paths, since fill and later repairs add to the
+# slew of a routed clock net, and routes again up to three times while
+# misses are left.
+export CLOCK_SLEW_MARGIN ?= 10
+export ECO_ROUNDS ?= 3
+
 # clock gates' early latency of placement would hold their clock pins
 # ideal behind the tree, so no SDC from the tree on may carry a latency.
 define route_level
@@ -177,6 +184,12 @@ route-slice: $(SLICE_NETLIST)
 	$(call fill_level,pbuf_slice,slice)
 	$(call fill_eco,pbuf_slice,slice)
 	$(call slice_views,6_final,$(call RESULTS,pbuf_slice)/fill)
+
+# the repair on the extracted wires alone, on the routed database of the
+# level ECO_LEVEL in PBUF_BUILD; the tests of its guards run it
+ECO_LEVEL ?= pbuf_slice
+eco-only:
+	$(call ORFS,$(ECO_LEVEL),run RUN_SCRIPT=$(PBUF_ROOT)/flow/tcl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # a level to global route, where floorplans are judged
 grt-slice: $(SLICE_NETLIST)

@@ -22,7 +22,7 @@ CHECKS = $(CHECKS_ROOT)/scripts
 TESTS = $(CHECKS_ROOT)/tests
 
 .PHONY: check-scan check-scan-top check-outputs check-flat check-flat-placed check-ir check-fill-timing test-fill-timing \
-  check-clock-slew test-clock-slew \
+  check-clock-slew test-clock-slew test-clock-repair \
   check-floorplan-figures check-gate-enable test-checks test-scan test-outputs test-flat test-ir test-floorplan-figures \
   test-cut test-gate-enable
 
@@ -136,7 +136,7 @@ check-gate-enable:
 
 # each check seen to stop on a bad input
 test-checks: test-scan test-outputs test-flat test-ir test-floorplan-figures test-views test-cell-kinds test-cut test-antenna \
-  test-fill test-fill-timing test-gate-enable test-power-breakdown test-clock-slew
+  test-fill test-fill-timing test-gate-enable test-power-breakdown test-clock-slew test-clock-repair
 
 test-scan:
 	$(TESTS)/scan_faults.sh $(CHECKS_BUILD)/tests/scan $(SCAN_SLICE_NETLIST)
@@ -164,6 +164,11 @@ test-fill-timing:
 test-clock-slew:
 	$(TESTS)/clock_slew_faults.sh $(CHECKS_BUILD)/tests/clock_slew $(call FLOW_RESULTS,pbuf_slice)/6_final.v \
 	  $(call FILL_PARASITICS,pbuf_slice)/plain $(call FILL_PARASITICS,pbuf_slice)
+
+# the layout flow's clock-net repair (flow/tcl/eco.tcl) on a copy of the
+# routed slice
+test-clock-repair:
+	$(TESTS)/clock_repair_faults.sh $(CHECKS_BUILD)/tests/clock_repair $(call FLOW_RESULTS,pbuf_slice)
 
 test-floorplan-figures:
 	$(TESTS)/measure_faults.sh $(CHECKS_BUILD)/tests/floorplan $(call FLOW_RESULTS,pbuf_slice)/3_5_place_dp.def \

@@ -30,30 +30,8 @@ read_def $::env(FILL_DEF)
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 
-# cut resistances
-# The database holds no via resistance, so each cut takes the technology
-# LEF's value, as sign-off sets them.
-set lef [open $tech_lef]
-set layer ""
-set cuts {}
-while {[gets $lef line] >= 0} {
-  regsub {#.*} $line "" line
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} continue
-  if {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*$" $line]} {
-    set layer ""
-  } elseif {$layer ne "" && ![dict exists $cuts $layer]
-            && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    set found [$tech findLayer $layer]
-    if {$found ne "NULL" && [$found getType] eq "CUT"} {
-      dict set cuts $layer $ohms
-    }
-  }
-}
-close $lef
-if {[dict size $cuts] == 0} {
-  utl::error FLW 943 "fill_extract.tcl: $tech_lef gives no cut resistance"
-}
-dict for {layer ohms} $cuts { [$tech findLayer $layer] setResistance $ohms }
+source [file join [file dirname [info script]] cut_resistance.tcl]
+::set_cut_resistances $tech_lef 943 fill_extract.tcl
 
 # fill as ground wires
 # Fill on Activ and GatPoly is left out: the rules model no diffusion or
