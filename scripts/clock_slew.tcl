@@ -3,50 +3,31 @@
 # one set of parasitics. The timer's own limit report leaves that limit out,
 # so each pin that the timer places in a clock's network is read here: its
 # worst rising and falling slew against the least limit of its clocks.
-source [file join [file dirname [info script]] annotation.tcl]
-proc need {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "clock_slew: FAIL $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] sta_level.tcl]
 
-set mode [need SLEW_MODE]
-set corner [need SLEW_CORNER]
-set case [need SLEW_CASE]
-set design [need SLEW_DESIGN]
-set sdc [need SLEW_SDC]
-set libs [need SLEW_LIBS]
-set netlist [need SLEW_NETLIST]
-set spef [need SLEW_SPEF]
-set reports [need SLEW_REPORTS]
-foreach file [concat $libs $netlist $sdc $spef] {
-  if {![file isfile $file]} {
-    error "clock_slew: FAIL missing $file"
-  }
-}
+set mode [need clock_slew SLEW_MODE]
+set corner [need clock_slew SLEW_CORNER]
+set case [need clock_slew SLEW_CASE]
+set design [need clock_slew SLEW_DESIGN]
+set sdc [need clock_slew SLEW_SDC]
+set libs [need clock_slew SLEW_LIBS]
+set netlist [need clock_slew SLEW_NETLIST]
+set spef [need clock_slew SLEW_SPEF]
+set reports [need clock_slew SLEW_REPORTS]
+need_files clock_slew [concat $libs $netlist $sdc $spef]
 file mkdir $reports
 
 # design and parasitics
-foreach lib $libs { read_liberty $lib }
-read_verilog $netlist
-link_design $design
-set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
+read_level $libs $netlist $design
+read_parasitics $spef
 check_annotation clock_slew $reports/annotation.rpt
 
 # constraints, as sign-off applies them
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-source $sdc
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} { set_propagated_clock $clock }
-}
-sta::set_analysis_type_cmd on_chip_variation
+apply_signoff_sdc $sdc $mode
 
-# the limits as the timer holds them, read back from its own SDC
+# the limits as the timer holds them, read back from its own SDC; the
+# layout flow's repair reads them with code of its own, so that a fault in
+# one is not shared by the check of its result
 write_sdc $reports/constraints.sdc
 set file [open $reports/constraints.sdc]
 set text [read $file]

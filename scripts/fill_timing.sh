@@ -5,23 +5,8 @@ if [ $# -lt 5 ] || [ $# -gt 7 ]; then
   exit 2
 fi
 out=$1 level=$2 netlist=$3 plain=$4 filled=$5 views=${6:-} filled_views=${7:-${6:-}}
-: "${FLOW_HOME:?FLOW_HOME is not set}"
-: "${PDK_ROOT:?PDK_ROOT is not set}"
-sta=${STA_EXE:-sta}
-command -v "$sta" > /dev/null || { echo "fill_timing: FAIL $sta is not on PATH" >&2; exit 1; }
-root=$(cd "$(dirname "$0")/.." && pwd)
-cells=$FLOW_HOME/platforms/ihp-sg13g2/lib
-srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-sram=RM_IHPSG13_2P_256x32_c2_bm_bist
-case $level in
-  pbuf_slice) ;;
-  pbuf) [ -n "$views" ] || { echo "fill_timing: FAIL the top needs the slice's timing views" >&2; exit 1; } ;;
-  *) echo "fill_timing: FAIL unknown level $level" >&2; exit 1 ;;
-esac
-
-# The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one.
-declare -A sram_corner=([slow_1p08V_125C]=slow_1p08V_125C [fast_1p32V_m40C]=fast_1p32V_m55C)
-declare -A view_corner=([slow_1p08V_125C]=slow [fast_1p32V_m40C]=fast)
+check_name=fill_timing
+source "$(dirname "$0")/sta_level.sh"
 
 # cases: name, corner, early SPEF, late SPEF
 # The top's grounded and floating cases take the slice's views from the
@@ -41,10 +26,9 @@ cases=(
 
 run() {
   local mode=$1 name=$2 corner=$3 early=$4 late=$5
-  local libs="$cells/sg13g2_stdcell_$corner.lib $srams/${sram}_${sram_corner[$corner]}.lib"
   local folder=$views
   [ $name != plain ] && folder=$filled_views
-  [ -n "$folder" ] && libs="$libs $folder/pbuf_slice_${view_corner[$corner]}.lib"
+  local libs=$(corner_libs $corner "$folder")
   env FILL_MODE=$mode FILL_CORNER=$corner FILL_CASE=$name FILL_DESIGN=$level \
     FILL_SDC="$root/constraints/$level.sdc" FILL_LIBS="$libs" FILL_NETLIST="$netlist" \
     FILL_EARLY_SPEF="$early" FILL_LATE_SPEF="$late" FILL_REPORTS="$out/${mode}_${corner}_$name" \
@@ -72,14 +56,8 @@ for mode in func shift; do
     name=$1 corner=$2
     log=$out/${mode}_${corner}_$name.log
     [ "$name" = plain ] && base=
-    result=$(cat "$out/${mode}_${corner}_$name.rc" 2> /dev/null || echo none)
-    line=$(grep "^FILL $mode $corner $name setup " "$log" 2> /dev/null)
-    if [ "$result" != 0 ] || [ -z "$line" ]; then
-      message=$(grep -m 1 -o 'fill_timing: FAIL.*' "$log" 2> /dev/null)
-      echo "${message:-fill_timing: FAIL $mode $corner $name has no result (exit $result)} (see $log)" >&2
-      status=1
-      continue
-    fi
+    line=$(session_result "$out/${mode}_${corner}_$name" "FILL $mode $corner $name setup " \
+      "$mode $corner $name") || { status=1; continue; }
     set -- $line
     if [ "$corner" = "$slow" ]; then check=setup wns=$6 tns=$7; else check=hold wns=$9 tns=${10}; fi
     [ "$name" = plain ] && base=$wns

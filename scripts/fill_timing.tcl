@@ -1,41 +1,20 @@
-source [file join [file dirname [info script]] annotation.tcl]
-proc need {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "fill_timing: FAIL $name is not set"
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] sta_level.tcl]
 
-set mode [need FILL_MODE]
-set corner [need FILL_CORNER]
-set case [need FILL_CASE]
-set design [need FILL_DESIGN]
-set sdc [need FILL_SDC]
-set libs [need FILL_LIBS]
-set netlist [need FILL_NETLIST]
-set early_spef [need FILL_EARLY_SPEF]
-set late_spef [need FILL_LATE_SPEF]
-set reports [need FILL_REPORTS]
-foreach file [concat $libs $netlist $sdc $early_spef $late_spef] {
-  if {![file isfile $file]} {
-    error "fill_timing: FAIL missing $file"
-  }
-}
+set mode [need fill_timing FILL_MODE]
+set corner [need fill_timing FILL_CORNER]
+set case [need fill_timing FILL_CASE]
+set design [need fill_timing FILL_DESIGN]
+set sdc [need fill_timing FILL_SDC]
+set libs [need fill_timing FILL_LIBS]
+set netlist [need fill_timing FILL_NETLIST]
+set early_spef [need fill_timing FILL_EARLY_SPEF]
+set late_spef [need fill_timing FILL_LATE_SPEF]
+set reports [need fill_timing FILL_REPORTS]
+need_files fill_timing [concat $libs $netlist $sdc $early_spef $late_spef]
 file mkdir $reports
 
-# design
-foreach lib $libs { read_liberty $lib }
-read_verilog $netlist
-link_design $design
-
-# parasitics
-# A flat layout's SPEF names its divider "|", which the reader must be told.
-proc read_parasitics {file args} {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-  sta::set_path_divider $divider
-  read_spef {*}$args $file
-  sta::set_path_divider /
-}
+# design and parasitics
+read_level $libs $netlist $design
 if {$early_spef eq $late_spef} {
   read_parasitics $early_spef
 } else {
@@ -45,13 +24,7 @@ if {$early_spef eq $late_spef} {
 check_annotation fill_timing $reports/annotation.rpt
 
 # constraints, as sign-off applies them
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
-source $sdc
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} { set_propagated_clock $clock }
-}
-sta::set_analysis_type_cmd on_chip_variation
+apply_signoff_sdc $sdc $mode
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
