@@ -60,8 +60,8 @@ proc ::read_extraction {} {
 ::read_extraction
 
 # misses as sign-off counts them: slew and capacitance over their limits,
-# negative setup or hold slack; and clock pins over the aim under the limit
-# on clock paths (clock_repair.tcl)
+# negative setup or hold slack, nets that break an antenna rule; and clock
+# pins over the aim under the limit on clock paths (clock_repair.tcl)
 # After fill the margins are ECO_SETUP_MARGIN and ECO_HOLD_MARGIN, since
 # sign-off times the level without its fill, and the flat top adds paths
 # across the slices' edges.
@@ -72,7 +72,7 @@ puts "eco.tcl: clock pins aim at [format %.4f $::clock_aim] ns, under the limit 
 proc ::misses {} {
   set misses [dict create electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] \
     setup [expr {[worst_slack -max] < $::setup_margin}] hold [expr {[worst_slack -min] < $::hold_margin}] \
-    clock [llength [::clock_slew_over $::clock_aim]]]
+    clock [llength [::clock_slew_over $::clock_aim]] antenna [check_antennas]]
   if {$::fill eq ""} { return $misses }
 
   # Setup and hold after fill are judged by the project's timing with fill
@@ -91,6 +91,27 @@ proc ::misses {} {
   dict set misses hold $hold
   return $misses
 }
+# antennas
+# The input ports' nets are kept from the repairs (port_nets.tcl), and so
+# from the router's antenna repair too, which leaves a port net whose long
+# wire breaks a rule as it is. What the repair leaves is mended with
+# diodes alone, with the kept nets open for that one call; a port net
+# then holds its buffer and diodes, as port_nets.tcl allows.
+proc ::repair_all_antennas {} {
+  repair_antennas
+  if {[check_antennas] == 0} return
+  set opened {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [llength [$net getBTerms]]} {
+      $net setDoNotTouch 0
+      lappend opened $net
+    }
+  }
+  repair_antennas -diode_only
+  foreach net $opened { $net setDoNotTouch 1 }
+  puts "eco.tcl: antennas repaired with diodes, [llength $opened] kept port nets open for it"
+}
+
 set before [::misses]
 puts "eco.tcl: misses on the extracted wires[expr {$::fill ne {} ? { with the fill} : {}}]: $before"
 if {![info exists ::env(ECO_ROUNDS)] || ![string is integer -strict $::env(ECO_ROUNDS)] || $::env(ECO_ROUNDS) < 1} {
@@ -131,7 +152,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
     # routing of what changed, with the flow's antenna repair
     detailed_route {*}$route_args
     if {[check_antennas]} {
-      repair_antennas
+      ::repair_all_antennas
       detailed_route {*}$route_args
     }
     filler_placement $::env(FILL_CELLS)
