@@ -845,7 +845,7 @@ target                      faults
                             a limit on one edge, a missing SPEF, a cut SPEF
                             and a timer that prints no result
 ``test-clock-repair``       the layout flow's clock-net repair (Layout flow,
-                            section Repair on the extracted wires) on a copy
+                            section Clock tree and routing) on a copy
                             of the routed slice's database: no limit on
                             clock paths, a limit on one edge, a technology
                             LEF without cut resistances, and a limit of
