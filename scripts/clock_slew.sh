@@ -1,9 +1,4 @@
 #!/usr/bin/env bash
-# Clock-path slew of one routed level against the constraints' limit
-# (set_max_transition -clock_path), in both sign-off modes at the three
-# corners, on sign-off's parasitics (no fill) and with the fill grounded,
-# which bounds fill left floating. Fails on any pin over its limit and on
-# any run that gives no result.
 set -u
 if [ $# -lt 5 ] || [ $# -gt 7 ]; then
   echo "usage: clock_slew.sh OUT LEVEL NETLIST PLAIN_PARASITICS FILLED_PARASITICS [SLICE_VIEWS [FILLED_SLICE_VIEWS]]" >&2

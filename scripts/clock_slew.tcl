@@ -1,8 +1,5 @@
-# Slew at every pin of the clock network against the constraints' limit on
-# clock paths (set_max_transition -clock_path), in one mode at one corner on
-# one set of parasitics. The timer's own limit report leaves that limit out,
-# so each pin that the timer places in a clock's network is read here: its
-# worst rising and falling slew against the least limit of its clocks.
+# The timer's own limit report leaves out set_max_transition -clock_path,
+# so every pin of a clock network is held to it here.
 source [file join [file dirname [info script]] sta_level.tcl]
 
 set mode [need clock_slew SLEW_MODE]

@@ -1,7 +1,5 @@
-# Shared by the per-level timing checks (fill_timing.sh, clock_slew.sh),
-# which source it after setting check_name (their name in messages), level
-# and views: the timer, the kit's cell and SRAM Liberty by corner, and at
-# the top the slice's timing views, which a top cannot be read without.
+# set-up of the per-level timing checks, which set check_name, level and
+# views before they source it
 : "${FLOW_HOME:?FLOW_HOME is not set}"
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 sta=${STA_EXE:-sta}

@@ -1,6 +1,4 @@
-# Shared by the per-level timing checks (fill_timing.tcl, clock_slew.tcl):
-# the environment they are given, the level read with its parasitics, and
-# the constraints applied as sign-off applies them.
+# set-up of the per-level timing checks
 source [file join [file dirname [info script]] annotation.tcl]
 
 # the value of an environment variable, which must be set

@@ -1,9 +1,4 @@
 #!/usr/bin/env bash
-# Planted faults for the clock-net repair of flow/tcl/eco.tcl, on a copy of
-# the routed slice's database: constraints without a limit on clock paths,
-# a limit on one edge alone, a technology LEF without cut resistances, and
-# a limit of 0.05 ns that one round cannot meet. Each must stop the repair
-# with its message.
 set -u
 if [ $# -ne 2 ]; then
   echo "usage: clock_repair_faults.sh OUT SLICE_RESULTS" >&2

@@ -1,8 +1,4 @@
 #!/usr/bin/env bash
-# Planted faults for scripts/clock_slew.sh, on the routed slice: a limit
-# that the tree breaks, constraints without a clock-path limit, a limit
-# line the check cannot read, a missing SPEF, parasitics cut short and a
-# timer that prints nothing. Each must stop the check with its message.
 set -u
 if [ $# -ne 4 ]; then
   echo "usage: clock_slew_faults.sh OUT NETLIST PLAIN_PARASITICS FILLED_PARASITICS" >&2

@@ -1,16 +1,9 @@
-# clock nets on the extracted wires
-# The tree builder places its cells on estimates, and the design repairs
-# leave clock nets alone. In the top's band, a routed tree net can come out
-# up to twice its span, and the slew at its far loads then passes the
-# constraints' limit on clock paths (set_max_transition -clock_path),
-# which the timer's own limit count takes in. Each clock net with a pin
-# over the aim, a share CLOCK_SLEW_MARGIN (percent) under that limit, is
-# mended in this order: its driver, a buffer or inverter, takes the next
-# larger size of its kind; at the largest size, or where the driver is no
-# buffer or inverter, a buffer half way between the driver and the loads
-# beyond the widest gap between them drives those loads, which halves the
-# wire that each cell drives. Run inside an incremental routing session;
-# the caller legalizes, routes and extracts again.
+# clock nets over the clock-path slew aim
+# The design repairs leave clock nets alone, and the tree is built on
+# estimated wires, which in the top's band route to twice their span. A
+# net with a pin over the aim gets a larger driver of its kind or, at the
+# largest size, a buffer half way to its far loads. The caller legalizes,
+# routes and extracts again.
 
 # {clock limit ...} as the timer holds them, read back from its own SDC
 proc ::clock_path_limits {} {
