@@ -15,7 +15,7 @@ the chip takes are listed in Layout flow, section Hand-off views.
 
 Limits are those of the specification and of the sign-off settings of the
 top. Measured figures are taken from the routed levels of run record
-Release 1.3d (the layouts of commit 4783b66, release 1.3), and each table
+Release 1.3e (the layouts of commit a28349d, release 1.3), and each table
 says which kind it gives. The layout is built at ``QUEUES`` = 32, so
 ``in_queue`` has 7 bits and each ``egK_queue`` has 5.
 
@@ -92,12 +92,12 @@ south  ``eg2_``            142   x = 2,076.00 to       Metal4 (141),  as above
                                  2,953.44              Metal2 (1)
 south  ``eg3_``            142   x = 3,076.32 to       Metal2         as above
                                  3,953.76
-west   ``in_``, ``cfg_``,  412   y = 1,639.26 to       Metal3 (276),  0.84 or
-       ``pt_in``, clocks,        1,982.82              Metal5 (136)   more
+west   ``in_``, ``cfg_``,  412   y = 1,639.26 to       Metal3 (231),  0.84 or
+       ``pt_in``, clocks,        1,983.66              Metal5 (181)   more
        resets, scan and
        test
-east   ``pt_out``          144   y = 1,844.22 to       Metal3 (91),   0.84 or
-                                 1,981.14              Metal5 (53)    more
+east   ``pt_out``          144   y = 1,845.90 to       Metal3 (92),   0.84 or
+                                 1,979.46              Metal5 (52)    more
 =====  ==================  ====  ====================  =============  ==========
 
 The ``rld_`` pins alternate between Metal2 and Metal4 at 1.44 um, the PHY
@@ -115,20 +115,20 @@ The pins of the west edge are mixed along the height of the band:
 ports                  pins   y (um)                        layers
 =====================  =====  ============================  =================
 ``in_``                145    1,639.26 to 1,982.82          Metal3, Metal5
-``cfg_``               75     1,693.02 to 1,980.30          Metal3, Metal5
-``pt_in``              144    1,840.02 to 1,982.82          Metal3, Metal5
-``scan_in``            21     1,640.10 to 1,977.78          Metal3, Metal5
-``scan_out``           21     1,639.26 to 1,910.58          Metal3, Metal5
-``clk``                1      1,793.82                      Metal3
-``reg_clk``            1      1,735.02                      Metal3
-``rst_n``              1      1,653.54                      Metal3
+``cfg_``               75     1,695.54 to 1,978.62          Metal3, Metal5
+``pt_in``              144    1,840.02 to 1,983.66          Metal3, Metal5
+``scan_in``            21     1,639.26 to 1,975.26          Metal3, Metal5
+``scan_out``           21     1,645.98 to 1,909.74          Metal3, Metal5
+``clk``                1      1,755.18                      Metal3
+``reg_clk``            1      1,701.42                      Metal3
+``rst_n``              1      1,653.54                      Metal5
 ``reg_rst_n``          1      1,654.38                      Metal3
-``scan_en``            1      1,803.06                      Metal5
-``test_mode``          1      1,659.42                      Metal3
+``scan_en``            1      1,755.18                      Metal5
+``test_mode``          1      1,657.74                      Metal3
 =====================  =====  ============================  =================
 
-The chains of the slices (0 to 15) enter and leave in the lowest 14 um of
-this span, between y = 1,640.10 and 1,652.70 um. ``pt_in`` and ``pt_out``
+The chains of the slices (0 to 15) enter and leave in the lowest 15 um of
+this span, between y = 1,639.26 and 1,653.54 um. ``pt_in`` and ``pt_out``
 stand level with the map SRAMs, beside the pass-through stages. The pin
 spans were read from the routed DEF by ``scripts/pin_spans.py``.
 
@@ -182,9 +182,9 @@ run. Power by level and kind, in mW:
 level           clock tree  flops  logic  SRAMs  total  release 1.2
                 and gates                               total
 ==============  ==========  =====  =====  =====  =====  ===========
-top, own cells  7.58        20.47  17.99  0.10   46.14  67.20
+top, own cells  7.47        20.22  17.97  0.10   45.77  67.20
 slice, each     4.15        2.98   0.67   0.83   8.63   16.77
-whole design    24.17       32.40  20.67  3.41   80.65  134.28
+whole design    24.06       32.15  20.66  3.41   80.28  134.28
 ==============  ==========  =====  =====  =====  =====  ===========
 
 Flops are the sequential cells and logic all other standard cells. The
@@ -193,13 +193,13 @@ within the aims of 11.7 mW per slice and 94 mW in all (Agama-PBUF
 specification, section Clock gating).
 
 The supply currents are those of the drop check at 1.25 times this power
-(run record Release 1.3d):
+(run record Release 1.3e):
 
 ====  ===========  ===========
 rail  release 1.3  release 1.2
 ====  ===========  ===========
-VDD   84.0 mA      139.9 mA
-VSS   84.0 mA      139.9 mA
+VDD   83.6 mA      139.9 mA
+VSS   83.6 mA      139.9 mA
 ====  ===========  ===========
 
 The current of each tap is given under Supply.
@@ -256,7 +256,7 @@ spans; the middle north pair stands at the band straps east of the RLDRAM
 PHY (Agama-PBUF specification, section Power grid). Sign-off feeds each
 rail over a square of the tap's width at the die edge, and the currents are
 those of the static solution at 1.25 times the peak workload's power (run
-record Release 1.3d). The last column is the width of TopMetal2 that the
+record Release 1.3e). The last column is the width of TopMetal2 that the
 chip's wire to the tap needs to carry that current at 60% of the technology
 LEF's rating (16 mA/um, so 9.6 mA/um), and at least TopMetal2's minimum width
 of 2 um:
@@ -264,22 +264,22 @@ of 2 um:
 ====  =====  ====================  ====================  ===========  =========
 rail  edge   x (um)                y (um)                mA at 1.25x  wire (um)
 ====  =====  ====================  ====================  ===========  =========
-VDD   south  1,022.50 to 1,032.50  0 to 11.80            10.23        2.00
-VSS   south  1,007.50 to 1,017.50  0 to 26.80            10.62        2.00
-VDD   south  2,022.34 to 2,032.34  0 to 11.80            8.45         2.00
-VSS   south  2,007.34 to 2,017.34  0 to 26.80            8.84         2.00
-VDD   south  3,022.18 to 3,032.18  0 to 11.80            9.89         2.00
-VSS   south  3,007.18 to 3,017.18  0 to 26.80            10.36        2.00
-VDD   north  1,022.50 to 1,032.50  2,010.50 to 2,021.04  25.86        2.69
-VSS   north  1,007.50 to 1,017.50  1,995.50 to 2,021.04  24.03        2.50
-VDD   north  2,310.04 to 2,320.04  2,010.50 to 2,021.04  14.03        2.00
-VSS   north  2,280.04 to 2,290.04  1,995.50 to 2,021.04  14.01        2.00
-VDD   north  3,022.18 to 3,032.18  2,010.50 to 2,021.04  15.55        2.00
-VSS   north  3,007.18 to 3,017.18  1,995.50 to 2,021.04  16.16        2.00
+VDD   south  1,022.50 to 1,032.50  0 to 11.80            10.21        2.00
+VSS   south  1,007.50 to 1,017.50  0 to 26.80            10.60        2.00
+VDD   south  2,022.34 to 2,032.34  0 to 11.80            8.42         2.00
+VSS   south  2,007.34 to 2,017.34  0 to 26.80            8.80         2.00
+VDD   south  3,022.18 to 3,032.18  0 to 11.80            9.84         2.00
+VSS   south  3,007.18 to 3,017.18  0 to 26.80            10.31        2.00
+VDD   north  1,022.50 to 1,032.50  2,010.50 to 2,021.04  25.82        2.69
+VSS   north  1,007.50 to 1,017.50  1,995.50 to 2,021.04  23.95        2.50
+VDD   north  2,310.04 to 2,320.04  2,010.50 to 2,021.04  14.13        2.00
+VSS   north  2,280.04 to 2,290.04  1,995.50 to 2,021.04  14.11        2.00
+VDD   north  3,022.18 to 3,032.18  2,010.50 to 2,021.04  15.20        2.00
+VSS   north  3,007.18 to 3,017.18  1,995.50 to 2,021.04  15.86        2.00
 ====  =====  ====================  ====================  ===========  =========
 
 Of each rail's current at 1.25 times peak (see Power), ``VDD`` draws 66%
-and ``VSS`` 65% through the north taps, which lie nearer the band of the
+and ``VSS`` 64% through the north taps, which lie nearer the band of the
 top's logic. The widest wire the chip needs is 2.69 um, to the ``VDD`` tap at
 x = 1,022.50 um on the north edge.
 
@@ -309,10 +309,10 @@ sign-off measures), and every grid wire and via, the taps, bridges and their
 vias included, must carry at most 60% of the technology LEF's
 ``DCCURRENTDENSITY`` for the 125 C, 20-year rating (Agama-PBUF
 specification, section Power grid). At 1.25 times peak the top drops
-0.750% on ``VDD``, 0.035% of it across a tap's square at the edge, and
-0.756% on ``VSS``. Sign-off measures 0.521% at 1.0 times. The worst use is
-0.708 on a wire, 0.403 on a via, 0.269 on a tap's square, 0.083 on a bridge
-and 0.100 on a bridge's via (run record Release 1.3d). The chip's own drop up
+0.731% on ``VDD``, 0.035% of it across a tap's square at the edge, and
+0.742% on ``VSS``. Sign-off measures 0.511% at 1.0 times. The worst use is
+0.459 on a wire, 0.386 on a via, 0.269 on a tap's square, 0.082 on a bridge
+and 0.100 on a bridge's via (run record Release 1.3e). The chip's own drop up
 to the taps comes on top of these figures.
 
 Metal fill and density
@@ -353,7 +353,7 @@ The top's sign-off runs the kit's density deck on the block's GDS, with
 every slice and its fill, and it passes. The kit's deck steps the 800 um
 window by 400 um from the chip's lower left corner and adds windows that end
 on its top and right edges, 50 over the block. Measured on the filled GDS
-of run Release 1.3d as the deck counts (each layer with its filler, Activ with
+of run Release 1.3e as the deck counts (each layer with its filler, Activ with
 its mask, metals less their slits; ``scripts/density.py``), with the
 drawing alone for comparison:
 
@@ -361,13 +361,13 @@ drawing alone for comparison:
 layer       drawing, whole die  whole die    800 um windows
 ==========  ==================  ===========  =====================
 Activ       31.5%               36.4%        35.3% to 37.5%
-GatPoly     21.7%               21.7%        20.8% to 23.3%
-Metal1      24.6%               46.2%        44.5% to 47.8%
-Metal2      13.7%               39.1%        36.0% to 42.8%
-Metal3      16.1%               40.9%        37.5% to 45.8%
-Metal4      14.8%               44.0%        40.1% to 47.6%
-Metal5      16.6%               37.2%        34.0% to 41.7%
-TopMetal1   20.2%               31.8%        30.1% to 33.4%
+GatPoly     21.6%               21.6%        20.7% to 23.3%
+Metal1      24.6%               46.2%        44.4% to 47.8%
+Metal2      13.7%               39.0%        36.0% to 42.8%
+Metal3      16.1%               40.9%        37.4% to 45.8%
+Metal4      14.9%               43.9%        40.1% to 47.6%
+Metal5      16.5%               37.1%        34.2% to 41.7%
+TopMetal1   20.4%               31.8%        29.9% to 33.4%
 TopMetal2   30.6%               30.6%        29.4% to 31.0%
 ==========  ==================  ===========  =====================
 
@@ -375,8 +375,8 @@ Every figure lies within the rules. A chip whose own area, outside the
 block, stays within the same rules keeps the whole-chip figures within
 them. The slice alone, where the top's windows fall across it, covers 33.6%
 to 47.0% on Metal1 to Metal5 and 34.4% to 36.7% on Activ. Sign-off's
-density deck read the same whole-die figures to 0.1 point (Metal2 39.07%,
-Metal5 37.15%).
+density deck read the same whole-die figures to 0.1 point (Metal2 38.99%,
+Metal5 37.13%).
 
 Fill adds capacitance to the block's wires, and the sign-off command
 extracts the database, which holds no fill. Each level was therefore also
@@ -384,7 +384,7 @@ extracted with its metal fill tied to ground, with the sign-off command's
 extractor and rules, and timed (Agama-PBUF project checks, section Timing
 with fill). The block's timing views and SPEF files come from that
 extraction. Hold was also bounded for fill left floating. The margins with
-fill, from run Release 1.3d:
+fill, from run Release 1.3e:
 
 =========  ==============  ==============  ===================
 level      check           without fill    with fill
@@ -392,12 +392,12 @@ level      check           without fill    with fill
 slice      setup, slow     +0.787 ns       +0.673 ns grounded
 slice      hold, fast      +0.100 ns       +0.106 ns grounded,
                                            +0.078 ns floating
-top        setup, slow     +0.829 ns       +0.717 ns grounded
-top        hold, fast      +0.100 ns       +0.101 ns grounded,
-                                           +0.094 ns floating
-flat top   setup, slow     --              +0.720 ns grounded
-flat top   hold, fast      --              +0.087 ns grounded,
-                                           +0.188 ns floating,
+top        setup, slow     +0.465 ns       +0.401 ns grounded
+top        hold, fast      +0.067 ns       +0.065 ns grounded,
+                                           +0.037 ns floating
+flat top   setup, slow     --              +0.401 ns grounded
+flat top   hold, fast      --              +0.065 ns grounded,
+                                           +0.100 ns floating,
                                            paths through the
                                            slices' pins
 =========  ==============  ==============  ===================
@@ -406,7 +406,7 @@ The columns without fill are those of the sign-off command, at the top with
 the slices read by their views, which hold the slices' fill. The flat
 timing reads both levels' SPEFs with the fill grounded, and bounds floating
 fill on the paths through the slices' pins, which the top's own bound
-reads from the slices' views (run record Release 1.3d).
+reads from the slices' views (run record Release 1.3e).
 
 The chip's own timing with the block's views therefore includes the
 block's fill, grounded. A chip that leaves fill floating gets hold margins
@@ -431,16 +431,16 @@ The sign-off constraints add 0.22 ns of setup and 0.05 ns of hold uncertainty
 to both clocks in both modes and derate cells and nets by 5% early and late.
 The trees give these insertion delays from the clock pin to the clock pins
 of flops, clock gates and SRAMs, each kind apart, at the slow corner,
-midway between early and late, with extracted wires (run Release 1.3d). At
+midway between early and late, with extracted wires (run Release 1.3e). At
 the top they count the top's own cells, not those inside the slices:
 
 ===========  ===========  =====  ========  ========  ========  ========
 clock        pins of      pins   least     mean      greatest  skew
 ===========  ===========  =====  ========  ========  ========  ========
-``clk``      flops        6,374  1.456 ns  1.584 ns  1.713 ns  0.258 ns
-``clk``      clock gates  131    1.050 ns  1.274 ns  1.510 ns  0.460 ns
-``clk``      SRAMs        4      0.973 ns  0.983 ns  0.992 ns  0.019 ns
-``reg_clk``  flops        44     0.187 ns  0.188 ns  0.189 ns  0.002 ns
+``clk``      flops        6,374  1.799 ns  1.933 ns  2.069 ns  0.270 ns
+``clk``      clock gates  131    1.239 ns  1.547 ns  1.820 ns  0.581 ns
+``clk``      SRAMs        4      1.237 ns  1.263 ns  1.288 ns  0.051 ns
+``reg_clk``  flops        44     0.260 ns  0.260 ns  0.261 ns  0.002 ns
 ===========  ===========  =====  ========  ========  ========  ========
 
 In each slice, from its own ``clk`` pin:
@@ -455,15 +455,23 @@ clock        pins of      pins   least     mean      greatest  skew
 
 A gate's clock pin is reached ahead of its flops by the tree below it, so
 the gates' figures spread with the size of their groups and are not skew.
-The SRAMs are clocked early, by 0.60 ns against the flops' mean at the top
+The SRAMs are clocked early, by 0.67 ns against the flops' mean at the top
 and by 0.31 ns in the slice. The specification gives the reason and the
 effect on their read and write paths (Agama-PBUF specification, section
 SRAM clocks).
 
+Both levels' constraints limit the transition on clock paths to 0.2 ns. The
+project's clock-path slew check reads every clock pin at three corners in
+both modes, with sign-off's parasitics and with the fill grounded
+(Agama-PBUF project checks, section Clock-path slew). In run Release 1.3e
+the top's worst pin is ``clkbuf_leaf_3_clk/A`` at the slow corner, at
+0.171 ns with sign-off's parasitics and 0.179 ns with the fill grounded,
+and the slice's worst figures are 0.136 ns and 0.151 ns.
+
 Sign-off, with its derates and the slow corner's scaled capacitance, reads
-the mean arrival at the 719 port registers of ``clk`` as 2.761 ns with a
-spread of 0.065 ns, and at the 42 of ``reg_clk`` as 0.228 ns with a spread
-of 0.003 ns.
+the mean arrival at the 720 port registers of ``clk`` as 3.061 ns with a
+spread of 0.145 ns, and at the 42 of ``reg_clk`` as 0.312 ns with a spread
+of 0.002 ns.
 The top's tree balances each slice's ``clk`` pin against the insertion delay
 that the slice's timing view states, which places the slices' registers near
 the top's. The trunks from ``clk`` to the slices use twice the default width
@@ -625,30 +633,31 @@ Open items
 
 These items are open at the time of writing:
 
-- Global-route overflow. The top's global routing ends 16 tracks over the
-  router's adjusted capacity on 16 gcell edges, all within the raw
-  capacity, and 15 tracks after the repairs that follow it. The first
-  route's tracks are on Metal3 (7), Metal2 (4), Metal5 (4) and Metal4 (1).
-  Six of them lie under the east end of ``u_ram_hi`` (x = 2,894 to
-  2,945 um), where the wires of the scheduler's admission check converge,
-  four in one column at x = 3,240 um and five at the east end of
-  ``u_ram_lo`` (x = 1,764 to 1,822 um). Run Release 1.3c ended 11 tracks
-  over. Run Release 1.3b ended 69, most of them where the band's supply
-  straps' via stacks closed Metal5 tracks, and since run Release 1.3c two
-  stacks in three end at a Metal4 stripe. Release 1.2 ended six tracks
-  over, release 1.1 two and release 1.0 one. Six draws of the placer's
-  random seed on the same flow gave 4 to 40 tracks, so the band under the
-  east end of ``u_ram_hi`` runs near its horizontal capacity and an ECO
-  there can raise the figure. Detailed routing is clean, and the item
-  concerns the layout's margin for later changes, not the delivered block.
+- Global-route overflow. The top's global routing ends 65 tracks over the
+  router's adjusted capacity on 60 gcell edges, all within the raw
+  capacity, and 54 tracks after the repairs that follow it. The first
+  route's tracks are on Metal3 (33), Metal5 (20), Metal2 (7), TopMetal1 (3)
+  and Metal4 (2). Most of them, 42 tracks, lie between x = 2,900 and
+  3,100 um, at and east of the east end of ``u_ram_hi`` (x = 2,942.59 um),
+  and the router's tightest area is x = 2,549 to 2,578 um, y = 1,728 to
+  1,757 um. Run Release 1.3d ended 16 tracks over and run Release 1.3c 11.
+  Run Release 1.3b ended 69, most of them where the band's supply straps'
+  via stacks closed Metal5 tracks, and since run Release 1.3c two stacks in
+  three end at a Metal4 stripe. Release 1.2 ended six tracks over, release
+  1.1 two and release 1.0 one. Six earlier draws of the placer's random
+  seed gave 4 to 40 tracks, and the draw of run Release 1.3e gave 65, so
+  the band at the east end of ``u_ram_hi`` runs near its horizontal
+  capacity and an ECO there can raise the figure. Detailed routing is
+  clean, and the item concerns the layout's margin for later changes, not
+  the delivered block.
 - Mutants at a release. At a release, sign-off counts the top's mutants
   against the locked testbench alone, which catches 25 of the 30 (83.3%)
-  against a bar of 85%. In run Release 1.3d the record run passes with 26
+  against a bar of 85%. In run Release 1.3e the record run passes with 26
   of 30, since it also counts the other benches.
 
 Utilization, open after run Release 1.3, is now within its band at both
 levels. The floorplan check measures the top's cells and SRAMs at 54.1% of
-its core outside the slices (902,831 of 1,669,898 um2) against 53% to 55%,
+its core outside the slices (904,226 of 1,669,898 um2) against 53% to 55%,
 and the slice's at 53.0% (790,120 of 1,492,183 um2) against 51% to 53%.
 Both outlines were derived again from the routed figures of run Release 1.3
 (Agama-PBUF specification, section Floorplan).

@@ -586,11 +586,11 @@ and the run prints its queue (0 on the present RTL).
 Mutants no run can catch
 ------------------------
 
-In runs Release 1.3, Release 1.3b, Release 1.3c and Release 1.3d the
-sign-off mutant check leaves these survivors at the top (26 of 30 caught
-with the gating bench, 25 of 30 by the locked bench alone, 19 of 20 in
-control logic) and in the slice (30 of 30 with the gating bench, 29 of 30
-by the locked bench alone, 18 of 20 in control logic). None changes an
+In runs Release 1.3, Release 1.3b, Release 1.3c, Release 1.3d and Release
+1.3e the sign-off mutant check leaves these survivors at the top (26 of 30
+caught with the gating bench, 25 of 30 by the locked bench alone, 19 of 20
+in control logic) and in the slice (30 of 30 with the gating bench, 29 of
+30 by the locked bench alone, 18 of 20 in control logic). None changes an
 output under the specified clocks and resets:
 
 .. list-table::

@@ -86,3 +86,5 @@ run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 20,2026-12-25,pbuf,5_1_grt,0.65,0.0,-,11,-,-,-,Overflow over placement draws: flow of f94fd25 to global route with the placer's seeds 1 to 6: 11 17 4 22 40 21 tracks; upper vias between Metal5 tracks 5 10 13 9 50 30, not kept
 21,2026-12-25,pbuf_slice,6_final,0.787,0.0,0.100,0,0,405054,19304,Release 1.3d: egress holds a packet's first beat while CTRL.eg_enable is low (4783b66); layouts of a clean clone of 4783b66; sign-off PASS; 8.63 mW; with fill +0.673 / +0.078
 21,2026-12-25,pbuf,6_final,0.829,0.0,0.100,16,0,710298,36085,Release 1.3d: top laid out again on the new slice's views; overflow 16 (11 in 1.3c); sign-off PASS; 80.65 mW all levels; utilization 54.1%; with fill +0.717 / +0.094
+22,2026-12-26,pbuf_slice,6_final,0.787,0.0,0.100,0,0,405054,19304,Release 1.3e: repair on the extracted wires with cut resistances and clock pins held under 0.18 ns (a28349d); layouts of a clean clone of a28349d; sign-off PASS; 8.63 mW; clock slew 0.136 / 0.151 ns with fill grounded
+22,2026-12-26,pbuf,6_final,0.465,0.0,0.067,65,0,711693,36534,Release 1.3e: top's clock nets mended on the extracted wires (worst clock pin 0.219 -> 0.171 ns; 0.179 with fill grounded); six port nets' antennas mended with diodes; overflow 65 at this draw (16 in 1.3d); sign-off PASS; 80.28 mW all levels; utilization 54.1%; with fill +0.401 / +0.037
