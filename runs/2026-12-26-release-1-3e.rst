@@ -187,6 +187,8 @@ On the same build, after the sign-off runs:
   of the routed timing, against a bar of 20 ps.
 - ``make antenna-strict`` on the top's filled GDS: ``antenna_strict: 31
   rules, 0 markers``.
+- ``make drc-extra``, the top's merged and filled GDS with the kit's extra
+  rules on, passed (``PASS  drc  3 of 3 items passed, 1951 s``).
 
 Misses
 ------
